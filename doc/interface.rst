@@ -88,11 +88,6 @@ Ports of heather_tdi
      - north
      - clk_core
      - Sticky: a line's beat count or column-index sum was wrong in some slice.
-   * - ``status_cal_overflow``
-     - out
-     - north
-     - clk_core
-     - Sticky: a calibration packet was dropped because its slice's write queue was full.
    * - ``status_fifo_overflow``
      - out
      - north
@@ -114,7 +109,7 @@ Ports of heather_tdi
      - see `Scan`_
      - Scan chains. The RTL drives ``scan_out`` low; the chains are stitched in the layout.
 
-Every port has a buffer at the top. The four status bits are registered outputs of the ``clk_core`` domain, low during and after a core reset until set again.
+Every port has a buffer at the top. The three status bits are registered outputs of the ``clk_core`` domain. They are low from at most 8 cycles after ``rst_core_n`` falls until set again after the release.
 
 Ports of tdi_slice
 ------------------
@@ -269,29 +264,30 @@ The packet of a header beat is ``samp<k>_data[79:0]``, so it fits a 16-lane beat
      - ``[2:0]`` segment i, ``[27:8]`` X[i], ``[43:32]`` B[i], ``[63:48]`` M[i]
    * - 4
      - CONTROL
-     - ``[3:0]`` status clear mask: line, count, calibration, FIFO. Taken from slice 0's stream only.
+     - ``[3:0]`` status clear mask: bit 0 line, bit 1 count, bit 3 FIFO (bit 2 is not used). Taken from slice 0's stream only.
 
 The calibration word holds two columns: column 2p in bits ``[31:0]`` and column 2p+1 in bits ``[63:32]``. In each half, bits ``[15:0]`` are the gain G and bits ``[25:16]`` the dark offset D; bits ``[31:26]`` are stored and not used.
 
 Knee and curve values
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each slice has its own knees and curve, written from its own stream. Every merge in accepted line a uses the values written by all packets that arrived before the first header beat of line a, and none after. A packet in line a's own header group therefore applies from line a + 1. Of two packets on one register, the later one wins. No pixel mixes two sets.
+Each slice has its own knees and curve, written from its own stream. Every merge in accepted line a uses the values written by all packets that arrived at least 8 cycles before the first header beat of line a, and none after that beat. Within the contract every line is longer than that. A packet in line a's own header group therefore applies from line a + 1. Of two packets on one register, the later one wins. No pixel mixes two sets.
 
 Calibration
 ~~~~~~~~~~~
 
-Each slice's calibration is one 256x64 single-port RAM at the top. It is read once for each sample beat and never reset, so its contents survive a core reset. Writes wait in a queue of four packets. In terms of the slice's port cycles, with the queue empty after a core reset, each cycle m does the following, in this order:
+Each slice's calibration is one 256x64 single-port RAM at the top. It is read once for each sample beat and never reset, so its contents survive a core reset. Writes wait in a queue of three packets. In terms of the slice's port cycles, with the queue empty after a core reset, each cycle m does the following, in this order:
 
 .. code-block:: text
 
    if cycle m carries no sample beat and the queue is not empty:
        write the oldest queued word
    if cycle m - 2 carried a header beat with a CAL packet:
-       if the queue holds 4 packets: drop it and set status_cal_overflow
-       else: append it to the queue
+       append it to the queue
 
 A sample beat in cycle m reads the word as written in cycles before m. Packets still queued at a core reset are lost. The pixel of a beat uses the calibration word that the beat read.
+
+The queue never holds more than three packets, so no packet is dropped. A packet is appended two cycles after its header beat, and every header beat is itself a free write cycle. The first two cycles of a header group therefore write up to two queued packets and append none, each later cycle of the group writes one packet before it appends one, and the packets of the group's last two beats are appended after it. A queue of n packets thus leaves a group with at most max(n, 3), and leftover packets are written in the next free cycles, in queue order.
 
 Status clear
 ~~~~~~~~~~~~
@@ -301,7 +297,7 @@ A CONTROL packet in slice 0's stream clears the status bits that its mask names,
 Pixel stream
 ------------
 
-Each accepted line a >= 31 gives one output line: the pixels of object line t - 31, one for each sample beat that completes a column (every sample beat at 32 lanes, the block-1 beat at 16 lanes), in the order of those beats. The four slices' pixels of one beat form a group of 48 bits, slice k in bits ``[12k+11:12k]``. Two consecutive groups form one 96-bit word: the earlier in ``[47:0]`` and the later in ``[95:48]``. A line with an odd number of groups ends with a word whose bits ``[95:48]`` are zero. Every output line starts a new word, which has ``pix_sol`` high.
+Each accepted line a >= 31 gives one output line: the pixels of object line t - 31, one for each sample beat that completes a column (every sample beat at 32 lanes, the block-1 beat at 16 lanes), in the order of those beats. The four slices' pixels of one beat form a group of 48 bits, slice k in bits ``[12k+11:12k]``. Two consecutive groups form one 96-bit word: the earlier in ``[47:0]`` and the later in ``[95:48]``. A line with an odd number of groups ends with a word whose bits ``[95:48]`` are zero, and that word is written when the next output line starts. Every output line starts a new word, which has ``pix_sol`` high.
 
 The write side of the link FIFO runs on ``clk_core`` and holds 16 words. The link carries at most 0.675 G words/s against 1.0 G words/s, so the FIFO does not fill while ``clk_link`` runs. If it does fill, the write side drops words until the next output line starts, and sets ``status_fifo_overflow``. The slice gives the pixel of a beat in port cycle n on its ``pix_*`` ports in cycle n + 16. A word leaves on ``pix_*`` at most 40 ``clk_core`` cycles plus 6 ``clk_link`` cycles after the beat of its later group. The link output registers change only on ``clk_link`` edges.
 
@@ -323,7 +319,7 @@ Core reset alone
 Link reset alone
 ~~~~~~~~~~~~~~~~
 
-* The link output registers are low from at most 3 ``clk_link`` cycles after ``rst_link_n`` falls, and stay low while it is low.
+* The link output registers are low from at most 4 ``clk_link`` cycles after ``rst_link_n`` falls, and stay low while it is low.
 * The read side discards the words in the FIFO. The write side, on seeing the link side's reset, drops its words until the link side has reported that it is running again with an empty FIFO, and an output line starts.
 * The ``clk_core`` domain keeps summing, and its pixels of the lines in between are lost.
 
