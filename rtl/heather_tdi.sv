@@ -279,7 +279,6 @@ module heather_tdi
   tdi_link_fifo u_link_fifo (
     .clk_core     (clk_core),
     .clk_link     (clk_link),
-    .scan_mode    (scan_mode),
     .rst_core_n   (rst_core_n),
     .rst_link_n   (rst_link_n),
     .core_reset_n (region_reset_n[SLICES-1]),

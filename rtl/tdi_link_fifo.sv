@@ -2,7 +2,6 @@
 module tdi_link_fifo (
   input  logic        clk_core,
   input  logic        clk_link,
-  input  logic        scan_mode,
   input  logic        rst_core_n,     // pins, seen across the domains
   input  logic        rst_link_n,
   input  logic        core_reset_n,   // write side
@@ -55,11 +54,12 @@ module tdi_link_fifo (
   logic [96:0] entry;
 
   // CORE SIDE
-  tdi_reset_sync u_link_seen (
-    .clk         (clk_core),
-    .reset_pin_n (rst_link_n),
-    .scan_mode   (scan_mode),
-    .reset_n     (link_seen_n)
+  // The other domain's reset is only observed here, through a plain synchronizer even under
+  // scan, so that no reset pin reaches a register of the other clock.
+  tdi_sync u_link_seen (
+    .clk      (clk_core),
+    .data_in  (rst_link_n),
+    .data_out (link_seen_n)
   );
 
   tdi_sync u_flushing_sync (
@@ -129,11 +129,10 @@ module tdi_link_fifo (
   end
 
   // LINK SIDE
-  tdi_reset_sync u_core_seen (
-    .clk         (clk_link),
-    .reset_pin_n (rst_core_n),
-    .scan_mode   (scan_mode),
-    .reset_n     (core_seen_n)
+  tdi_sync u_core_seen (
+    .clk      (clk_link),
+    .data_in  (rst_core_n),
+    .data_out (core_seen_n)
   );
 
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_write_sync
