@@ -1,0 +1,53 @@
+HEATHER_FLOW := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR ?= $(realpath $(HEATHER_FLOW)/../..)
+
+export DESIGN_NAME = heather_tdi
+export DESIGN_NICKNAME = heather_tdi
+export PLATFORM = asap7
+
+export VARIANT ?= a
+
+# NETLIST
+export SDC_FILE = $(PROJECT_DIR)/constraints/heather_tdi_func.sdc
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/heather_tdi/$(VARIANT)/synth.v
+
+# LIBRARIES
+# RVT comes first, as in the slices, so that taps, ties and the clock tree match theirs.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/tdi_slice/$(VARIANT)/views
+SLICE_LIB ?= $(SLICE_VIEWS)/tdi_slice_SS.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(SLICE_VIEWS)/tdi_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(SLICE_LIB)
+
+# FLOORPLAN
+# 65 groups of 192 M7 tracks make the width. Revision B drops the rows of the northern 8% of the height.
+DIE_AREA_a = 0 0 798.72 244.08
+CORE_AREA_a = 0.54 0.54 798.18 243.54
+DIE_AREA_b = 0 0 798.72 224.37
+CORE_AREA_b = 0.54 0.54 798.18 223.83
+export DIE_AREA = $(DIE_AREA_$(VARIANT))
+export CORE_AREA = $(CORE_AREA_$(VARIANT))
+
+export FOOTPRINT_TCL = $(HEATHER_FLOW)/floorplan.tcl
+export BUFFER_STRIP_HEIGHT = 4.32
+export CHANNEL_LIMIT = 12
+export CAL_RAM_GAP = 10
+# Inside both revisions' top bands: above revision A's band floor (about 196 um with a 178 um slice) and
+# below revision B's north edge (224.37 um).
+export SIDE_PIN_BAND = 198 222
+
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(HEATHER_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SKIP_REPORT_METRICS = 1
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(HEATHER_FLOW)/final_report_pre.tcl

@@ -1,0 +1,107 @@
+TOP_DIR := $(BUILD)/heather_tdi/$(VARIANT)
+TOP_RESULTS := $(TOP_DIR)/orfs/results/asap7/heather_tdi/base
+TOP_CONFIG := flow/heather_tdi/config.mk
+TOP_VIEWS := $(BUILD)/tdi_slice/$(VARIANT)/views
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: top synth-top floorplan-top place-top check-floorplan-top check-floorplan-case clean-top
+
+top: place-top check-floorplan-top
+revision: top
+
+# TOP SOURCES
+# The slices enter as black boxes, bound to their Liberty view where it exists and else to their RTL ports.
+TOP_RTL := \
+	rtl/tdi_pkg.sv \
+	rtl/tdi_clock_gate.sv \
+	rtl/tdi_sync.sv \
+	rtl/tdi_reset_sync.sv \
+	rtl/tdi_delay_line.sv \
+	rtl/tdi_ram_256x64.sv \
+	rtl/tdi_reset_control.sv \
+	rtl/tdi_line_timing.sv \
+	rtl/tdi_decoder.sv \
+	rtl/tdi_calibration.sv \
+	rtl/tdi_gather.sv \
+	rtl/tdi_link_fifo.sv \
+	rtl/tdi_status.sv \
+	rtl/heather_tdi.sv \
+	rtl/tdi_slice.sv
+TOP_SDC := constraints/heather_tdi_func.sdc constraints/heather_tdi_shift.sdc
+TOP_MACRO_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(wildcard $(TOP_VIEWS)/tdi_slice_SS.lib)
+TOP_MACRO_LEFS := $(TOP_PLATFORM)/lef/fakeram_256x64.lef $(wildcard $(TOP_VIEWS)/tdi_slice.lef)
+TOP_FLOOR := $(TOP_CONFIG) flow/heather_tdi/floorplan.tcl flow/heather_tdi/pdn.tcl
+TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(TOP_MACRO_LEFS)
+
+# SYNTHESIS
+synth-top: $(TOP_DIR)/synth.v
+
+$(TOP_DIR)/synth.stamp: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) tools/synth.tcl tools/tools.mk)
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	rm -rf $(TOP_DIR)/stages
+	SYNTH_MACRO_LIBS='$(TOP_MACRO_LIBS)' SYNTH_MACRO_LEFS='$(TOP_MACRO_LEFS)' SYNTH_BLACKBOXES=tdi_slice \
+		$(call synthesize,heather_tdi,constraints/heather_tdi_func.sdc,$(TOP_DIR),$(TOP_RTL))
+
+# FLOORPLAN
+floorplan-top: $(TOP_DIR)/floorplan.def
+
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v FORCE
+	$(call stamp,$(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_FLOOR) $(TOP_MACRO_LEFS) tools/tools.mk)
+
+$(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.stamp
+	rm -rf $(TOP_DIR)/orfs
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-yosys do-1_synth do-floorplan)
+	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/floorplan.odb
+	ODB_FILE=$(TOP_DIR)/floorplan.odb DEF_FILE=$@ \
+		$(call layout_script,flow/scripts/save_def.tcl,$(TOP_DIR)/floorplan_def.log)
+
+# PLACEMENT
+place-top: $(TOP_DIR)/placed.def $(TOP_DIR)/placed_timing.rpt $(TOP_DIR)/placed.png
+
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.def FORCE
+	$(call stamp,$(TOP_DIR)/floorplan.def $(TOP_CONFIG) tools/tools.mk)
+
+$(TOP_DIR)/placed.def: $(TOP_DIR)/place.stamp
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-place do-3_6_place_repair_timing)
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_DIR)/placed.odb
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_DIR)/placed.sdc
+	ODB_FILE=$(TOP_DIR)/placed.odb DEF_FILE=$@ \
+		$(call layout_script,flow/scripts/save_def.tcl,$(TOP_DIR)/placed_def.log)
+
+$(TOP_DIR)/placed_timing.rpt: $(TOP_DIR)/placed.def flow/heather_tdi/place_report.tcl
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,run \
+		RUN_SCRIPT=$(CURDIR)/flow/heather_tdi/place_report.tcl RUN_LOG_NAME_STEM=placed_timing \
+		STAGE_ODB=$(CURDIR)/$(TOP_DIR)/placed.odb STAGE_SDC=$(CURDIR)/$(TOP_DIR)/placed.sdc REPORT_FILE=$(CURDIR)/$@) \
+		> $(TOP_DIR)/placed_timing.log 2>&1
+
+$(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def flow/heather_tdi/picture.tcl
+	STAGE_DEF=$< PICTURE=$@ PICTURE_WIDTH=1200 TECH_LEF='$(word 1,$(TOP_LEFS))' SC_LEF='$(wordlist 2,4,$(TOP_LEFS))' \
+		ADDITIONAL_LEFS='$(TOP_MACRO_LEFS)' QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -exit flow/heather_tdi/picture.tcl > $(TOP_DIR)/placed_picture.log 2>&1
+
+# FLOORPLAN CHECK
+# Revision B is also held to revision A's south, east and west pins.
+TOP_REFERENCE := $(if $(filter b,$(VARIANT)),$(BUILD)/heather_tdi/a/placed.def)
+
+check-floorplan-top: $(TOP_DIR)/placed.def
+	CHECK_DEF=$< CHECK_REFERENCE_DEF=$(TOP_REFERENCE) CHECK_LEFS='$(TOP_LEFS)' \
+		CHECK_TARGETS=flow/heather_tdi/floorplan_targets.tcl CHECK_CONFIG=$(TOP_CONFIG) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TOP_DIR)/check_floorplan.log 2>&1 \
+		|| { grep -E 'FAIL|Error' $(TOP_DIR)/check_floorplan.log; exit 1; }
+	grep -E '^(PASS|FAIL|NOTE)' $(TOP_DIR)/check_floorplan.log
+
+# The kept bad layout must fail the check, with all eleven of its faults found.
+CASE_DIR := tests/cases/check_floorplan_bad
+check-floorplan-case:
+	@mkdir -p $(BUILD)/check_floorplan_case
+	CHECK_DEF=$(CASE_DIR)/layout.def CHECK_TARGETS=$(CASE_DIR)/targets.tcl CHECK_CONFIG=$(CASE_DIR)/config.mk \
+		CHECK_LEFS='$(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_PLATFORM)/lef/fakeram_256x64.lef' \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_case/check.log 2>&1; \
+		test $$? -eq 1 && test $$(grep -c '^FAIL' $(BUILD)/check_floorplan_case/check.log) -eq 11
+
+clean-top:
+	rm -rf $(TOP_DIR)

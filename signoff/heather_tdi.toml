@@ -1,0 +1,118 @@
+include = "signoff/heather_tdi.limits.toml"
+name = "heather_tdi-$variant"
+design = "design.json"
+
+[vars]
+variant = "a"
+
+[files]
+synth = "build/heather_tdi/$variant/synth.v"
+def = "build/heather_tdi/$variant/final.def"
+gds = "build/heather_tdi/$variant/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/heather_tdi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/heather_tdi_shift.sdc"]
+
+[[macro]]
+name = "tdi_slice"
+lef = "build/tdi_slice/$variant/views/tdi_slice.lef"
+gds = "build/tdi_slice/$variant/final.gds"
+lib = { slow = "build/tdi_slice/$variant/views/tdi_slice_SS.lib", typical = "build/tdi_slice/$variant/views/tdi_slice_TT.lib", fast = "build/tdi_slice/$variant/views/tdi_slice_FF.lib" }
+report = "build/signoff/tdi_slice-$variant/report.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched in the layout"
+
+
+[[timing.port]]
+name = "samp*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "line_strobe"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+load_ff = 6
+
+[[timing.port]]
+name = "status_*"
+modes = ["func"]
+output_ns = [0.0, 0.3704]
+load_ff = 4
+
+[[timing.port]]
+name = "status_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2222]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2222]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+load_ff = 4
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_mode"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
