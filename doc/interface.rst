@@ -184,7 +184,7 @@ Line timing
 The timing generator pulses ``line_strobe`` for each sensor line, at least 8 and at most 64 ``clk_core`` cycles ahead of the line's first header beat, counted as the header beat's cycle less the strobe's cycle. The strobe may therefore come while the previous line's last sample beats are still arriving.
 
 * An accepted strobe makes a line start pending. The first header beat that comes 8 or more cycles after the strobe takes it: the header group starts an accepted line, and the pending start clears.
-* A strobe that comes while a line start is pending sets ``status_line_error`` and is ignored.
+* A strobe that comes while a line start is pending sets ``status_line_error`` and is ignored. A strobe in the same cycle as the header beat that takes the pending start is a new strobe.
 * A header group with no pending line start sets ``status_line_error``. Its line is dropped: its sample beats are not added and produce no pixels, as if the line had not been sent. Its packets are still decoded.
 * A header group that starts less than 8 cycles after a strobe is outside this contract, and its outcome is not specified.
 
@@ -287,7 +287,7 @@ Each slice's calibration is one 256x64 single-port RAM at the top. It is read on
 
 A sample beat in cycle m reads the word as written in cycles before m. Packets still queued at a core reset are lost. The pixel of a beat uses the calibration word that the beat read.
 
-The queue never holds more than three packets, so no packet is dropped. A packet is appended two cycles after its header beat, and every header beat is itself a free write cycle. The first two cycles of a header group therefore write up to two queued packets and append none, each later cycle of the group writes one packet before it appends one, and the packets of the group's last two beats are appended after it. A queue of n packets thus leaves a group with at most max(n, 3), and leftover packets are written in the next free cycles, in queue order.
+The queue never holds more than three packets, so no packet is dropped. A packet is appended two cycles after its header beat, and every header beat is itself a free write cycle, so only packets appended after the last free cycle before a run of sample beats have to wait. The packet model checks for every beat order that three places suffice and that two do not. Leftover packets are written in the next free cycles, in queue order.
 
 Status clear
 ~~~~~~~~~~~~

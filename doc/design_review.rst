@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing across levels and corners, clocks, power and the design's own hazards. Every fault below was shown with a failing case and fixed in the plan. Rows R1 to R21 come from the first round and S1 to S4 from a second reading.
+
+Bench runs are named by their ``+test`` value, model runs by their ``make model`` name, and cases by their file in ``tests/cases/``. A check marked planned is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Columns 10, 20, 30, 11: column 11 reads its word on the edge where column 10's update is written. Forwarding compared whole columns, found nothing and used the undefined read word. A cycle model of the plan gave 938 wrong pixels in 19,968.
+     - serious
+     - Forward whole 64-bit words. Every update in flight carries both halves, the key is column bits 8 to 1, and the youngest match replaces the read data.
+     - Bench orders (partner columns and one column 1 to 4 cycles apart, both orders) and random. Model runs port, port_half_key and port_half_write. Cases port_half_key.txt and port_half_write.txt.
+   * - R2
+     - Order 0, 256, 1, 257: the key left out column bit 8, so column 256 took column 0's pending word.
+     - serious
+     - The key is column bits 8 to 1, macro select included.
+     - Bench orders (0, 256, 1, 257 over a whole line). Model run port_no_macro_bit. Case port_no_macro_bit.txt.
+   * - R3
+     - A saturated L below K1 (one stage at 1023, the rest at 100) matched two merge rules, and an unsaturated L above K2 (every stage at 1000) matched none, with a blend weight above 1 that wrapped.
+     - serious
+     - The rules apply in a fixed order (saturated or L >= K2, then L <= K1, then the blend with its weight clamped to 0..1). K1 < K2 <= 28,644, G is U8.8, the linear value is 20 bits, and the dark offset comes off as L - 28D and S - 4D.
+     - Reference model self-test. Bench knees and random, whose sample levels cover every merge rule and compander segment.
+   * - R4
+     - A core reset alone cleared the write Gray pointer while the read side kept 5, so the link sent stale words with old start-of-line flags. A link reset alone cleared the read pointer while writes went on, which overran the FIFO and replayed old words.
+     - serious
+     - Either reset clears both sides of the FIFO, each through its own synchronizer. The write side drops words until the link side's release has crossed back and a line starts. The minimum reset length covers both synchronizers.
+     - Bench reset_core, reset_link and reset_both (mid-traffic with words in the FIFO, at the minimum length, at several clock phases, first access after release).
+   * - R5
+     - A knee packet reached slice 0 several cycles before slice 3 while the old line's last beats were still in the merge, so one pixel could use the old K1 with the new reciprocal and wrap to a bright value.
+     - serious
+     - Knee and curve packets write shadow registers, which become active for the first beat of the next line, in every slice from its own stream.
+     - Bench knees (a knee or curve packet in every header during traffic). Model runs packet, packet_decode_4, packet_decode_7, packet_decode_8 and packet_one_set.
+   * - R6
+     - The calibration macro has no write mask, so a one-column packet overwrote its partner. Under sustained traffic the only read-free cycle is the header beat, which the decoded write could not reach in time.
+     - serious
+     - Packets write whole column pairs and wait in a queue for a read-free cycle. The queue rule is stated in port cycles, and the packet model shows that three places hold every beat order, so nothing is dropped.
+     - Bench calibration (a packet in every header, groups of up to 64 header beats). Model runs packet and packet_queue_depth. Case packet_queue_depth.txt.
+   * - R7
+     - The slice was sized from synthesized area. 9,500 um2 at 52% left room for 8% growth, while this kit grows 20 to 40% to the routed layout, and revision B then reached 65 to 76%.
+     - serious
+     - Size from the routed area (1.3 times synthesis): a slice of about 190 x 178 um and a block of about 800 x 244 um. Revision B takes 4 um from the top band and 16 um from the slices and ends near 60%.
+     - Floorplan check (utilization) on the routed slice of both revisions. Die area goal added at RTL freeze.
+   * - R8
+     - The macros put 1.8 W/mm2 on the slices. With one source point a bump at a 50 um pitch the drop at the top came to about 3%, over a 2% share.
+     - serious
+     - Split the limit as 0.75% in the slices and 2.25% at the top. Bumps are source points along the M9 straps under 16 um pads at a 50 um pitch, with dense M8 and M9 straps.
+     - Sign-off ir at both levels. Early drop analysis on the first full grid (planned).
+   * - R9
+     - The lane rule kept 32 lanes up to 110,000 cells, beyond the nearest-size rule.
+     - minor
+     - Choose 32 or 16, whichever gives the slice nearer 65,000 cells. Only the sign-off capacity may take it below 16.
+     - Cell counts of the first synthesis, recorded in runs/ with the choice.
+   * - R10
+     - Early macro clocks keep only half their offset at FF, where the 50 ps macro hold is unchanged. A 40 to 60 ps offset at SS left -7 to +12 ps at FF.
+     - minor
+     - At least 40 ps of offset at FF, and one hold buffer a macro input kept in the area plan.
+     - Sign-off hold at FF on the routed slice. Hold buffer count in the run record.
+   * - R11
+     - The merge and compander need about eight stages, not five. The strobe lead referred to the header beat in one place and the sample beat in another, with no upper bound, and the four pixel buses reached the gather with different latencies.
+     - minor
+     - Merge at E6 to E13 with a stated latency. The index is taken at the first header beat after line_start, the lead is bounded at 64 cycles, and slice-to-gather latencies are equal.
+     - Every bench run checks each pixel word and its delivery deadline. Bench strobe (leads of 8 and 64 with 1, 3 and 8 header beats).
+   * - R12
+     - Sign-off adds power.macro_mw to the Liberty power, which with free-running clocks is 7.4 mW a 1R1W macro and 3.8 mW a 256x64. A slice would carry 266 mW of macro power instead of 54.
+     - serious
+     - Gate each macro clock per access (about 1.9 mW a macro) and set no power.macro_mw. Our own analysis with the required figures runs beside sign-off's, and any difference is listed.
+     - Sign-off power and ir on the workload's activity. Own drop analysis with 1.5 and 2.5 mW a macro (planned).
+   * - R13
+     - In revision B the top band is as tall as the calibration macros, which block M1 to M4. With whole header beats sent west, about 1,000 wires had to pass the westmost macro on M5 and M6.
+     - minor
+     - Only the 80-bit packet word goes north. Buses pass the macros on M5 and M6 or beside them, and their widths are stated.
+     - Global route of revision B's top without overflow (CI flow).
+   * - R14
+     - There was no clock budget between the levels. The top's mean arrival left out the slices' registers, which on this kit landed 85 ps after the top's, and the sample budget was not split between top and slice.
+     - serious
+     - Feed each slice's clock pin early by its insertion delay from views written one corner a session, without set_driving_cell. Each slice port's delay is the top's budget less the top's share.
+     - Flat timing of both levels at SS and FF in both modes (own script, planned).
+   * - R15
+     - Channels of 12 um between slices leave rows under 14 um, which get no taps, so any cell placed there breaks the tap rule.
+     - minor
+     - Those channels are routing channels with a placement blockage, and the plan names the channels that the 12 um bound governs.
+     - Sign-off placement (taps). Floorplan check (channels, keep-outs).
+   * - R16
+     - With two header beats and a 4-cycle broadcast, a strobe 5 cycles ahead of the first sample beat was legal, but the slice took the index at the first header beat and steered the whole line as t - 1. Line t - 32 came out twice, t - 31 never, and the beat count still read 512. A missing or doubled strobe did the same without notice.
+     - serious
+     - One contract: the lead over the first header beat is at least the broadcast latency plus one, at most one start is pending, and a header group without a start or a second strobe sets a sticky error with a stated outcome.
+     - Bench strobe (both lead bounds with several header beats, a missing strobe, two strobes in one line).
+   * - R17
+     - A line of 511 beats shifted every later output line by four pixels, and a line with one column twice and another missing passed the beat count.
+     - minor
+     - Every output line starts on a word boundary. The slice also checks that the column indices add up to 130,816, and drops beats between a reset release and the first header.
+     - Bench lines (short, long and duplicate-and-missing lines).
+   * - R18
+     - Shifting a 0 through scan flops in the reset path asserted the internal reset mid-shift, and chain flops on the calibration enables wrote random words. The return to functional mode was undefined.
+     - serious
+     - Under scan_mode the resets come from the pins and the macro enables are held off, with chains for each clock domain. The exit sequence is stated.
+     - Own scan shift simulation through every chain and four-state simulation of the mode exit (both planned). Floorplan check (scan chains).
+   * - R19
+     - The slices left reset 0 to 4 cycles apart, so a header beat in that window reached slice 0 and not slice 3.
+     - minor
+     - Equal reset pipeline depth to every slice and a stated release cycle for each unit. Knee and curve defaults after reset, and calibration kept across a core reset with its enables cleared synchronously.
+     - Bench reset_core (strobe and CAL header in the last ignored and the first taken cycle after release) and reset_both.
+   * - R20
+     - One decoder at the west end put every slice's header wires across the top band, and in revision B about 1,250 wires had to pass the westmost calibration macro.
+     - minor
+     - One decoder channel above each slice, one-beat packets that fit a 16-lane beat, shared registers written from slice 0 only, and a hardware set winning over a packet clear.
+     - Global route of revision B's top. Bench calibration, knees and lines (packets in every header position, a CONTROL packet in slice 1).
+   * - R21
+     - The reserved M7 pattern was counted from the block's west edge, but the chip places four copies. With a width that is not a multiple of the 12.288 um group, one abstract's reserved tracks cannot all fall on the chip's.
+     - minor
+     - The die width is a multiple of 12.288 um, and the integration notes place each copy on the chip's group grid.
+     - Floorplan check (outline width, reserved wires) on both revisions' final layouts.
+   * - S1
+     - A core reset asserted asynchronously can corrupt the calibration RAM. The queue pointers and the address and enable registers may capture a changing value in the cycle of the reset.
+     - serious
+     - Both reset edges are synchronized and every register is reset synchronously, so the RAM's inputs come only from registers that change on clock edges. A write in progress completes or does not start.
+     - Bench reset_core (reset lowered part way into a cycle in mid-traffic). Four-state reset simulation (planned).
+   * - S2
+     - A reset of one clock domain can send a corrupt word on the running link, because the pointers are cleared at different times and the output registers sample a changing empty flag.
+     - serious
+     - Synchronized resets, and pointers cleared only while both resets are low. The read side discards by stepping its Gray pointer one word a cycle, and the write side drops words until the link side reports that it runs with an empty FIFO.
+     - Bench reset_core, reset_link and reset_both (outputs must change only on clk_link edges). Sign-off clock-domain crossings.
+   * - S3
+     - The routing obstructions over the reserved M7 tracks can end up in the delivered abstract as OBS and close the tracks at chip level.
+     - serious
+     - Remove the reservation obstructions before the abstract is written.
+     - Check of both revisions' LEF abstracts for open reserved tracks from the south to the north edge (planned). Floorplan check (reserved obstructions) on the layout.
+   * - S4
+     - At 16 lanes the Liberty power falls to about 0.9 mW a 1R1W macro, under the required 1.5 mW, so a grid can pass sign-off's drop and still fail the requirement.
+     - serious
+     - Our own drop analysis runs at both levels with at least 1.5 mW a 1R1W macro and 2.5 mW a 256x64 macro, whatever sign-off's figure, and must pass.
+     - Own drop analysis in make signoff at both levels (planned).

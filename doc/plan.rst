@@ -1,0 +1,370 @@
+Plan of heather-tdi
+===================
+
+heather-tdi is the time-delay-integration combiner of the wafer-inspection sensor's logic die. It covers 2,048 of the chip's 8,192 columns. For every column and object line it sums 28 long-exposure and 4 short-exposure 10-bit samples, merges the two sums into one high-dynamic-range value and compands that value to a 12-bit pixel. The block is built on ASAP7 at 1.35 GHz as four identical hardened slices (``tdi_slice``, instances ``u_slice0`` to ``u_slice3``) under the top level ``heather_tdi``.
+
+Each slice owns 512 columns and 36 1R1W 128x64 macros. The top holds the packet decoder, the line timing, four 256x64 single-port calibration macros and the output gather onto the link clock. What is seen at the ports, the packet and register formats, the reset rules and the exact arithmetic are given in *Interface of heather-tdi*.
+
+Design
+------
+
+We take one sample beat per ``clk_core`` cycle and slice. At ``LANES = 32`` a beat carries all 32 stages of one column, so a line of 512 columns takes at least 513 cycles including its header beat (2.63 MHz line rate). At ``LANES = 16`` a beat carries half of a column's stages and a line takes twice as long. Synthesis first counts the slice at 32 lanes. We then keep 32 or 16, whichever brings the slice nearer 65,000 cells, and only the sign-off capacity of about 110,000 synthesized cells in one level may take it below 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core clock
+     - ``clk_core``, 740.7 ps (1.35 GHz), SS 0.63 V 100 C for setup, SS and FF for hold
+   * - link clock
+     - ``clk_link``, 1.0 ns, asynchronous to ``clk_core``
+   * - modes
+     - functional, and scan shift with both clocks at 100 MHz
+   * - macros
+     - 144 ``fakeregfile_128x64`` (36 a slice), 4 ``fakeram_256x64`` at the top
+   * - cells (plan estimate)
+     - 65,000 a slice, 30,000 at the top, 290,000 in all
+   * - output
+     - one 12-bit pixel a cycle from each slice, packed into 96-bit words on ``clk_link``
+
+Data flow
+---------
+
+The sensor interface abuts the south edge and drives the four slice buses in lockstep. Every line starts with a header group and then carries one sample beat per column in whatever order the sequencer programs. The timing generator on the west edge sends ``line_strobe`` ahead of the first header beat, and the slice takes the new line index at the first header beat after ``line_start``. The rules on strobe lead, dropped lines, beat counts and the first lines after reset are given in *Interface of heather-tdi*, sections Line timing and Beat count and column check.
+
+Object line n collects stage s during sensor line t = n + s. During sensor line t a beat therefore touches 32 object lines at once:
+
+* Stages 0 to 27 go to the long sums of lines t down to t - 27.
+* Stages 28 to 31 go to the short sums of lines t - 28 down to t - 31.
+* Stages 0 and 28 replace the stored sum, so no memory needs clearing.
+* Line t - 31 is complete after its stage 31 and is merged in the same beat.
+
+The long sums of lines t - 28 to t - 31 are kept until their short partner is complete. That puts 32 long lines in flight (28 accumulating, 4 waiting) and 4 short lines. A sum field is 16 bits: a saturation flag and a 15-bit sum, which holds 28 x 1023 = 28,644 without clamping.
+
+Lines and slots
+---------------
+
+Object line n lives in long slot n mod 32 and short slot n mod 4. A memory word holds four sums, two adjacent slots of two adjacent columns, so a word is named by column bits 8 to 1. Long port p (0 to 15) owns slots 2p and 2p+1 and two macros. Bank g (0 to 7) is ports 2g and 2g+1, four macros in one column of the floorplan. The short bank is built the same way from four more macros, with two ports for short slots 0-1 and 2-3.
+
+.. list-table:: Memory map of a sum port
+   :header-rows: 1
+
+   * - field
+     - source
+   * - macro of the port
+     - column bit 8
+   * - macro address
+     - column bits 7 to 1
+   * - half of the word
+     - column bit 0 (bits 31:0 for even columns, 63:32 for odd)
+   * - field in the half
+     - slot bit 0 (bits 15:0 for the even slot, 31:16 for the odd)
+   * - field format
+     - bit 15 saturation flag, bits 14:0 sum
+
+Stage s of a beat in line t reaches the port of slot (t - s) mod 32. Since each port owns two consecutive slots, a beat updates at most both slots of one column half on a port, and never needs two reads of one macro. At 32 lanes a beat makes one access on each of 15 long ports and on both short ports. The merge read of line t - 31 is one of the 15. It either falls on the word that stage 0 writes (same port, other slot) or on a port whose two slots are both waiting, where it is a read without an update.
+
+Slice pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - E0
+     - input register at the south edge
+   * - E1
+     - steering: rotate the lanes by t mod 32 so that stage s reaches the port of slot (t - s) mod 32, flag first visits and full-scale samples, request the calibration word from the top
+   * - E2
+     - read issue on every active port
+   * - E3
+     - read data registered beside the macro
+   * - E4
+     - forwarded add: select first visit, forwarded word or read data, 16-bit saturating add, flag OR
+   * - E5
+     - write issue of the whole current word, merge operands collected
+   * - E6 to E13
+     - merge and compander, pixel register at the north edge
+
+The pixel latency from beat to ``pix_*`` is fixed and given in *Interface of heather-tdi*, section Pixel stream.
+
+Forwarding
+~~~~~~~~~~
+
+A read issued at E2 misses every update whose write lands on or after its own read edge. With the write at E5 these are the three updates one, two and three cycles older than the read. The third one is written on the same edge as the read, and the macro returns an undefined word there (our macro model returns the complement of the stored word). Each port therefore keeps a forwarding table of three entries:
+
+* the E5 sum register, which holds the update one cycle older
+* the word written on the last edge
+* the word written on the edge before, which is the read's own edge
+
+The table is compared at E4 with the beat's word, column bits 8 to 1. The youngest matching entry replaces the read data as a whole 64-bit word. Every entry holds the complete word, both halves and both slots, and every write writes the whole word. A read without an update (the merge read on a waiting port) issues no write and enters no table entry, but its own read data is forwarded like any other.
+
+If a later timing fix moves the write to k cycles after the read issue (at most five), the table needs k entries, one for each edge from the read's own edge up to the write of the update just ahead of it. Two beats on one word in consecutive cycles meet in the E4 add loop, which runs from the sum register through the select, both adders and saturation back to the sum register in one cycle, 64 bits wide.
+
+Timing of the memory side
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro clock-to-output is 218 ps in its typical-only view, taken as 240 ps with a 10% derate. The macro clock pins are clocked at least 40 ps ahead of the surrounding registers at FF (about 80 ps at SS). That offset adds to the read path and to the hold margin of the macro inputs against their 50 ps hold time at every corner. The plan estimate leaves more than 200 ps of slack on both the read path and the E4 loop at SS, so the merge products and the cross-slice wires will likely limit the slice first. We keep one hold buffer for each macro input in the area plan (about 380 um2 a slice) until the layout shows that they are not needed.
+
+Merge and compander
+-------------------
+
+The merge takes the long sum L read back at E3, the short sum S completed by this beat's own stage-31 add, and the column's calibration word (gain ratio G, U8.8, and dark offset D). The dark offset comes off first as L - 28D and S - 4D, each clamped at zero. The rules then apply in this order:
+
+#. L saturated or L >= K2 gives S x G, or full scale where S is saturated too.
+#. L <= K1 gives L.
+#. Otherwise the value is a blend of L and S x G, weighted by (L - K1) x R and clamped to 0..1.
+
+R is the reciprocal of K2 - K1 and comes in by packet with the knees. The sequencer must keep K1 < K2 <= 28,644, and the rules give a defined result for any values. The linear value is 20 bits wide (4,092 x 256 fits) and is clamped there. The compander maps it to 12 bits over eight segments, each with a knee, a base and a slope. Every product takes at least two stages, which is why the merge and compander need E6 to E13.
+
+.. list-table:: Merge operands and registers
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - source
+   * - L, S
+     - flag and 15-bit sum
+     - sum ports
+   * - G
+     - U8.8
+     - calibration word
+   * - D
+     - 10 bits
+     - calibration word
+   * - K1, K2
+     - 15 bits
+     - KNEE packet
+   * - R
+     - U1.16
+     - KNEE packet
+   * - linear value
+     - 20 bits
+     - merge
+   * - X[i], B[i], M[i]
+     - 20 bits, 12 bits, U2.14
+     - CURVE packets
+
+The arithmetic, the packet fields and the defaults after reset are in *Interface of heather-tdi*, sections Merge and compander and Header packets.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - line timing
+     - Counts ``line_strobe`` and sends ``line_start`` and ``line_index`` (t mod 32) to all four slices with one fixed latency, at least one cycle shorter than the strobe's minimum lead.
+   * - packet decoder
+     - One channel above each slice. It decodes the slice's header packets and writes its calibration, knee and control registers. Registers shared by the block are written from slice 0's stream only.
+   * - calibration
+     - One ``fakeram_256x64`` above each slice, a column pair a word. One read for each sample beat, writes queued for cycles without a read.
+   * - output gather
+     - Takes the four pixel streams over paths of equal latency, packs two beats of four pixels into a 96-bit word and crosses to ``clk_link`` through an asynchronous FIFO of 16 words.
+   * - reset and scan
+     - The two reset synchronizers, the slice reset pipeline of equal depth to all four slices, and the scan chain stitching to the north-edge pins.
+
+Knee and curve packets write shadow registers. The shadow is copied to an active set for the first beat of the next line, and every beat carries the number of the set it uses down the merge pipeline, so no pixel mixes two sets. The packet model fixes the timing of that copy (see Models below).
+
+A calibration packet writes a whole column pair, because the macro has no write mask. The queue rule and its depth are in *Interface of heather-tdi*, section Calibration. Under sustained traffic the only read-free cycles are header beats, so every header beat must be usable as a write cycle.
+
+The link carries at most 0.675 G words/s against 1.0 G words/s, so the FIFO does not fill while ``clk_link`` runs. Each reset reaches both sides of the FIFO through a synchronizer in that side's domain, and the pointers are cleared only while both resets are low. A reset of one domain alone makes the read side discard by stepping its Gray pointer one word a cycle, and the write side drops words until the link side reports that it runs with an empty FIFO and a line starts. The link therefore always resumes at a start of line. Reset lengths and port behaviour during each reset are given in *Interface of heather-tdi*, section Resets.
+
+Models
+------
+
+The port pipeline and the packet path are model-checked with Rumur. ``make model`` builds and runs both, together with broken variants that must fail. It runs outside CI and needs the ``rumur`` package (``make model-deps``). The counterexamples of the port variants and of the queue depth are kept in ``tests/cases/`` as beat orders, one ``clk_core`` cycle a line, for the testbench's directed orders. A port case gives the column of a sample beat or ``-`` for a cycle without one. A packet case gives ``-``, ``S`` for a sample beat, or ``H`` and the packet of a header beat.
+
+Port model
+~~~~~~~~~~
+
+The port model is one long port of two macros with two words each and two columns a word, so its column bits stand for column bits 8, 1 and 0. Every cycle a beat may arrive on any column as an add, a first visit or a read without update. The model runs E2 to E5 cycle by cycle with the full forwarding table, a macro that returns the complement of the stored word for a read on the edge of a write to the same word, and no stall. A ghost copy applies the beats in arrival order. Every write must leave the word equal to the ghost word as of that beat, and every merge operand must equal the ghost sum. Since the writes carry the ghost state of their own beat, this also checks that updates land in arrival order. The pipeline never stalls and every state can take an idle or a beat cycle, so deadlock freedom is trivial here, and Rumur's deadlock check passes.
+
+The model leaves out the following:
+
+* E0 and E1, which only delay the beat.
+* The second slot of a half, because an access updates both slots of one half together.
+* Sum values. A sum is one bit wide and adds wrap, so that any lost or doubled update shows. Saturation and the flag are left to the testbench.
+* Data of words other than macro 0 word 0. Beats on them carry only their column, and since the words are symmetric that word stands for all of them.
+* The short bank, 16-lane beats and resets.
+
+Packet model
+~~~~~~~~~~~~
+
+The packet model runs one slice in port cycles. Every cycle may be idle, a sample beat, or a header beat with a NOP, CAL (one of two column pairs) or KNEE packet, and the first header beat of a group may start an accepted line when the last accepted start is at least 8 cycles back. It holds the calibration queue with the interface's port-cycle rule and a queue of four places, so that an overrun shows, the calibration RAM, the knee packet path with its shadow register, two active sets and the merge reads at E6 and E13. It checks these properties:
+
+* The queue never holds more than three packets, so no packet is lost.
+* A calibration word with no packet left in flight holds the last packet for it. Writes therefore land in queue order, and a later read sees them.
+* The active set copied for a line holds exactly the knee packets of the header beats before that line's first header beat.
+* No merge reads an active set before its copy or after the next copy into it.
+* The queue can always drain (a Rumur liveness property), and no state is stuck.
+
+The model leaves out the calibration RAM's three-cycle request latency (the rule is stated in port cycles), CONTROL packets and status bits, core reset, and the merge stages between E6 and E13. KNEE stands for both knee and curve packets, since one copy takes the whole shadow.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change from the plan
+     - states
+     - result
+   * - ``port``
+     - none
+     - 183,440
+     - no error, 2 s
+   * - ``port_half_key``
+     - key on the whole column
+     - 9,000
+     - fails on columns 0, 1 in consecutive cycles (R1)
+   * - ``port_half_write``
+     - key on the whole column, half-word writes
+     - 38,400
+     - fails on columns 0, 1 three cycles apart (R1)
+   * - ``port_no_macro_bit``
+     - key without column bit 8
+     - 1,800
+     - fails on columns 0, 256 (R2)
+   * - ``port_one_table_entry``
+     - no entry for the read's own edge
+     - 38,100
+     - fails on column 0 twice, three cycles apart
+   * - ``packet``
+     - none
+     - 8,501,768
+     - no error, about 170 s
+   * - ``packet_queue_depth``
+     - queue of two
+     - 1,730
+     - fails on three CAL header beats followed by two sample beats
+   * - ``packet_decode_4``
+     - packet path of 4 cycles
+     - 36,128
+     - fails, a copy replaces the set that the last line still reads
+   * - ``packet_decode_6``
+     - packet path of 6 cycles
+     - 481,460
+     - no error
+   * - ``packet_decode_7``
+     - packet path of 7 cycles
+     - 837,124
+     - no error
+   * - ``packet_decode_8``
+     - packet path of 8 cycles
+     - 6
+     - fails, the first beat of a line reads its set before the copy
+   * - ``packet_one_set``
+     - one active set
+     - 5,980
+     - fails, a copy replaces the set that the last line still reads
+
+``port`` and ``packet`` run on two threads. The variants run on one, so that their traces are the shortest, and the knee variants leave out CAL packets to stay small.
+
+Rules fixed by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The forwarding table has one entry for each edge from the read's own edge up to the write of the update one cycle older, three entries with the write at E5. The youngest match wins.
+* The forwarding key is column bits 8 to 1, the match replaces the whole word, and every write is a whole word. Half-word write enables do not save a key on the column half, because the read on the edge of the partner's write still returns a wrong word for its own half.
+* A read without update enters no forwarding entry and takes forwarded data like any other read.
+* A calibration queue of three places is enough for every beat order and two are not.
+* The line-start copy of the knee shadow runs in beat order with the knee packets. The first header beat of an accepted line passes down the same path as the packets and takes the copy when it leaves that path, before its own packet writes the shadow.
+* Two active sets are needed, selected by the line number, and each beat carries its set number to the compander.
+* With reads at E6 and E13 and accepted line starts at least 8 cycles apart, a knee packet whose header beat is at E0 in cycle m must reach the shadow register in cycle m + 5, m + 6 or m + 7. The copy for a line's first header beat reaches the active set at the same point of the same path.
+
+Floorplan
+---------
+
+The block is about 3.3:1. The four slices stand in a row along the south edge, above a thin strip that holds the top's input buffers. The top band along the north edge holds the calibration macros, each above its slice in R0 or MY with its pin edge towards the slice's calibration pins, a decoder channel above each slice, the line timing at the west end next to ``line_strobe`` and the output gather at the east end next to the pixel stream.
+
+The channels between the slices, and between the slice row and the top band, are at most 12 um wide. They are routing channels with a placement blockage, because rows that narrow get no taps. The buses along the top band (calibration write, line timing, configuration and pixels) run east-west on M4 and M6 under the thinned M7 and are registered at least every 200 um. The calibration macros block M1 to M4 over their footprint, so the buses pass them on M5 and M6 or beside them. A slice sends only the 80-bit packet word of each header beat north to its own decoder channel, so header wires stay within the slice's width.
+
+Inside a slice the 36 macros stand in nine columns of four, one bank a column, with the short bank in the middle. The macro pins are all on one edge, so neighbouring columns face each other (R0 and MY) across a shared logic channel that holds both banks' ports and forwarding. Steering and the input registers fill a band along the south edge. The merge, compander, calibration and header logic fill a band along the north edge.
+
+Derived sizes
+~~~~~~~~~~~~~
+
+Utilization is standard-cell area (taps and buffers included, fill and decap not) over core area less macro area, measured on the routed slice.
+
+* A macro is 8.36 x 33.6 um = 280.9 um2, so 36 macros take 10,112 um2 a slice.
+* The plan estimate of synthesized cells is 9,500 um2 a slice. Scan, clock tree, repair and hold buffers grow that by about 1.3 times to 12,350 um2 routed.
+* At 52% the slice needs 12,350 / 0.52 = 23,750 um2 beside its macros, 33,860 um2 in all. We take about 190 x 178 um.
+* Nine columns of macros take 75.2 um of the width and four macros 134.4 um of the height. That leaves about 115 um for the logic channels and about 44 um for the south and north bands.
+* Four slices and three 12 um channels take 796 um. The die width must be a multiple of 12.288 um, so we take 65 groups (798.72 um) and go to 66 groups (811.008 um) if the trial layout widens the slices.
+* The height is about 244 um: the slice, a 12 um channel, the top band of 42 um macros with about 4 um of spare bus height, and the input strip.
+
+The outline is set from the trial layout's measured growth, and the floorplan scripts take the outline and the revision as inputs.
+
+Revision B
+~~~~~~~~~~
+
+Revision B keeps the width and every south, east and west pin and gives up the northern 8% of the height, 0.08 x 244 = 19.5 um. The top band cannot shrink below its 42 um macros, so it gives its 4 um of spare height first and the slices give the other 15.5 um (about 16 um).
+
+* A slice of 190 x 162 um has 30,780 - 10,112 = 20,670 um2 beside its macros.
+* At 12,350 um2 of cells that is 59.8% utilization, under the 64% allowed.
+* The 64% bound allows 0.64 x 20,670 = 13,230 um2, so revision B fails if the routed cells grow by more than 1.39 times their synthesized area.
+* The south and north bands of the slice shrink from about 44 um to about 28 um together.
+
+Clocking
+--------
+
+``clk_core`` enters at the west edge and ``clk_link`` at the east edge. Each slice is a hardened block with its own clock tree. The top feeds each slice's clock pin early by the slice's insertion delay, taken from the slice's timing views for each corner. Each slice port's delay in the slice constraints is the top's budget less the top's share, so the two levels add up, and flat timing of the whole hierarchy confirms the split. The macro clock pins are clocked early as given under Timing of the memory side. Clock gates, synchronizers and macros sit behind wrappers. Under ``scan_mode`` the internal resets come from the reset pins and every macro enable is held off, and each clock domain has its own chains (*Interface of heather-tdi*, section Scan).
+
+Timing budget
+~~~~~~~~~~~~~
+
+At 740.7 ps, 5% OCV leaves 703.7 ps and 22 ps of setup uncertainty leaves 681.7 ps, so a register-to-register path has about 680 ps less the capture register's setup time. ``clk_link`` at 1.0 ns keeps 950 ps after OCV and 920 ps after its 30 ps uncertainty. Hold is checked at SS and FF with 8 ps of uncertainty. Cross-width buses have a fixed pipeline latency and no multicycle paths. At most 32% of the cells may be SLVT.
+
+.. list-table:: Port budgets, functional mode
+   :header-rows: 1
+
+   * - port
+     - outside
+     - inside
+     - path inside
+   * - ``samp<k>_*``
+     - 300 ps input
+     - 380 ps
+     - pin, top buffer, slice input register (E0)
+   * - ``line_strobe``
+     - 410 ps input
+     - 270 ps
+     - pin, buffer, first register of the line timing
+   * - ``pix_valid``, ``pix_sol``, ``pix_data``
+     - 450 ps output
+     - 470 ps
+     - ``clk_link`` pin, output register, buffer, pin
+
+The slice's share of the sample budget is what is left of the 380 ps after the top's buffer and wire to the slice pin, and the slice constraints carry it as an input delay.
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - supply
+   * - ``tdi_slice``
+     - M1 to M6
+     - pins on M6
+   * - ``heather_tdi``
+     - M1 to M7, a third of the M7 tracks reserved
+     - M8 and M9 straps
+
+The chip routes from the sensor interface to the detection pipeline over the block on M7. In every group of 192 M7 tracks counted from the west edge of the die, the first 64 are reserved. At the 64 nm M7 pitch a group is 12.288 um, which is why the die width is a multiple of it, and the integration notes place every copy of the block on the chip's 12.288 um group grid. The top's flow places routing obstructions over the reserved tracks, and its M7 power straps stay between them. The obstructions are taken out again before the abstract is written, so that the abstract leaves the tracks open, and a project check reads every block wire of the final layout against the tracks in both revisions.
+
+Static IR drop is limited to 3% per rail, split as 0.75% inside the slices and 2.25% in the top's grid, because the drops of the two levels add. The requirements assume 1.5 mW for each 1R1W macro and 2.5 mW for each 256x64 macro. Sign-off takes a macro's power from its Liberty at the workload's activity (1.345 pJ an edge on each of its read and write clocks) and adds any ``power.macro_mw`` on top. We gate each macro clock per access, which gives about 1.9 mW a macro at 32 lanes, and set no ``power.macro_mw``. The macros alone then put 1.6 to 2.0 W/mm2 on a slice (1.5 to 1.9 mW a macro over 190 x 178 um), so the top's M8 and M9 straps are dense and wide. The chip feeds each rail from 16 um bump pads at a 50 um pitch, modelled as source points along the M9 straps under each pad.
+
+At 16 lanes the Liberty power falls to about 0.9 mW a macro, below the requirement's figure. Our own drop analysis therefore runs at both levels with at least 1.5 mW for each 1R1W macro and 2.5 mW for each 256x64 macro, and it must pass whatever sign-off's own drop shows. An early drop analysis on the floorplan's grid confirms the split before routing.
+
+Verification
+------------
+
+A Python reference model and this plan come before the RTL. The self-checking testbench drives the top with random and directed readout orders and checks every pixel word against the model computed in the bench. Its sustained run prints ``FIGURE line_cycles N`` and gives the activity for power. The directed cases come from the design review and from the model counterexamples in ``tests/cases/``. The project's own scripts cover what sign-off does not measure: the scan shift through every chain, a four-state reset simulation, flat timing of the hierarchy at SS and FF, utilization, channels, SLVT share, pin positions between revisions and the reserved M7 tracks.
