@@ -19,9 +19,11 @@ package tdi_pkg;
   // MEMORY MAP
   localparam int LONG_PORTS  = 16;
   localparam int SHORT_PORTS = 2;
+  localparam int SUM_PORTS   = LONG_PORTS + SHORT_PORTS;
   localparam int SUM_BITS    = 15;
   localparam int FIELD_BITS  = 16;              // saturation flag and sum
   localparam int WORD_BITS   = 64;
+  localparam int HALF_BITS   = 32;              // column bit 0 picks the half, slot bit 0 the field
   localparam int RF_ADDR_BITS = 7;
 
   // HEADER PACKETS
