@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+import itertools
+import random
+import sys
+
+# SIZES
+STAGES = 32
+LONG_STAGES = 28
+COLUMNS = 512
+FULL_SCALE = 1023
+SUM_MAX = 32767
+LINEAR_MAX = 1048575
+PIXEL_MAX = 4095
+QUEUE_DEPTH = 3
+
+DEFAULT_KNEES = (20000, 28000, 8)
+DEFAULT_X = (0, 2048, 8192, 32768, 131072, 262144, 524288, 786432)
+DEFAULT_B = (0, 1024, 1536, 2048, 2560, 3072, 3584, 3840)
+DEFAULT_M = (8192, 1365, 341, 85, 64, 32, 16, 15)
+
+
+# SUMS
+
+def add_sample(field, sample, first):
+    """Return the 16-bit field after one stage sample: flag in bit 15, sum in bits 14..0."""
+    saturated = sample == FULL_SCALE
+    if first:
+        return (int(saturated) << 15) | sample
+    flag = (field >> 15) | int(saturated)
+    total = min((field & 0x7FFF) + sample, SUM_MAX)
+    return (flag << 15) | total
+
+
+def long_slot(line_index, stage):
+    return (line_index - stage) % 32
+
+
+def short_slot(line_index, stage):
+    return (line_index - stage) % 4
+
+
+# MERGE AND COMPANDER
+
+def merge(long_field, short_field, gain, dark, k1, k2, recip):
+    long_flag = long_field >> 15
+    short_flag = short_field >> 15
+    long_dark = max((long_field & 0x7FFF) - 28 * dark, 0)
+    short_dark = max((short_field & 0x7FFF) - 4 * dark, 0)
+    if short_flag:
+        short_gained = LINEAR_MAX
+    else:
+        short_gained = min((short_dark * gain) >> 8, LINEAR_MAX)
+    if long_flag or long_dark >= k2:
+        return short_gained
+    if long_dark <= k1:
+        return long_dark
+    weight = min((long_dark - k1) * recip, 65536)
+    blend = (long_dark * (65536 - weight) + short_gained * weight) >> 16
+    return min(blend, LINEAR_MAX)
+
+
+def compand(linear, knee_x, base, slope):
+    segment = 0
+    for i in range(1, 8):
+        if linear >= knee_x[i]:
+            segment = i
+    delta = max(linear - knee_x[segment], 0)
+    return min(base[segment] + ((delta * slope[segment]) >> 14), PIXEL_MAX)
+
+
+def pixel(long_field, short_field, cal_half, knees, curve):
+    gain = cal_half & 0xFFFF
+    dark = (cal_half >> 16) & 0x3FF
+    linear = merge(long_field, short_field, gain, dark, *knees)
+    return compand(linear, *curve)
+
+
+# SLICE
+
+class Slice:
+    """Sums of one slice, line by line, with pixels for accepted lines a >= 31."""
+
+    def __init__(self):
+        self.long = [[None] * 32 for _ in range(COLUMNS)]
+        self.short = [[None] * 4 for _ in range(COLUMNS)]
+        self.calibration = [0] * 256
+        self.knees = DEFAULT_KNEES
+        self.curve = (DEFAULT_X, DEFAULT_B, DEFAULT_M)
+        self.accepted = 0
+
+    def run_line(self, beats):
+        """beats: list of (column, samples[32]). Returns the line's pixels, None where unknown."""
+        line_index = self.accepted % 32
+        pixels = []
+        for column, samples in beats:
+            for stage, sample in enumerate(samples):
+                if stage < LONG_STAGES:
+                    slots = self.long[column]
+                    slot = long_slot(line_index, stage)
+                    first = stage == 0
+                else:
+                    slots = self.short[column]
+                    slot = short_slot(line_index, stage)
+                    first = stage == LONG_STAGES
+                if first:
+                    slots[slot] = add_sample(0, sample, True)
+                elif slots[slot] is not None:
+                    slots[slot] = add_sample(slots[slot], sample, False)
+            if self.accepted < 31:
+                continue
+            long_field = self.long[column][(line_index + 1) % 32]
+            short_field = self.short[column][(line_index - 31) % 4]
+            if long_field is None or short_field is None:
+                pixels.append(None)
+                continue
+            word = self.calibration[column >> 1]
+            cal_half = (word >> (32 * (column & 1))) & 0xFFFFFFFF
+            pixels.append(pixel(long_field, short_field, cal_half, self.knees, self.curve))
+        self.accepted += 1
+        return pixels
+
+
+# CALIBRATION QUEUE
+
+def queue_trace(cycles):
+    """cycles: string of 'S' (sample beat), 'C' (header beat with CAL), 'H' (other header), '.' (idle).
+    Returns the queue depth after each cycle and the number of dropped packets."""
+    queue = 0
+    depths = []
+    dropped = 0
+    for m, kind in enumerate(cycles):
+        if kind != "S" and queue > 0:
+            queue -= 1
+        if m >= 2 and cycles[m - 2] == "C":
+            if queue == QUEUE_DEPTH:
+                dropped += 1
+            else:
+                queue += 1
+        depths.append(queue)
+    return depths, dropped
+
+
+# SELF-TEST
+
+def reference_sum(samples_by_line, column, object_line):
+    """Long and short fields of one object line, added stage by stage in line order."""
+    long_field = None
+    short_field = None
+    for stage in range(STAGES):
+        sample = samples_by_line[object_line + stage][column][stage]
+        if stage == 0:
+            long_field = add_sample(0, sample, True)
+        elif stage < LONG_STAGES:
+            long_field = add_sample(long_field, sample, False)
+        elif stage == LONG_STAGES:
+            short_field = add_sample(0, sample, True)
+        else:
+            short_field = add_sample(short_field, sample, False)
+    return long_field, short_field
+
+
+def check_orders(generator):
+    lines = 40
+    columns = 16
+    samples = [[[generator.randrange(1024) for _ in range(STAGES)] for _ in range(COLUMNS)]
+               for _ in range(lines)]
+    model = Slice()
+    model.calibration = [generator.getrandbits(64) for _ in range(256)]
+    for line in range(lines):
+        order = list(range(columns))
+        generator.shuffle(order)
+        pixels = model.run_line([(column, samples[line][column]) for column in order])
+        if line < 31:
+            assert pixels == []
+            continue
+        for column, value in zip(order, pixels):
+            long_field, short_field = reference_sum(samples, column, line - 31)
+            word = model.calibration[column >> 1]
+            cal_half = (word >> (32 * (column & 1))) & 0xFFFFFFFF
+            expected = pixel(long_field, short_field, cal_half, model.knees, model.curve)
+            assert value == expected, (line, column, value, expected)
+
+
+def check_merge_cases():
+    knees = DEFAULT_KNEES
+    gain = 0x0800
+    # saturated long sum below K1 takes the short sum times the gain
+    long_field = add_sample(0, 1023, True)
+    for _ in range(27):
+        long_field = add_sample(long_field, 100, False)
+    short_field = (400 * 4)
+    assert merge(long_field, short_field, gain, 0, *knees) == 1600 * 8
+    # unsaturated long sum at K2 takes the short sum
+    long_field = 28000
+    assert merge(long_field, short_field, gain, 0, *knees) == 1600 * 8
+    # blend region with the default reciprocal
+    weight = (27999 - 20000) * 8
+    assert merge(27999, short_field, gain, 0, *knees) == (27999 * (65536 - weight) + 12800 * weight) >> 16
+    # a reciprocal that overshoots is clamped to a weight of one
+    assert merge(27999, short_field, gain, 0, 20000, 28000, 65536) == 12800
+    # at K1 the long sum passes
+    assert merge(20000, short_field, gain, 0, *knees) == 20000
+    # dark offset clamps at zero
+    assert merge(100, 10, gain, 1023, *knees) == 0
+    # saturated short sum goes to full scale
+    assert merge(1 << 15, (1 << 15) | 5, gain, 0, *knees) == LINEAR_MAX
+    # compander end points with the default curve
+    curve = (DEFAULT_X, DEFAULT_B, DEFAULT_M)
+    assert compand(0, *curve) == 0
+    assert compand(2047, *curve) == 1023
+    assert compand(LINEAR_MAX, *curve) == min(3840 + (((LINEAR_MAX - 786432) * 15) >> 14), 4095)
+    segments = {max(i for i in range(8) if i == 0 or lin >= DEFAULT_X[i])
+                for lin in (0, 3000, 9000, 40000, 140000, 300000, 600000, 900000)}
+    assert segments == set(range(8))
+
+
+def check_queue():
+    # Every header beat is a cycle without a read, so a burst of CAL packets drains as it arrives.
+    worst = 0
+    for length in range(1, 9):
+        for pattern in itertools.product("SCH.", repeat=length):
+            depths, dropped = queue_trace("".join(pattern) + "SSSS")
+            worst = max(worst, max(depths))
+            assert dropped == 0
+    assert worst == 3, worst
+
+
+# BENCH VECTORS
+
+def bench_vectors(count=24):
+    """Merge and compander cases for the testbench's own check of its model, as SystemVerilog rows."""
+    generator = random.Random(7)
+    curve = (DEFAULT_X, DEFAULT_B, DEFAULT_M)
+    rows = []
+    cases = [
+        (add_sample(0, 1023, True) + 2700, 1600, 0x0800, DEFAULT_KNEES),
+        (28000, 1600, 0x0800, DEFAULT_KNEES),
+        (27999, 1600, 0x0800, DEFAULT_KNEES),
+        (20000, 1600, 0x0800, DEFAULT_KNEES),
+        (20001, 1600, 0x0800, DEFAULT_KNEES),
+        (28644, (1 << 15) | 4092, 0xFFFF, DEFAULT_KNEES),
+    ]
+    while len(cases) < count:
+        long_field = int(generator.random() < 0.125) << 15 | generator.randrange(28645)
+        short_field = int(generator.random() < 0.125) << 15 | generator.randrange(4093)
+        cal_half = generator.getrandbits(6) << 26 | generator.randrange(41) << 16 | generator.getrandbits(16)
+        k1 = generator.randrange(1000, 26000)
+        k2 = generator.randrange(k1 + 200, 28645)
+        knees = (k1, k2, 65536 // (k2 - k1))
+        if len(cases) % 4 == 3:
+            knees = (generator.randrange(1 << 15), generator.randrange(1 << 15), generator.randrange(1 << 17))
+        cases.append((long_field, short_field, cal_half, knees))
+    for long_field, short_field, cal_half, knees in cases:
+        value = pixel(long_field, short_field, cal_half, knees, curve)
+        rows.append(f"    '{{16'h{long_field:04x}, 16'h{short_field:04x}, 32'h{cal_half:08x}, "
+                    f"15'd{knees[0]}, 15'd{knees[1]}, 17'd{knees[2]}, 12'd{value}}}")
+    return ",\n".join(rows)
+
+
+def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "vectors":
+        print(bench_vectors())
+        return
+    generator = random.Random(int(sys.argv[1]) if len(sys.argv) > 1 else 1)
+    check_merge_cases()
+    check_orders(generator)
+    check_queue()
+    print("model self-test passed: merge cases, random orders, calibration queue depth at most 3")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,1670 @@
+module heather_tdi_tb;
+  import tdi_pkg::*;
+  import tdi_bench_pkg::*;
+
+  localparam int DATA_BITS   = SAMPLE_BITS * LANES;
+  localparam int STATUS_LAG  = 32;          // core cycles allowed for a status event to show
+  localparam int MAX_ERRORS  = 20;
+
+  // CLOCKS
+  logic    clk_core;
+  logic    clk_link;
+  realtime core_period;
+  realtime link_period;
+  bit      link_running;
+
+  // DUT PORTS
+  logic                      rst_core_n;
+  logic                      rst_link_n;
+  logic [3:0]                samp_valid;
+  logic [3:0]                samp_hdr;
+  logic [3:0]                samp_block;
+  logic [3:0][8:0]           samp_column;
+  logic [3:0][DATA_BITS-1:0] samp_data;
+  logic                      line_strobe;
+  logic                      pix_valid;
+  logic                      pix_sol;
+  logic [95:0]               pix_data;
+  logic                      status_line_error;
+  logic                      status_count_error;
+  logic                      status_fifo_overflow;
+  logic                      scan_en;
+  logic                      scan_mode;
+  logic [SCAN_CHAINS-1:0]    scan_in;
+  logic [SCAN_CHAINS-1:0]    scan_out;
+
+  heather_tdi dut (
+    .clk_core             (clk_core),
+    .clk_link             (clk_link),
+    .rst_core_n           (rst_core_n),
+    .rst_link_n           (rst_link_n),
+    .samp0_valid          (samp_valid[0]),
+    .samp0_hdr            (samp_hdr[0]),
+    .samp0_block          (samp_block[0]),
+    .samp0_column         (samp_column[0]),
+    .samp0_data           (samp_data[0]),
+    .samp1_valid          (samp_valid[1]),
+    .samp1_hdr            (samp_hdr[1]),
+    .samp1_block          (samp_block[1]),
+    .samp1_column         (samp_column[1]),
+    .samp1_data           (samp_data[1]),
+    .samp2_valid          (samp_valid[2]),
+    .samp2_hdr            (samp_hdr[2]),
+    .samp2_block          (samp_block[2]),
+    .samp2_column         (samp_column[2]),
+    .samp2_data           (samp_data[2]),
+    .samp3_valid          (samp_valid[3]),
+    .samp3_hdr            (samp_hdr[3]),
+    .samp3_block          (samp_block[3]),
+    .samp3_column         (samp_column[3]),
+    .samp3_data           (samp_data[3]),
+    .line_strobe          (line_strobe),
+    .pix_valid            (pix_valid),
+    .pix_sol              (pix_sol),
+    .pix_data             (pix_data),
+    .status_line_error    (status_line_error),
+    .status_count_error   (status_count_error),
+    .status_fifo_overflow (status_fifo_overflow),
+    .scan_en              (scan_en),
+    .scan_mode            (scan_mode),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out)
+  );
+
+  // RUN STATE
+  string   test_name;
+  int      seed;
+  int      error_count;
+  longint  pixels_checked;
+  longint  words_checked;
+  longint  min_pixels;
+
+  function automatic longint now_ps();
+    return longint'($realtime / 1ps);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom % unsigned'(high - low + 1));
+  endfunction
+
+  task automatic fail(string message);
+    error_count++;
+    $display("BENCH ERROR %s cycle %0d time %0d ps: %s", test_name, core_cycle, now_ps(), message);
+    if (error_count >= MAX_ERRORS) begin
+      $display("pixels checked %0d, words checked %0d", pixels_checked, words_checked);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // CLOCK GENERATION
+  initial begin
+    clk_core = 1'b0;
+    wait (core_period > 0.0);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_link = 1'b0;
+    wait (link_period > 0.0);
+    forever begin
+      #(link_period / 2.0);
+      clk_link = link_running ? ~clk_link : 1'b0;
+    end
+  end
+
+  // STIMULUS SCHEDULE
+
+  typedef struct packed {
+    logic                      strobe;
+    logic                      valid;
+    logic                      hdr;
+    logic                      block;
+    logic [8:0]                column;
+    logic [3:0][DATA_BITS-1:0] data;
+  } beat_t;
+
+  beat_t schedule[$];
+  beat_t driven_beat;
+
+  // Line plan, filled by the tests before send_line
+  int          plan_headers;
+  int          plan_lead;                 // strobe lead over the first header beat, 0 for none
+  int          plan_extra_strobe;         // second strobe relative to the first header beat, 0 for none
+  int          plan_gap_percent;          // chance of idle cycles after a sample beat
+  int          plan_packet_mode;
+  int          plan_forced_count;
+  logic [79:0] plan_forced [4][4];
+  int          order_column[$];
+  int          order_block[$];
+
+  // Generator's own view of calibration and knees, to aim samples at the knees
+  logic [63:0] gen_cal [4][256];
+  knee_set_t   gen_knees [4];
+  int          gen_line;
+  int          cal_pointer [4];
+  int          data_mode;
+
+  localparam int PACKETS_CAL    = 1;        // rewrite the next pair with a new value
+  localparam int PACKETS_MIXED  = 2;        // CAL, KNEE, CURVE, NOP and foreign CONTROL
+  localparam int PACKETS_KNEES  = 3;        // new knee set, then a curve segment in each later beat
+  localparam int PACKETS_LOAD   = 4;        // pairs from load_base on, with the generator's values
+  int          load_base;
+
+  function automatic logic [63:0] random_cal_half_pair();
+    logic [31:0] half [2];
+    for (int h = 0; h < 2; h++) begin
+      int unsigned shift;
+      logic [31:0] gain;
+      logic [9:0]  dark;
+      shift = $urandom % 9;
+      gain = (32'h80 + ($urandom & 32'h7F)) << shift;
+      if (gain > 32'hFFFF)
+        gain = 32'hFFFF;
+      if ($urandom % 16 == 0)
+        dark = 10'($urandom);
+      else
+        dark = 10'($urandom % 32);
+      half[h] = {6'($urandom), dark, gain[15:0]};
+    end
+    return {half[1], half[0]};
+  endfunction
+
+  function automatic knee_set_t random_knees();
+    knee_set_t knees;
+    int k1;
+    int k2;
+    k1 = random_range(1000, 26000);
+    k2 = random_range(k1 + 200, 28644);
+    knees.k1 = 15'(k1);
+    knees.k2 = 15'(k2);
+    knees.recip = 17'(65536 / (k2 - k1) + random_range(-1, 1));
+    if ($urandom % 8 == 0) begin
+      knees.k1 = 15'($urandom);
+      knees.k2 = 15'($urandom);
+      knees.recip = 17'($urandom);
+    end
+    return knees;
+  endfunction
+
+  function automatic logic [79:0] random_curve_packet();
+    int segment;
+    logic [19:0] x;
+    curve_t defaults;
+    defaults = default_curve();
+    segment = random_range(0, 7);
+    x = defaults.x[segment] + 20'(random_range(-1000, 1000));
+    if (segment == 0)
+      x = 20'd0;
+    if ($urandom % 8 == 0)
+      x = 20'($urandom);
+    return curve_packet(segment, x, 12'($urandom), 16'($urandom % 16384));
+  endfunction
+
+  function automatic logic [79:0] make_packet(int slice, int header);
+    int choice;
+    if (header < plan_forced_count)
+      return plan_forced[slice][header];
+    case (plan_packet_mode)
+      PACKETS_CAL: begin
+        int pair;
+        pair = cal_pointer[slice];
+        cal_pointer[slice] = (pair + 37) % 256;
+        gen_cal[slice][pair] = random_cal_half_pair();
+        return cal_packet(pair, gen_cal[slice][pair]);
+      end
+      PACKETS_MIXED: begin
+        choice = random_range(0, 15);
+        if (choice < 8) begin
+          int pair;
+          pair = random_range(0, 255);
+          gen_cal[slice][pair] = random_cal_half_pair();
+          return cal_packet(pair, gen_cal[slice][pair]);
+        end
+        if (choice < 10) begin
+          gen_knees[slice] = random_knees();
+          return knee_packet(gen_knees[slice]);
+        end
+        if (choice < 12)
+          return random_curve_packet();
+        if (choice == 12 && slice != 0)
+          return control_packet(4'hF);
+        if (choice == 13)
+          return {4'(5 + $urandom % 11), 76'($urandom)};
+        return {4'd0, 76'($urandom)};
+      end
+      PACKETS_LOAD:
+        return cal_packet(load_base + header, gen_cal[slice][load_base + header]);
+      PACKETS_KNEES: begin
+        if (header > 0)
+          return random_curve_packet();
+        gen_knees[slice] = random_knees();
+        return knee_packet(gen_knees[slice]);
+      end
+      default:
+        return nop_packet();
+    endcase
+  endfunction
+
+  // Samples of one object line follow a level chosen per column, so that long and short
+  // sums cover every merge rule and compander segment.
+  function automatic logic [9:0] sample_value(int slice, int column, int stage);
+    int unsigned object_line;
+    int unsigned category;
+    int unsigned level;
+    int unsigned noise;
+    int value;
+    logic [31:0] calibration;
+    int dark;
+    int target;
+    object_line = unsigned'(gen_line - stage) & 32'hFFFF;
+    category = mix(object_line, column, slice, seed) % 32;
+    level = mix(object_line, column, slice, seed + 1);
+    noise = mix(object_line, column, slice * 32 + stage, seed + 2);
+    if (data_mode == 1 && category < 16)
+      category = 16 + category;
+    if (category < 8)
+      value = int'(level % 64);
+    else if (category < 16)
+      value = 64 + int'(level % 640);
+    else if (category < 20)
+      value = 700 + int'(level % 322);
+    else if (category < 24) begin
+      if (stage == 3)
+        return 10'd1023;
+      value = 800 + int'(level % 200);
+    end
+    else if (category < 26)
+      return 10'd1023;
+    else if (category == 26)
+      return (stage == 5) ? 10'd1023 : 10'd100;
+    else if (category == 27)
+      return 10'd1000;
+    else begin
+      if (stage >= LONG_STAGES)
+        return 10'(level % 1023);
+      calibration = column[0] ? gen_cal[slice][column / 2][63:32] : gen_cal[slice][column / 2][31:0];
+      dark = int'(calibration[25:16]);
+      target = (category < 30) ? int'(gen_knees[slice].k1) : int'(gen_knees[slice].k2);
+      target = target + 28 * dark + int'(level % 3) - 1;
+      value = target / 28 + ((stage < target % 28) ? 1 : 0);
+      if (value > 1022)
+        value = 1022;
+      if (value < 0)
+        value = 0;
+      return 10'(value);
+    end
+    value = value + int'(noise % 16) - 8;
+    if (value < 0)
+      value = 0;
+    if (value > 1022)
+      value = 1022;
+    return 10'(value);
+  endfunction
+
+  task automatic wait_room();
+    while (schedule.size() > 200)
+      @(posedge clk_core);
+  endtask
+
+  // Lines are built by one process, so that the build is not expanded at every call
+  bit line_requested;
+
+  task automatic send_line();
+    line_requested = 1;
+    wait (!line_requested);
+  endtask
+
+  initial begin
+    line_requested = 0;
+    forever begin
+      wait (line_requested);
+      build_line();
+      line_requested = 0;
+    end
+  end
+
+  task automatic build_line();
+    int header_index;
+    wait_room();
+    while (schedule.size() < plan_lead + 1)
+      schedule.push_back(beat_t'(0));
+    header_index = schedule.size();
+
+    // strobes
+    if (plan_lead > 0)
+      schedule[header_index - plan_lead].strobe = 1'b1;
+
+    // header group
+    for (int h = 0; h < plan_headers; h++) begin
+      beat_t beat;
+      beat = '0;
+      beat.valid = 1'b1;
+      beat.hdr = 1'b1;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        for (int bit_index = 0; bit_index < DATA_BITS; bit_index += 32)
+          beat.data[k][bit_index +: 32] = $urandom;
+        beat.data[k][79:0] = make_packet(k, h);
+      end
+      schedule.push_back(beat);
+    end
+
+    // sample beats
+    for (int i = 0; i < order_column.size(); i++) begin
+      beat_t beat;
+      beat = '0;
+      beat.valid = 1'b1;
+      beat.column = 9'(order_column[i]);
+      beat.block = order_block[i][0];
+      // Keep the lane loops rolled, so that the simulator's build stays small.
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        for (int lane = 0; lane < LANES; lane++)
+          beat.data[k][SAMPLE_BITS * lane +: SAMPLE_BITS] =
+            sample_value(k, order_column[i], lane + (LANES < 32 ? LANES * order_block[i] : 0));
+      end
+      schedule.push_back(beat);
+      if (plan_gap_percent > 0 && random_range(0, 99) < plan_gap_percent) begin
+        int gap;
+        gap = random_range(1, 3);
+        for (int g = 0; g < gap; g++)
+          schedule.push_back(beat_t'(0));
+      end
+    end
+
+    if (plan_extra_strobe != 0)
+      schedule[header_index + plan_extra_strobe].strobe = 1'b1;
+    if (plan_lead > 0)
+      gen_line++;
+    plan_forced_count = 0;
+    plan_extra_strobe = 0;
+  endtask
+
+  task automatic send_idle(int cycles);
+    for (int i = 0; i < cycles; i++)
+      schedule.push_back(beat_t'(0));
+  endtask
+
+  // ORDERS
+  task automatic order_random();
+    order_column.delete();
+    order_block.delete();
+    for (int c = 0; c < COLUMNS; c++)
+      for (int b = 0; b < BLOCKS; b++) begin
+        order_column.push_back(c);
+        order_block.push_back(b);
+      end
+    for (int i = order_column.size() - 1; i > 0; i--) begin
+      int j;
+      int swap_column;
+      int swap_block;
+      j = random_range(0, i);
+      swap_column = order_column[i];
+      swap_block = order_block[i];
+      order_column[i] = order_column[j];
+      order_block[i] = order_block[j];
+      order_column[j] = swap_column;
+      order_block[j] = swap_block;
+    end
+  endtask
+
+  // Pairs of beats on one memory word, in chunks of d pairs so that partners are d beats
+  // apart: the two columns of a word at 32 lanes, the two blocks of a column at 16 lanes.
+  task automatic order_partners(bit swap_halves);
+    int units[$];
+    int position;
+    int distance;
+    order_column.delete();
+    order_block.delete();
+    for (int u = 0; u < 256 * BLOCKS; u++)
+      units.push_back(u);
+    units.shuffle();
+    position = 0;
+    distance = 1;
+    while (position < units.size()) begin
+      int count;
+      count = (units.size() - position < distance) ? units.size() - position : distance;
+      for (int half = 0; half < 2; half++)
+        for (int i = 0; i < count; i++) begin
+          int unit;
+          int second;
+          unit = units[position + i];
+          second = half ^ int'(swap_halves) ^ (i % 2);
+          if (BLOCKS == 1) begin
+            order_column.push_back(unit * 2 + second);
+            order_block.push_back(0);
+          end else begin
+            order_column.push_back(unit % COLUMNS);
+            order_block.push_back(second);
+          end
+        end
+      position += count;
+      distance = distance % 4 + 1;
+    end
+  endtask
+
+  // Columns 0, 256, 1, 257 and so on, which share a word address in different macros.
+  task automatic order_macro_pairs(bit high_first);
+    order_column.delete();
+    order_block.delete();
+    for (int c = 0; c < 256; c++)
+      for (int b = 0; b < BLOCKS; b++) begin
+        order_column.push_back(high_first ? c + 256 : c);
+        order_block.push_back(b);
+        order_column.push_back(high_first ? c : c + 256);
+        order_block.push_back(b);
+      end
+  endtask
+
+  // REFERENCE MODEL
+
+  logic [15:0] long_field  [4][COLUMNS][32];
+  bit          long_known  [4][COLUMNS][32];
+  logic [15:0] short_field [4][COLUMNS][4];
+  bit          short_known [4][COLUMNS][4];
+  logic [63:0] cal_word    [4][256];
+  bit          cal_known   [4][256];
+  logic [71:0] cal_queue   [4][$];
+  logic [71:0] cal_pipe    [4][2];
+  bit          cal_pipe_valid [4][2];
+  bit          cal_uncertain [4];
+  knee_set_t   knees_now  [4];
+  knee_set_t   knees_line [4];
+  curve_t      curve_now  [4];
+  curve_t      curve_line [4];
+  longint      knee_packet_cycle [4];
+  bit          knees_unsure [4];     // a knee or curve packet came less than 8 cycles before the line
+
+  longint core_cycle;
+  int     release_count;              // edges since rst_core_n was sampled high, -1 in reset
+  int     reset_edges;                // edges since rst_core_n was sampled low
+  bit     pending;
+  longint pending_cycle;
+  int     accepted;
+  bit     in_header_group;
+  bit     line_open;                  // an accepted line is collecting sample beats
+  bit     header_seen;
+  int     line_number;
+  int     beat_count;
+  int     column_sum;
+  int     visits [COLUMNS][2];
+  longint line_start_cycle [$];
+
+  // status model: set and clear cycles per bit (line, count, calibration, FIFO)
+  longint status_set [4];
+  longint status_clear [4];
+  bit     status_unsure [4];
+
+  task automatic status_event(int index);
+    status_set[index] = core_cycle;
+  endtask
+
+  task automatic model_reset();
+    pending = 0;
+    accepted = 0;
+    in_header_group = 0;
+    line_open = 0;
+    header_seen = 0;
+    for (int k = 0; k < 4; k++) begin
+      knees_now[k] = default_knees();
+      knees_line[k] = default_knees();
+      curve_now[k] = default_curve();
+      curve_line[k] = default_curve();
+      knee_packet_cycle[k] = -1000;
+      knees_unsure[k] = 0;
+      foreach (cal_queue[k][i])
+        cal_known[k][cal_queue[k][i][71:64]] = 0;
+      for (int p = 0; p < 2; p++)
+        if (cal_pipe_valid[k][p])
+          cal_known[k][cal_pipe[k][p][71:64]] = 0;
+      cal_queue[k].delete();
+      cal_uncertain[k] = 0;
+      cal_pipe_valid[k][0] = 0;
+      cal_pipe_valid[k][1] = 0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        for (int s = 0; s < 32; s++)
+          long_known[k][c][s] = 0;
+        for (int s = 0; s < 4; s++)
+          short_known[k][c][s] = 0;
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      status_clear[b] = core_cycle;
+      status_set[b] = -1000;
+    end
+    close_output_line();
+    line_start_cycle.delete();
+  endtask
+
+  // Beats that arrive while the synchronizer has not yet acted may still write calibration.
+  task automatic model_reset_window(beat_t beat);
+    if (beat.valid && beat.hdr)
+      for (int k = 0; k < 4; k++)
+        if (beat.data[k][79:76] == OP_CAL)
+          cal_known[k][beat.data[k][75:68]] = 0;
+  endtask
+
+  task automatic close_line();
+    int object_line;
+    int line_index;
+    if (!line_open)
+      return;
+    line_open = 0;
+    if (beat_count != BEATS_PER_LINE || column_sum != COLUMN_SUM)
+      status_event(1);
+    line_index = line_number % 32;
+
+    // A missing column leaves its slots stale: their pixels are not specified
+    for (int c = 0; c < COLUMNS; c++)
+      for (int b = 0; b < BLOCKS; b++)
+        if (visits[c][b] == 0)
+          for (int lane = 0; lane < LANES; lane++) begin
+            int stage;
+            stage = lane + LANES * b;
+            for (int k = 0; k < 4; k++)
+              if (stage < LONG_STAGES)
+                long_known[k][c][(line_index - stage) & 31] = 0;
+              else
+                short_known[k][c][(line_index - stage) & 3] = 0;
+          end
+    close_output_line();
+  endtask
+
+  task automatic header_beat(beat_t beat);
+    if (!in_header_group) begin
+      close_line();
+      in_header_group = 1;
+      if (pending && core_cycle - pending_cycle >= 8) begin
+        pending = 0;
+        line_open = 1;
+        line_number = accepted;
+        accepted++;
+        beat_count = 0;
+        column_sum = 0;
+        for (int c = 0; c < COLUMNS; c++) begin
+          visits[c][0] = 0;
+          visits[c][1] = 0;
+        end
+        for (int k = 0; k < 4; k++) begin
+          knees_line[k] = knees_now[k];
+          curve_line[k] = curve_now[k];
+          knees_unsure[k] = core_cycle - knee_packet_cycle[k] < 8;
+        end
+        line_start_cycle.push_back(core_cycle);
+      end else
+        status_event(0);
+    end
+    header_seen = 1;
+
+    // packets
+    for (int k = 0; k < 4; k++) begin
+      logic [79:0] packet;
+      packet = beat.data[k][79:0];
+      case (packet[79:76])
+        OP_KNEE: begin
+          knee_packet_cycle[k] = core_cycle;
+          knees_now[k].k1 = packet[14:0];
+          knees_now[k].k2 = packet[30:16];
+          knees_now[k].recip = packet[48:32];
+        end
+        OP_CURVE: begin
+          knee_packet_cycle[k] = core_cycle;
+          curve_now[k].x[packet[2:0]] = packet[27:8];
+          curve_now[k].base[packet[2:0]] = packet[43:32];
+          curve_now[k].slope[packet[2:0]] = packet[63:48];
+        end
+        OP_CONTROL:
+          if (k == 0)
+            for (int b = 0; b < 4; b++)
+              if (packet[b])
+                status_clear[b] = core_cycle;
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic sample_beat(beat_t beat);
+    int line_index;
+    int c;
+    logic [3:0][11:0] pixels;
+    logic [3:0][11:0] pixel_masks;
+    bit completes;
+    in_header_group = 0;
+    if (!line_open)
+      return;
+    beat_count++;
+    c = int'(beat.column);
+    if (!beat.block)
+      column_sum += c;
+    if (LANES == 32 && beat.block)
+      return;
+    visits[c][beat.block]++;
+    line_index = line_number % 32;
+    completes = (LANES == 32) || beat.block;
+    for (int k = 0; k < 4; k++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int stage;
+        logic [9:0] sample;
+        stage = lane + (LANES < 32 ? LANES * int'(beat.block) : 0);
+        sample = beat.data[k][SAMPLE_BITS * lane +: SAMPLE_BITS];
+        if (stage < LONG_STAGES) begin
+          int slot;
+          slot = (line_index - stage) & 31;
+          long_field[k][c][slot] = add_sample(long_field[k][c][slot], sample, stage == 0);
+          if (stage == 0)
+            long_known[k][c][slot] = 1;
+        end else begin
+          int slot;
+          slot = (line_index - stage) & 3;
+          short_field[k][c][slot] = add_sample(short_field[k][c][slot], sample, stage == LONG_STAGES);
+          if (stage == LONG_STAGES)
+            short_known[k][c][slot] = 1;
+        end
+      end
+      if (completes && line_number >= 31) begin
+        int long_slot;
+        int short_slot;
+        int linear;
+        logic [31:0] calibration;
+        long_slot = (line_index + 1) & 31;
+        short_slot = (line_index - 31) & 3;
+        calibration = c[0] ? cal_word[k][c / 2][63:32] : cal_word[k][c / 2][31:0];
+        linear = merge(long_field[k][c][long_slot], short_field[k][c][short_slot],
+                       calibration[15:0], calibration[25:16], knees_line[k]);
+        pixels[k] = compand(linear, curve_line[k]);
+        pixel_masks[k] = (long_known[k][c][long_slot] && short_known[k][c][short_slot]
+                                    && cal_known[k][c / 2] && !knees_unsure[k]) ? 12'hFFF : 12'h000;
+      end
+    end
+    if (completes && line_number >= 31)
+      push_group(pixels, pixel_masks);
+  endtask
+
+  // A sample beat that is dropped (before the first header, or in a dropped line) may or
+  // may not count as a read. Until the queue empties, queued pairs are then not checked.
+  task automatic calibration_cycle(beat_t beat);
+    bit sample_cycle;
+    bit dropped_sample;
+    sample_cycle = beat.valid && !beat.hdr;
+    dropped_sample = sample_cycle && !(header_seen && line_open);
+    for (int k = 0; k < 4; k++) begin
+      if (dropped_sample && cal_queue[k].size() > 0) begin
+        cal_uncertain[k] = 1;
+        foreach (cal_queue[k][i])
+          cal_known[k][cal_queue[k][i][71:64]] = 0;
+      end
+      if (!sample_cycle && cal_queue[k].size() > 0) begin
+        logic [71:0] entry;
+        entry = cal_queue[k].pop_front();
+        cal_word[k][entry[71:64]] = entry[63:0];
+        cal_known[k][entry[71:64]] = 1;
+      end
+      if (cal_queue[k].size() == 0)
+        cal_uncertain[k] = 0;
+      if (cal_pipe_valid[k][1]) begin
+        cal_queue[k].push_back(cal_pipe[k][1]);
+        if (cal_uncertain[k])
+          cal_known[k][cal_pipe[k][1][71:64]] = 0;
+      end
+      if (cal_queue[k].size() > 3)
+        fail($sformatf("bench queue model of slice %0d holds %0d packets", k, cal_queue[k].size()));
+      cal_pipe[k][1] = cal_pipe[k][0];
+      cal_pipe_valid[k][1] = cal_pipe_valid[k][0];
+      cal_pipe_valid[k][0] = beat.valid && beat.hdr && beat.data[k][79:76] == OP_CAL;
+      cal_pipe[k][0] = {beat.data[k][75:68], beat.data[k][63:0]};
+    end
+  endtask
+
+  task automatic model_cycle(beat_t beat);
+    calibration_cycle(beat);
+    if (beat.valid && beat.hdr)
+      header_beat(beat);
+    else if (beat.valid && header_seen)
+      sample_beat(beat);
+    if (beat.strobe) begin
+      if (pending)
+        status_event(0);
+      else begin
+        pending = 1;
+        pending_cycle = core_cycle;
+      end
+    end
+  endtask
+
+  // DRIVER AND MODEL CLOCK
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (!rst_core_n) begin
+      if (reset_edges == 0)
+        model_reset();
+      release_count = -1;
+      reset_edges++;
+      if (reset_edges <= 8)
+        model_reset_window(driven_beat);
+    end else begin
+      release_count++;
+      reset_edges = 0;
+      if (release_count >= 6)
+        model_cycle(driven_beat);
+    end
+    check_status();
+
+    if (schedule.size() > 0)
+      driven_beat = schedule.pop_front();
+    else
+      driven_beat = beat_t'(0);
+    line_strobe <= driven_beat.strobe;
+    for (int k = 0; k < 4; k++) begin
+      samp_valid[k] <= driven_beat.valid;
+      samp_hdr[k] <= driven_beat.hdr;
+      samp_block[k] <= driven_beat.block;
+      samp_column[k] <= driven_beat.column;
+      samp_data[k] <= driven_beat.data[k];
+    end
+  end
+
+  // STATUS CHECK
+
+  task automatic check_status();
+    logic [3:0] actual;
+    actual = {status_fifo_overflow, 1'b0, status_count_error, status_line_error};
+    if (release_count < 0) begin
+      if (reset_edges >= 9 && actual != 4'd0)
+        fail($sformatf("status %b during core reset", actual));
+      return;
+    end
+    for (int b = 0; b < 4; b++) begin
+      longint last;
+      bit expected;
+      if (b == 2)
+        continue;
+      last = (status_set[b] > status_clear[b]) ? status_set[b] : status_clear[b];
+      if (status_unsure[b] || core_cycle < last + STATUS_LAG)
+        continue;
+      if (status_set[b] >= status_clear[b] + STATUS_LAG)
+        expected = 1;
+      else if (status_clear[b] >= status_set[b] + STATUS_LAG)
+        expected = 0;
+      else
+        continue;
+      if (actual[b] != expected) begin
+        fail($sformatf("status bit %0d of the clear mask is %b, expected %b", b, actual[b], expected));
+        status_set[b] = actual[b] ? core_cycle : -1000;
+        status_clear[b] = actual[b] ? -1000 : core_cycle;
+      end
+    end
+  endtask
+
+  // EXPECTED PIXEL STREAM
+
+  typedef struct packed {
+    logic [95:0] data;
+    logic [95:0] mask;
+    logic        sol;
+    logic        padded;
+    logic [31:0] line_id;
+    logic [63:0] deadline;
+  } word_t;
+
+  word_t       expected[$];
+  bit          may_lose [int];
+  int          next_line_id;
+  bit          output_open;
+  int          output_line;
+  bit          half_valid;
+  logic [47:0] half_data;
+  logic [47:0] half_mask;
+  bit          first_word;
+  realtime     loss_until;
+  bit          loss_active;
+
+  task automatic push_word(logic [95:0] data, logic [95:0] mask, bit padded, longint deadline);
+    word_t word;
+    word.data = data;
+    word.mask = mask;
+    word.padded = padded;
+    word.sol = first_word;
+    word.line_id = output_line;
+    word.deadline = deadline;
+    first_word = 0;
+    expected.push_back(word);
+  endtask
+
+  task automatic push_group(logic [47:0] group, logic [47:0] mask);
+    if (!output_open) begin
+      output_open = 1;
+      output_line = next_line_id;
+      next_line_id++;
+      first_word = 1;
+      half_valid = 0;
+      may_lose[output_line] = loss_active || ($realtime < loss_until);
+    end
+    if (!half_valid) begin
+      half_valid = 1;
+      half_data = group;
+      half_mask = mask;
+      return;
+    end
+    half_valid = 0;
+    push_word({group, half_data}, {mask, half_mask}, 0,
+              now_ps() + longint'(40.0 * core_period / 1ps + 6.0 * link_period / 1ps));
+  endtask
+
+  task automatic close_output_line();
+    if (!output_open)
+      return;
+    if (half_valid)
+      push_word({48'd0, half_data}, {48'hFFFF_FFFF_FFFF, half_mask}, 1, 64'h7FFF_FFFF_FFFF_FFFF);
+    half_valid = 0;
+    output_open = 0;
+  endtask
+
+  // Words that can be lost to a reset or a stopped link clock
+  task automatic mark_all_may_lose();
+    foreach (expected[i])
+      may_lose[expected[i].line_id] = 1;
+    if (output_open)
+      may_lose[output_line] = 1;
+  endtask
+
+  task automatic flush_expected();
+    expected.delete();
+  endtask
+
+  // LINK CHECKER
+  int  link_reset_edges;
+  int  core_fall_edges;
+  bit  core_was_low;
+  bit  in_line;
+  bit  awaiting_sol;
+
+  task automatic drop_line(int line_id);
+    while (expected.size() > 0 && int'(expected[0].line_id) == line_id)
+      void'(expected.pop_front());
+  endtask
+
+  task automatic receive_word(logic [95:0] data, logic sol);
+    longint appeared;
+    int line_id;
+    appeared = now_ps() - longint'(link_period / 1ps);
+    forever begin
+      if (expected.size() == 0) begin
+        fail($sformatf("unexpected word sol %b data %h", sol, data));
+        return;
+      end
+      line_id = int'(expected[0].line_id);
+      if (expected[0].sol && !sol) begin
+        if (awaiting_sol)
+          fail($sformatf("word without sol after a loss, data %h", data));
+        else
+          fail($sformatf("line %0d: expected sol word %h, got continuation %h", line_id, expected[0].data, data));
+        return;
+      end
+      if (!expected[0].sol && sol) begin
+        if (!may_lose[line_id])
+          fail($sformatf("line %0d cut short: sol word %h where %h was due", line_id, data, expected[0].data));
+        drop_line(line_id);
+        continue;
+      end
+      if ((data & expected[0].mask) != (expected[0].data & expected[0].mask)) begin
+        if (expected[0].sol && may_lose[line_id]) begin
+          drop_line(line_id);
+          continue;
+        end
+        fail($sformatf("line %0d word mismatch: expected %h mask %h, got %h (diff %h)", line_id,
+                       expected[0].data, expected[0].mask, data, (data ^ expected[0].data) & expected[0].mask));
+        void'(expected.pop_front());
+        return;
+      end
+      if (appeared > longint'(expected[0].deadline) && !may_lose[line_id])
+        fail($sformatf("line %0d word %h late by %0d ps", line_id, data, appeared - longint'(expected[0].deadline)));
+      for (int p = 0; p < (expected[0].padded ? 4 : 8); p++)
+        if (expected[0].mask[12 * p +: 12] == 12'hFFF)
+          pixels_checked++;
+      words_checked++;
+      awaiting_sol = 0;
+      void'(expected.pop_front());
+      return;
+    end
+  endtask
+
+  task automatic check_deadlines();
+    foreach (expected[i]) begin
+      if (may_lose[int'(expected[i].line_id)])
+        continue;
+      if (now_ps() - longint'(link_period / 1ps) > longint'(expected[i].deadline)) begin
+        fail($sformatf("line %0d word %h not delivered by its deadline", expected[i].line_id, expected[i].data));
+        drop_line(int'(expected[i].line_id));
+      end
+      return;
+    end
+  endtask
+
+  always @(posedge clk_link) begin
+    logic       valid_seen;
+    logic       sol_seen;
+    logic [95:0] data_seen;
+    valid_seen = pix_valid;
+    sol_seen = pix_sol;
+    data_seen = pix_data;
+
+    if (!rst_link_n) begin
+      link_reset_edges++;
+      if (link_reset_edges == 5) begin
+        flush_expected();
+        awaiting_sol = 1;
+      end
+      if (link_reset_edges >= 5 && (valid_seen || sol_seen || data_seen != 96'd0))
+        fail("link outputs not low during link reset");
+    end else
+      link_reset_edges = 0;
+
+    if (!rst_core_n) begin
+      core_fall_edges++;
+      if (core_fall_edges == 5) begin
+        flush_expected();
+        awaiting_sol = 1;
+      end
+      if (core_fall_edges >= 5 && valid_seen)
+        fail("pix_valid high during core reset");
+    end else
+      core_fall_edges = 0;
+
+    if ((rst_link_n || link_reset_edges < 5) && (rst_core_n || core_fall_edges < 5) && valid_seen)
+      receive_word(data_seen, sol_seen);
+    check_deadlines();
+  end
+
+  // Outputs must change only on clk_link rising edges
+  logic [97:0] link_sample;
+  always @(posedge clk_link) begin
+    #(link_period / 8.0);
+    link_sample = {pix_valid, pix_sol, pix_data};
+  end
+
+  always @(negedge clk_link) begin
+    if (link_running && link_sample !== {pix_valid, pix_sol, pix_data} && core_cycle > 100)
+      fail("pixel outputs changed between clk_link edges");
+  end
+
+  // RESETS AND CLOCK EVENTS
+
+  // Lower rst_core_n part way into a cycle, away from both clock edges.
+  task automatic core_reset_fall();
+    @(posedge clk_core);
+    #(core_period * (0.15 + 0.6 * real'($urandom % 1000) / 1000.0));
+    rst_core_n = 1'b0;
+  endtask
+
+  // Raise rst_core_n inside a cycle; returns with the schedule's head in cycle 1.
+  task automatic core_reset_rise();
+    @(posedge clk_core);
+    #(core_period * (0.15 + 0.6 * real'($urandom % 1000) / 1000.0));
+    rst_core_n = 1'b1;
+    schedule.delete();
+  endtask
+
+  task automatic link_reset_pulse(realtime length);
+    mark_all_may_lose();
+    loss_active = 1;
+    rst_link_n = 1'b0;
+    #(length);
+    rst_link_n = 1'b1;
+    loss_active = 0;
+    loss_until = $realtime + 30.0 * link_period + 80.0 * core_period;
+  endtask
+
+  task automatic stop_link_clock(realtime length);
+    mark_all_may_lose();
+    loss_active = 1;
+    link_running = 0;
+    status_unsure[3] = 1;
+    #(length);
+    link_running = 1;
+    loss_active = 0;
+    loss_until = $realtime + 40.0 * link_period + 80.0 * core_period;
+  endtask
+
+  // Hold clk_link for a few words, so that a reset that follows finds them in the FIFO
+  task automatic pause_link(realtime length);
+    mark_all_may_lose();
+    loss_active = 1;
+    link_running = 0;
+    #(length);
+    link_running = 1;
+    loss_active = 0;
+    loss_until = $realtime + 40.0 * link_period + 80.0 * core_period;
+  endtask
+
+  // LINE SEQUENCES
+
+  task automatic plan_defaults();
+    plan_headers = 1;
+    plan_lead = random_range(8, 64);
+    plan_extra_strobe = 0;
+    plan_gap_percent = 0;
+    plan_packet_mode = PACKETS_CAL;
+    plan_forced_count = 0;
+  endtask
+
+  // Long header groups of CAL packets load every pair of every slice.
+  task automatic load_calibration();
+    for (int part = 0; part < 4; part++) begin
+      plan_defaults();
+      plan_headers = 64;
+      plan_packet_mode = PACKETS_LOAD;
+      load_base = part * 64;
+      order_random();
+      send_line();
+    end
+  endtask
+
+  task automatic warm_up(bit load = 1);
+    if (load)
+      load_calibration();
+    for (int line = load ? 4 : 0; line < 31; line++) begin
+      plan_defaults();
+      order_random();
+      send_line();
+    end
+  endtask
+
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    repeat (30) @(posedge clk_link);
+    #(link_period * real'($urandom % 1000) / 1000.0);
+    rst_link_n = 1'b1;
+    core_reset_rise();
+    send_idle(80);
+    gen_line = 0;
+  endtask
+
+  task automatic drain();
+    send_idle(400);
+    while (schedule.size() > 0)
+      @(posedge clk_core);
+    repeat (100) @(posedge clk_core);
+  endtask
+
+  task automatic normal_lines(int count);
+    for (int line = 0; line < count; line++) begin
+      plan_defaults();
+      order_random();
+      send_line();
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    longint first;
+    longint last;
+    int lines;
+    int start_index;
+    power_up();
+    warm_up();
+    start_index = line_start_cycle.size();
+    normal_lines(40);
+    drain();
+    lines = line_start_cycle.size() - start_index;
+    first = line_start_cycle[start_index];
+    last = line_start_cycle[line_start_cycle.size() - 1];
+    $display("FIGURE line_cycles %0d", (last - first + lines - 2) / (lines - 1));
+    min_pixels = 30 * 4 * COLUMNS;
+  endtask
+
+  task automatic test_random();
+    power_up();
+    warm_up();
+    for (int line = 0; line < 30; line++) begin
+      plan_defaults();
+      plan_headers = random_range(1, 4);
+      plan_gap_percent = random_range(0, 20);
+      plan_packet_mode = PACKETS_MIXED;
+      if (line == 12)
+        plan_lead = 0;
+      order_random();
+      send_line();
+    end
+    drain();
+    min_pixels = 20 * 4 * COLUMNS;
+  endtask
+
+  task automatic test_orders();
+    power_up();
+    warm_up();
+    for (int round = 0; round < 2; round++) begin
+      for (int swap = 0; swap < 2; swap++) begin
+        plan_defaults();
+        order_partners(swap[0]);
+        send_line();
+        plan_defaults();
+        order_macro_pairs(swap[0]);
+        send_line();
+      end
+
+      // one column ends a line and starts the next, with 1 to 4 header beats between
+      for (int headers = 1; headers <= 4; headers++) begin
+        int last_column;
+        plan_defaults();
+        order_random();
+        last_column = order_column[order_column.size() - 1];
+        send_line();
+        plan_defaults();
+        plan_headers = headers;
+        plan_lead = 8;
+        order_random();
+        for (int i = 0; i < order_column.size(); i++)
+          if (order_column[i] == last_column && order_block[i] == BLOCKS - 1) begin
+            order_column[i] = order_column[0];
+            order_block[i] = order_block[0];
+            order_column[0] = last_column;
+            order_block[0] = BLOCKS - 1;
+          end
+        send_line();
+      end
+    end
+
+    // one column twice, 1 to 4 beats apart, in both orders of its partners
+    if (LANES == 32) begin
+      plan_defaults();
+      order_random();
+      for (int d = 1; d <= 4; d++)
+        order_column[100 * d + d] = order_column[100 * d];
+      send_line();
+      plan_defaults();
+      plan_forced_count = 1;
+      for (int k = 0; k < 4; k++)
+        plan_forced[k][0] = control_packet(4'b0010);
+      order_random();
+      send_line();
+    end
+    normal_lines(6);
+    drain();
+    min_pixels = 20 * 4 * COLUMNS;
+  endtask
+
+  task automatic test_knees();
+    data_mode = 1;
+    power_up();
+    warm_up();
+    normal_lines(4);
+    for (int k = 0; k < 4; k++) begin
+      gen_knees[k].k1 = 15'd9000;
+      gen_knees[k].k2 = 15'd16000;
+      gen_knees[k].recip = 17'd9;
+    end
+    plan_defaults();
+    plan_forced_count = 1;
+    for (int k = 0; k < 4; k++)
+      plan_forced[k][0] = knee_packet(gen_knees[k]);
+    order_random();
+    send_line();
+    normal_lines(3);
+
+    // a new knee set or curve segment in every header, back to back
+    for (int line = 0; line < 16; line++) begin
+      plan_defaults();
+      plan_packet_mode = PACKETS_KNEES;
+      plan_headers = (line % 4 == 3) ? 1 : 3;
+      order_random();
+      send_line();
+    end
+    normal_lines(3);
+    drain();
+    min_pixels = 20 * 4 * COLUMNS;
+  endtask
+
+  task automatic test_calibration();
+    power_up();
+    warm_up();
+    for (int line = 0; line < 24; line++) begin
+      plan_defaults();
+      plan_headers = (line % 6 == 5) ? 64 : random_range(1, 8);
+      plan_gap_percent = (line % 2) ? 10 : 0;
+      order_random();
+      send_line();
+    end
+    drain();
+    min_pixels = 20 * 4 * COLUMNS;
+  endtask
+
+  task automatic test_strobe();
+    int leads [2] = '{8, 64};
+    int headers [3] = '{1, 3, 8};
+    power_up();
+    warm_up();
+    for (int l = 0; l < 2; l++)
+      for (int h = 0; h < 3; h++) begin
+        plan_defaults();
+        plan_lead = leads[l];
+        plan_headers = headers[h];
+        order_random();
+        send_line();
+      end
+
+    // a missing strobe drops its line
+    plan_defaults();
+    plan_lead = 0;
+    plan_headers = 2;
+    order_random();
+    send_line();
+    normal_lines(2);
+
+    // a second strobe while one is pending
+    plan_defaults();
+    plan_lead = 40;
+    plan_extra_strobe = -20;
+    order_random();
+    send_line();
+    normal_lines(2);
+
+    // a strobe after the header group, then the line's own strobe while it is pending
+    plan_defaults();
+    plan_extra_strobe = 30;
+    order_random();
+    send_line();
+    plan_defaults();
+    plan_lead = 0;
+    plan_extra_strobe = 0;
+    schedule[schedule.size() - 40].strobe = 1'b1;
+    gen_line++;
+    order_random();
+    send_line();
+    normal_lines(3);
+    plan_defaults();
+    plan_forced_count = 1;
+    for (int k = 0; k < 4; k++)
+      plan_forced[k][0] = control_packet(4'b0001);
+    order_random();
+    send_line();
+    normal_lines(4);
+    drain();
+    min_pixels = 15 * 4 * COLUMNS;
+  endtask
+
+  task automatic test_lines();
+    power_up();
+    warm_up();
+    normal_lines(2);
+
+    // short line: one beat missing
+    plan_defaults();
+    order_random();
+    void'(order_column.pop_back());
+    void'(order_block.pop_back());
+    send_line();
+    normal_lines(1);
+
+    // clear the count error, then a long line with one column twice
+    plan_defaults();
+    plan_forced_count = 1;
+    for (int k = 0; k < 4; k++)
+      plan_forced[k][0] = control_packet(4'b0010);
+    order_random();
+    order_column.push_back(order_column[3]);
+    order_block.push_back(order_block[3]);
+    send_line();
+    normal_lines(1);
+
+    // a CONTROL packet in slice 1 only must not clear
+    plan_defaults();
+    plan_forced_count = 1;
+    plan_forced[0][0] = nop_packet();
+    for (int k = 1; k < 4; k++)
+      plan_forced[k][0] = control_packet(4'hF);
+    order_random();
+    send_line();
+    normal_lines(1);
+
+    // one column twice and one missing
+    plan_defaults();
+    plan_forced_count = 1;
+    for (int k = 0; k < 4; k++)
+      plan_forced[k][0] = control_packet(4'b0010);
+    order_random();
+    order_column[10] = order_column[200];
+    order_block[10] = order_block[200];
+    send_line();
+    normal_lines(1);
+
+    // a block-1 beat at 32 lanes is counted but not added
+    if (LANES == 32) begin
+      plan_defaults();
+      plan_forced_count = 1;
+      for (int k = 0; k < 4; k++)
+        plan_forced[k][0] = control_packet(4'b0010);
+      order_random();
+      order_column.push_back(order_column[7]);
+      order_block.push_back(1);
+      send_line();
+      normal_lines(1);
+    end
+
+    // a clear in the header beat that also finds the previous line bad
+    plan_defaults();
+    order_random();
+    void'(order_column.pop_back());
+    void'(order_block.pop_back());
+    send_line();
+    plan_defaults();
+    plan_forced_count = 1;
+    for (int k = 0; k < 4; k++)
+      plan_forced[k][0] = control_packet(4'b0011);
+    order_random();
+    send_line();
+    normal_lines(2);
+    plan_defaults();
+    plan_forced_count = 1;
+    for (int k = 0; k < 4; k++)
+      plan_forced[k][0] = control_packet(4'b1111);
+    order_random();
+    send_line();
+    normal_lines(8);
+    drain();
+    min_pixels = 12 * 4 * COLUMNS;
+  endtask
+
+  // After release: a strobe and a CAL header in cycle 5, which are ignored, then a strobe
+  // and a CAL header in cycle 6, which are taken.
+  task automatic release_traffic();
+    beat_t beat;
+    for (int i = 0; i < 4; i++)
+      schedule.push_back(beat_t'(0));
+    for (int cycle = 5; cycle <= 6; cycle++) begin
+      beat = '0;
+      beat.valid = 1'b1;
+      beat.hdr = 1'b1;
+      beat.strobe = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        int pair;
+        pair = (cycle == 5) ? 11 : 12;
+        if (cycle == 6)
+          gen_cal[k][pair] = random_cal_half_pair();
+        beat.data[k][79:0] = cal_packet(pair, (cycle == 5) ? ~gen_cal[k][pair] : gen_cal[k][pair]);
+      end
+      schedule.push_back(beat);
+    end
+
+    // a sample beat closes the dropped header group, so the next group takes the strobe
+    beat = '0;
+    beat.valid = 1'b1;
+    schedule.push_back(beat);
+    send_idle(8);
+  endtask
+
+  task automatic test_reset_core();
+    realtime minimum;
+    minimum = (24.0 * link_period > 24.0 * core_period) ? 24.0 * link_period : 24.0 * core_period;
+    power_up();
+    warm_up();
+    normal_lines(4);
+    for (int round = 0; round < 2; round++) begin
+      // wait until words are in flight, then reset in the middle of a line
+      repeat (random_range(150, 400)) @(posedge clk_core);
+      if (round == 0)
+        pause_link(14.0 * link_period);
+      core_reset_fall();
+      mark_all_may_lose();
+      #(round == 0 ? minimum + 0.01 * core_period : minimum * real'(random_range(11, 30)) / 10.0);
+      core_reset_rise();
+      release_traffic();
+      gen_line = 0;
+      warm_up(round == 1);
+      normal_lines(round == 0 ? 4 : 6);
+    end
+    drain();
+    min_pixels = 10 * 4 * COLUMNS;
+  endtask
+
+  task automatic test_reset_link();
+    realtime minimum;
+    minimum = (24.0 * link_period > 24.0 * core_period) ? 24.0 * link_period : 24.0 * core_period;
+    power_up();
+    warm_up();
+    normal_lines(2);
+    for (int round = 0; round < 10; round++) begin
+      realtime offset;
+      repeat (random_range(100, 500)) @(posedge clk_core);
+      offset = link_period * real'(round) / 10.0 + 0.013 * link_period;
+      if (round % 2 == 0)
+        pause_link(14.0 * link_period);
+      @(posedge clk_link);
+      #(offset);
+      link_reset_pulse(round % 3 == 2 ? 2.0 * minimum : minimum + 0.01 * link_period);
+      repeat (random_range(10, 700)) @(posedge clk_core);
+    end
+    normal_lines(2);
+
+    // a stopped link clock fills the FIFO
+    repeat (200) @(posedge clk_core);
+    stop_link_clock(400.0 * link_period);
+    repeat (600) @(posedge clk_core);
+    status_unsure[3] = 0;
+    status_set[3] = core_cycle;
+    normal_lines(2);
+    plan_defaults();
+    plan_forced_count = 1;
+    for (int k = 0; k < 4; k++)
+      plan_forced[k][0] = control_packet(4'b1000);
+    order_random();
+    send_line();
+    normal_lines(3);
+    drain();
+    min_pixels = 8 * 4 * COLUMNS;
+  endtask
+
+  task automatic test_reset_both();
+    realtime minimum;
+    minimum = (24.0 * link_period > 24.0 * core_period) ? 24.0 * link_period : 24.0 * core_period;
+    power_up();
+    warm_up();
+    normal_lines(3);
+    for (int round = 0; round < 2; round++) begin
+      repeat (random_range(100, 450)) @(posedge clk_core);
+      if (round == 1)
+        pause_link(14.0 * link_period);
+      fork
+        begin
+          core_reset_fall();
+          #(minimum + 0.02 * link_period);
+          core_reset_rise();
+          release_traffic();
+        end
+        begin
+          #(core_period * real'($urandom % 1000) / 1000.0);
+          link_reset_pulse(minimum + (round == 0 ? 0.03 * link_period : 3.0 * link_period));
+        end
+      join
+      mark_all_may_lose();
+      gen_line = 0;
+      warm_up(round == 1);
+      normal_lines(3);
+
+      // a link reset alone, at a different phase, before the next core reset
+      repeat (random_range(100, 400)) @(posedge clk_core);
+      #(link_period * real'($urandom % 1000) / 1000.0);
+      link_reset_pulse(minimum + 0.01 * link_period);
+      normal_lines(2);
+    end
+    drain();
+    min_pixels = 6 * 4 * COLUMNS;
+  endtask
+
+  // MODEL SELF-CHECK
+  typedef struct packed {
+    logic [15:0] long_field;
+    logic [15:0] short_field;
+    logic [31:0] calibration;
+    logic [14:0] k1;
+    logic [14:0] k2;
+    logic [16:0] recip;
+    logic [11:0] pixel;
+  } vector_t;
+
+  // Rows printed by "python3 model/tdi_model.py vectors", with the default curve
+  localparam vector_t MODEL_VECTORS [24] = '{
+    '{16'h8e8b, 16'h0640, 32'h00000800, 15'd20000, 15'd28000, 17'd8, 12'd1631},
+    '{16'h6d60, 16'h0640, 32'h00000800, 15'd20000, 15'd28000, 17'd8, 12'd1631},
+    '{16'h6d5f, 16'h0640, 32'h00000800, 15'd20000, 15'd28000, 17'd8, 12'd1639},
+    '{16'h4e20, 16'h0640, 32'h00000800, 15'd20000, 15'd28000, 17'd8, 12'd1781},
+    '{16'h4e21, 16'h0640, 32'h00000800, 15'd20000, 15'd28000, 17'd8, 12'd1781},
+    '{16'h6fe4, 16'h8ffc, 32'h0000ffff, 15'd20000, 15'd28000, 17'd8, 12'd4079},
+    '{16'h134f, 16'h00c5, 32'h10221818, 15'd12982, 15'd22730, 17'd6, 12'd1185},
+    '{16'hc0f3, 16'h0160, 32'h6c1a11e2, 15'd27821, 15'd3873, 17'd32453, 12'd1222},
+    '{16'h50b8, 16'h0f29, 32'h0c2495e6, 15'd13998, 15'd15010, 17'd64, 12'd3619},
+    '{16'h05f6, 16'h0221, 32'h481a24ed, 15'd18717, 15'd20846, 17'd30, 12'd399},
+    '{16'h47b6, 16'h02e4, 32'h1825923a, 15'd21935, 15'd23674, 17'd37, 12'd1726},
+    '{16'h461c, 16'h0907, 32'h0c2734b9, 15'd28022, 15'd20587, 17'd122054, 12'd1716},
+    '{16'h3a01, 16'h03f9, 32'hc80bb2f1, 15'd8998, 15'd11880, 17'd22, 12'd2728},
+    '{16'h4339, 16'h057e, 32'hb81c49b6, 15'd20954, 15'd21753, 17'd82, 12'd1707},
+    '{16'hb585, 16'h0579, 32'h241f6bf4, 15'd2284, 15'd24380, 17'd2, 12'd2586},
+    '{16'hc76f, 16'h0e01, 32'hd0145712, 15'd32550, 15'd29897, 17'd18025, 12'd3156},
+    '{16'h228d, 16'h0aa0, 32'h1003bb2d, 15'd23986, 15'd26722, 17'd23, 12'd1547},
+    '{16'h5732, 16'h048d, 32'hb418e315, 15'd22910, 15'd25952, 17'd21, 12'd1816},
+    '{16'hbb18, 16'h09c6, 32'h1c1f0f17, 15'd8150, 15'd17768, 17'd6, 12'd2064},
+    '{16'h1fb1, 16'h0eab, 32'hdc1f14a0, 15'd26322, 15'd18208, 17'd35894, 12'd1456},
+    '{16'h6e97, 16'h0b4d, 32'h6816aec6, 15'd13466, 15'd17446, 17'd16, 12'd3517},
+    '{16'h168e, 16'h0a89, 32'h38007c26, 15'd20304, 15'd21997, 17'd38, 12'd1334},
+    '{16'h0086, 16'h088d, 32'h5c2790fb, 15'd11440, 15'd15752, 17'd15, 12'd0},
+    '{16'h41fb, 16'h0a7a, 32'hac0374e6, 15'd25714, 15'd26087, 17'd104589, 12'd1715}
+  };
+
+  task automatic check_model();
+    knee_set_t knees;
+    int linear;
+    logic [11:0] value;
+    foreach (MODEL_VECTORS[i]) begin
+      knees.k1 = MODEL_VECTORS[i].k1;
+      knees.k2 = MODEL_VECTORS[i].k2;
+      knees.recip = MODEL_VECTORS[i].recip;
+      linear = merge(MODEL_VECTORS[i].long_field, MODEL_VECTORS[i].short_field,
+                     MODEL_VECTORS[i].calibration[15:0], MODEL_VECTORS[i].calibration[25:16], knees);
+      value = compand(linear, default_curve());
+      if (value != MODEL_VECTORS[i].pixel)
+        fail($sformatf("bench model gives %0d for vector %0d, the reference model %0d", value, i, MODEL_VECTORS[i].pixel));
+    end
+  endtask
+
+  // MAIN
+
+  initial begin
+    real period_ns;
+    realtime limit;
+
+    // bench state before any clock edge
+    error_count = 0;
+    pixels_checked = 0;
+    words_checked = 0;
+    min_pixels = 1;
+    core_cycle = 0;
+    release_count = -1;
+    reset_edges = 0;
+    link_running = 1;
+    next_line_id = 0;
+    output_open = 0;
+    half_valid = 0;
+    loss_until = 0;
+    loss_active = 0;
+    link_reset_edges = 0;
+    core_fall_edges = 0;
+    awaiting_sol = 0;
+    driven_beat = '0;
+    data_mode = 0;
+    gen_line = 0;
+    plan_forced_count = 0;
+    plan_extra_strobe = 0;
+    line_start_cycle.delete();
+    for (int b = 0; b < 4; b++) begin
+      status_set[b] = -1000;
+      status_clear[b] = 0;
+      status_unsure[b] = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      cal_pointer[k] = k * 64;
+      knee_packet_cycle[k] = -1000;
+      knees_unsure[k] = 0;
+      gen_knees[k] = default_knees();
+      cal_pipe_valid[k][0] = 0;
+      cal_pipe_valid[k][1] = 0;
+      cal_uncertain[k] = 0;
+      for (int p = 0; p < 256; p++) begin
+        cal_known[k][p] = 0;
+        cal_word[k][p] = '0;
+      end
+    end
+
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    line_strobe = 1'b0;
+    samp_valid = '0;
+    samp_hdr = '0;
+    samp_block = '0;
+    samp_column = '0;
+    samp_data = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.7407;
+    core_period = period_ns * 1ns;
+    link_period = 1.0ns;
+    void'($urandom(seed));
+    for (int k = 0; k < 4; k++)
+      for (int p = 0; p < 256; p++)
+        gen_cal[k][p] = random_cal_half_pair();
+    $display("test %s seed %0d clk_core %0.4f ns clk_link 1.0 ns lanes %0d", test_name, seed, period_ns, LANES);
+    check_model();
+
+    // watchdog
+    limit = 200000.0 * core_period * real'(BLOCKS);
+    fork
+      begin
+        #(limit);
+        fail("watchdog expired");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload":    test_workload();
+      "random":      test_random();
+      "orders":      test_orders();
+      "knees":       test_knees();
+      "calibration": test_calibration();
+      "strobe":      test_strobe();
+      "lines":       test_lines();
+      "reset_core":  test_reset_core();
+      "reset_link":  test_reset_link();
+      "reset_both":  test_reset_both();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    foreach (expected[i])
+      if (!may_lose[int'(expected[i].line_id)] && !expected[i].padded) begin
+        fail($sformatf("line %0d word %h never delivered", expected[i].line_id, expected[i].data));
+        break;
+      end
+    $display("pixels checked %0d, words checked %0d, lines accepted %0d", pixels_checked, words_checked, accepted);
+    if (pixels_checked < min_pixels)
+      fail($sformatf("only %0d pixels checked, %0d needed", pixels_checked, min_pixels));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
