@@ -139,13 +139,13 @@ The top connects each slice's south bus to its own ``samp<k>_*`` ports through i
      - Index t mod 32 of the line that ``line_start`` announces. Valid with ``line_start``.
    * - ``hdr_valid``, ``hdr_packet[79:0]``
      - out
-     - The packet word of each header beat that the slice accepts, to its decoder channel.
+     - The packet word of each header beat that the slice takes, to its decoder channel, in cycle n + 2 for a beat in port cycle n.
    * - ``cfg_valid``, ``cfg_opcode[3:0]``, ``cfg_payload[63:0]``
      - in
-     - Knee and curve writes from the decoder channel: opcode and bits ``[63:0]`` of the packet.
+     - Knee and curve writes from the decoder channel: opcode and bits ``[63:0]`` of the packet, at most 7 cycles after its header beat. A write in cycle p counts for every line whose first header beat is in cycle p + 1 or later.
    * - ``cal_req_valid``, ``cal_req_address[7:0]``
      - out
-     - Calibration read for a sample beat: column bits 8 to 1.
+     - Calibration read for each sample beat that the slice takes: column bits 8 to 1, in cycle n + 2 for a beat in port cycle n.
    * - ``cal_rsp_data[63:0]``
      - in
      - The calibration word, three cycles after the request: a request on the port in cycle c is answered in cycle c+3.
