@@ -1,0 +1,84 @@
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, so one landing shows every miss. A step passes only
+# on exit 0; the summary line is the last line of the run.
+CI_DIR   := $(BUILD)/ci
+CI_CORES ?= 4
+
+CI_STEPS := lock model-self-test function-top function-slice flow-slice flow-top equiv-slice \
+	early-slice early-top floorplan-slice floorplan-top floorplan-case flow-results
+
+.PHONY: check $(addprefix ci-,$(CI_STEPS))
+
+check:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	        echo "PASS  $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$step (last lines of $(CI_DIR)/$$step.log)"; tail -15 $(CI_DIR)/$$step.log | sed 's/^/      /'; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-lock:
+	signoff lock
+
+ci-model-self-test:
+	$(PYTHON) model/tdi_model.py
+
+ci-function-top:
+	signoff run signoff/heather_tdi.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/heather_tdi-function
+
+ci-function-slice:
+	signoff run signoff/tdi_slice.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/tdi_slice-function
+
+ci-flow-slice:
+	$(MAKE) VARIANT=a NUM_CORES=8 slice route-slice
+
+ci-flow-top:
+	$(MAKE) VARIANT=a NUM_CORES=8 top
+
+ci-equiv-slice:
+	$(MAKE) VARIANT=a NUM_CORES=8 equiv-slice
+
+ci-early-slice:
+	signoff run signoff/tdi_slice.toml --early $(BUILD)/tdi_slice/a/placed.def -j $(CI_CORES) --out $(CI_DIR)/tdi_slice-early
+
+ci-early-top:
+	signoff run signoff/heather_tdi.toml --early $(BUILD)/heather_tdi/a/placed.def -j $(CI_CORES) --out $(CI_DIR)/heather_tdi-early
+
+ci-floorplan-slice:
+	$(MAKE) VARIANT=a check-floorplan-slice
+
+ci-floorplan-top:
+	$(MAKE) VARIANT=a check-floorplan-top
+
+ci-floorplan-case:
+	$(MAKE) check-floorplan-case
+
+ci-flow-results: flow-checks-slice flow-checks-top
+	$(PYTHON) scripts/check_flow.py --pending signoff/pending \
+		--level tdi_slice-a=$(BUILD)/tdi_slice/a --level heather_tdi-a=$(BUILD)/heather_tdi/a
+
+# FLOW RESULTS
+# The last database that a level reached is held to its constraints at SS (setup and hold) and FF (hold).
+last_stage = $(firstword $(foreach stage,routed cts placed,$(wildcard $(1)/$(stage).odb)))
+TOP_EXTRA_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(BUILD)/tdi_slice/a/views/tdi_slice_$(1).lib
+
+.PHONY: flow-checks-slice flow-checks-top
+flow-checks-slice:
+	$(foreach corner,SS FF,$(call flow_checks,$(BUILD)/tdi_slice/a,constraints/tdi_slice_func.sdc,$(corner),) &&) true
+
+flow-checks-top:
+	$(foreach corner,SS FF,$(call flow_checks,$(BUILD)/heather_tdi/a,constraints/heather_tdi_func.sdc,$(corner),$(call TOP_EXTRA_LIBS,$(corner))) &&) true
+
+# $(call flow_checks,LEVEL_DIR,SDC,CORNER,EXTRA_LIBS)
+flow_checks = test -n "$(call last_stage,$(1))" && \
+	ODB_FILE=$(call last_stage,$(1)) SDC_FILE=$(2) REPORT_CORNER=$(3) EXTRA_LIBS="$(4)" \
+	REPORT_FILE=$(1)/flow_checks_$(3).txt \
+	CLOCK_TREE_BUILT=$(if $(findstring placed.odb,$(call last_stage,$(1))),0,1) \
+	ROUTED=$(if $(findstring routed.odb,$(call last_stage,$(1))),1,0) \
+	$(call layout_script,flow/scripts/flow_checks.tcl,$(1)/flow_checks_$(3).log)
