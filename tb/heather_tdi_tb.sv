@@ -72,6 +72,8 @@ module heather_tdi_tb;
   );
 
   // RUN STATE
+  bit      judging;                    // outputs are judged once the first reset has acted
+  longint  core_cycle;
   string   test_name;
   int      seed;
   int      error_count;
@@ -134,6 +136,7 @@ module heather_tdi_tb;
   int          plan_headers;
   int          plan_lead;                 // strobe lead over the first header beat, 0 for none
   int          plan_extra_strobe;         // second strobe relative to the first header beat, 0 for none
+  bit          plan_header_strobe;        // a strobe in the cycle of the first header beat
   int          plan_gap_percent;          // chance of idle cycles after a sample beat
   int          plan_packet_mode;
   int          plan_forced_count;
@@ -380,10 +383,13 @@ module heather_tdi_tb;
 
     if (plan_extra_strobe != 0)
       schedule[header_index + plan_extra_strobe].strobe = 1'b1;
+    if (plan_header_strobe)
+      schedule[header_index].strobe = 1'b1;
     if (plan_lead > 0)
       gen_line++;
     plan_forced_count = 0;
     plan_extra_strobe = 0;
+    plan_header_strobe = 0;
   endtask
 
   task automatic send_idle(int cycles);
@@ -481,7 +487,6 @@ module heather_tdi_tb;
   longint      knee_packet_cycle [4];
   bit          knees_unsure [4];     // a knee or curve packet came less than 8 cycles before the line
 
-  longint core_cycle;
   int     release_count;              // edges since rst_core_n was sampled high, -1 in reset
   int     reset_edges;                // edges since rst_core_n was sampled low
   bit     pending;
@@ -496,7 +501,7 @@ module heather_tdi_tb;
   int     visits [COLUMNS][2];
   longint line_start_cycle [$];
 
-  // status model: set and clear cycles per bit (line, count, calibration, FIFO)
+  // Status model: last set and clear cycle of each bit of the CONTROL clear mask
   longint status_set [4];
   longint status_clear [4];
   bit     status_unsure [4];
@@ -518,7 +523,7 @@ module heather_tdi_tb;
       curve_line[k] = default_curve();
       knee_packet_cycle[k] = -1000;
       knees_unsure[k] = 0;
-      foreach (cal_queue[k][i])
+      for (int i = 0; i < cal_queue[k].size(); i++)
         cal_known[k][cal_queue[k][i][71:64]] = 0;
       for (int p = 0; p < 2; p++)
         if (cal_pipe_valid[k][p])
@@ -551,7 +556,6 @@ module heather_tdi_tb;
   endtask
 
   task automatic close_line();
-    int object_line;
     int line_index;
     if (!line_open)
       return;
@@ -696,7 +700,7 @@ module heather_tdi_tb;
     for (int k = 0; k < 4; k++) begin
       if (dropped_sample && cal_queue[k].size() > 0) begin
         cal_uncertain[k] = 1;
-        foreach (cal_queue[k][i])
+        for (int i = 0; i < cal_queue[k].size(); i++)
           cal_known[k][cal_queue[k][i][71:64]] = 0;
       end
       if (!sample_cycle && cal_queue[k].size() > 0) begin
@@ -750,10 +754,11 @@ module heather_tdi_tb;
     end else begin
       release_count++;
       reset_edges = 0;
-      if (release_count >= 6)
+      if (release_count >= 6 && judging)
         model_cycle(driven_beat);
     end
-    check_status();
+    if (judging)
+      check_status();
 
     if (schedule.size() > 0)
       driven_beat = schedule.pop_front();
@@ -956,29 +961,30 @@ module heather_tdi_tb;
 
     if (!rst_link_n) begin
       link_reset_edges++;
-      if (link_reset_edges == 5) begin
+      if (link_reset_edges == 5 && judging) begin
         flush_expected();
         awaiting_sol = 1;
       end
-      if (link_reset_edges >= 5 && (valid_seen || sol_seen || data_seen != 96'd0))
+      if (link_reset_edges >= 5 && judging && (valid_seen || sol_seen || data_seen != 96'd0))
         fail("link outputs not low during link reset");
     end else
       link_reset_edges = 0;
 
     if (!rst_core_n) begin
       core_fall_edges++;
-      if (core_fall_edges == 5) begin
+      if (core_fall_edges == 5 && judging) begin
         flush_expected();
         awaiting_sol = 1;
       end
-      if (core_fall_edges >= 5 && valid_seen)
+      if (core_fall_edges >= 5 && judging && valid_seen)
         fail("pix_valid high during core reset");
     end else
       core_fall_edges = 0;
 
-    if ((rst_link_n || link_reset_edges < 5) && (rst_core_n || core_fall_edges < 5) && valid_seen)
+    if (judging && (rst_link_n || link_reset_edges < 5) && (rst_core_n || core_fall_edges < 5) && valid_seen)
       receive_word(data_seen, sol_seen);
-    check_deadlines();
+    if (judging)
+      check_deadlines();
   end
 
   // Outputs must change only on clk_link rising edges
@@ -989,7 +995,7 @@ module heather_tdi_tb;
   end
 
   always @(negedge clk_link) begin
-    if (link_running && link_sample !== {pix_valid, pix_sol, pix_data} && core_cycle > 100)
+    if (link_running && judging && link_sample !== {pix_valid, pix_sol, pix_data})
       fail("pixel outputs changed between clk_link edges");
   end
 
@@ -1048,6 +1054,7 @@ module heather_tdi_tb;
     plan_headers = 1;
     plan_lead = random_range(8, 64);
     plan_extra_strobe = 0;
+    plan_header_strobe = 0;
     plan_gap_percent = 0;
     plan_packet_mode = PACKETS_CAL;
     plan_forced_count = 0;
@@ -1079,11 +1086,35 @@ module heather_tdi_tb;
     rst_core_n = 1'b0;
     rst_link_n = 1'b0;
     repeat (30) @(posedge clk_link);
+    judging = 1;
     #(link_period * real'($urandom % 1000) / 1000.0);
     rst_link_n = 1'b1;
     core_reset_rise();
     send_idle(80);
     gen_line = 0;
+  endtask
+
+  // Run the design out of reset on random beats and strobes, so that the first reset
+  // starts from an arbitrary state. Nothing is judged until that reset has acted.
+  task automatic random_start();
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
+    for (int i = 0; i < 300; i++) begin
+      beat_t beat;
+      beat = '0;
+      beat.valid = ($urandom % 4) != 0;
+      beat.hdr = ($urandom % 8) == 0;
+      beat.block = 1'b0;
+      beat.column = 9'($urandom);
+      beat.strobe = ($urandom % 64) == 0;
+      for (int k = 0; k < 4; k++)
+        for (int bit_index = 0; bit_index < DATA_BITS; bit_index += 32)
+          beat.data[k][bit_index +: 32] = $urandom;
+      schedule.push_back(beat);
+    end
+    while (schedule.size() > 0)
+      @(posedge clk_core);
+    #(core_period * real'($urandom % 1000) / 1000.0);
   endtask
 
   task automatic drain();
@@ -1171,7 +1202,7 @@ module heather_tdi_tb;
       end
     end
 
-    // one column twice, 1 to 4 beats apart, in both orders of its partners
+    // one column twice in a line, 1 to 4 beats apart, with four columns missing
     if (LANES == 32) begin
       plan_defaults();
       order_random();
@@ -1208,7 +1239,7 @@ module heather_tdi_tb;
     send_line();
     normal_lines(3);
 
-    // a new knee set or curve segment in every header, back to back
+    // a new knee set, and curve segments, in every header group of back-to-back lines
     for (int line = 0; line < 16; line++) begin
       plan_defaults();
       plan_packet_mode = PACKETS_KNEES;
@@ -1278,6 +1309,19 @@ module heather_tdi_tb;
     order_random();
     send_line();
     normal_lines(3);
+
+    // a strobe in the cycle of the header beat that takes the pending start is a new strobe
+    plan_defaults();
+    plan_header_strobe = 1;
+    order_random();
+    send_line();
+    plan_defaults();
+    plan_lead = 0;
+    gen_line++;
+    order_random();
+    send_line();
+    normal_lines(2);
+
     plan_defaults();
     plan_forced_count = 1;
     for (int k = 0; k < 4; k++)
@@ -1402,6 +1446,7 @@ module heather_tdi_tb;
   task automatic test_reset_core();
     realtime minimum;
     minimum = (24.0 * link_period > 24.0 * core_period) ? 24.0 * link_period : 24.0 * core_period;
+    random_start();
     power_up();
     warm_up();
     normal_lines(4);
@@ -1426,6 +1471,7 @@ module heather_tdi_tb;
   task automatic test_reset_link();
     realtime minimum;
     minimum = (24.0 * link_period > 24.0 * core_period) ? 24.0 * link_period : 24.0 * core_period;
+    random_start();
     power_up();
     warm_up();
     normal_lines(2);
@@ -1463,6 +1509,7 @@ module heather_tdi_tb;
   task automatic test_reset_both();
     realtime minimum;
     minimum = (24.0 * link_period > 24.0 * core_period) ? 24.0 * link_period : 24.0 * core_period;
+    random_start();
     power_up();
     warm_up();
     normal_lines(3);
@@ -1580,7 +1627,9 @@ module heather_tdi_tb;
     gen_line = 0;
     plan_forced_count = 0;
     plan_extra_strobe = 0;
+    plan_header_strobe = 0;
     line_start_cycle.delete();
+    judging = 0;
     for (int b = 0; b < 4; b++) begin
       status_set[b] = -1000;
       status_clear[b] = 0;
