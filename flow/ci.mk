@@ -1,27 +1,18 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, so one landing shows every miss. A step passes only
-# on exit 0; the summary line is the last line of the run.
+# on exit 0, and the summary line is the last line of the run.
 CI_DIR   := $(BUILD)/ci
 CI_CORES ?= 4
 
-CI_STEPS := lock model-self-test function-top function-slice flow-slice flow-top equiv-slice \
-	early-slice early-top floorplan-slice floorplan-top floorplan-case flow-results
+# The function checks and the flow run side by side, each group in its own order.
+CI_FUNCTION := lock model-self-test function-top function-slice
+CI_FLOW     := flow-slice equiv-slice early-slice floorplan-slice flow-top early-top floorplan-top \
+	floorplan-case flow-results
 
-.PHONY: check $(addprefix ci-,$(CI_STEPS))
+.PHONY: check $(addprefix ci-,$(CI_FUNCTION) $(CI_FLOW))
 
 check:
-	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
-	        echo "PASS  $$step"; passed=$$((passed + 1)); \
-	    else \
-	        echo "FAIL  $$step (last lines of $(CI_DIR)/$$step.log)"; tail -15 $(CI_DIR)/$$step.log | sed 's/^/      /'; \
-	        failed=$$((failed + 1)); \
-	    fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	scripts/run_checks.sh $(CI_DIR) "$(CI_FUNCTION)" "$(CI_FLOW)"
 
 ci-lock:
 	signoff lock
