@@ -1,0 +1,194 @@
+VARIANT   ?= a
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD  ?= openroad
+PYTHON    ?= python3
+
+export VARIANT FLOW_HOME
+
+BUILD     := build
+SLICE_DIR := $(BUILD)/tdi_slice/$(VARIANT)
+SLICE_RESULTS := $(SLICE_DIR)/orfs/results/asap7/tdi_slice/base
+
+.PHONY: all revision slice synth-slice equiv-slice floorplan-slice place-slice cts-slice route-slice views-slice \
+	check-floorplan-slice clean-slice FORCE
+
+# Every result of both revisions. Each level adds its own targets to revision.
+REVISIONS := a b
+all:
+	$(foreach revision,$(REVISIONS),$(MAKE) VARIANT=$(revision) revision &&) true
+
+revision: slice
+
+include tools/tools.mk
+-include model/model.mk
+-include flow/heather_tdi/heather_tdi.mk
+-include flow/checks.mk
+include flow/ci.mk
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage is
+# redone for a new content and never for a new date. Each layout stage starts from the database that the
+# stage before it saved, because a stage that is not redone leaves the flow's own results stale.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo "VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SLICE SOURCES
+SLICE_RTL := \
+	rtl/tdi_pkg.sv \
+	rtl/tdi_clock_gate.sv \
+	rtl/tdi_rf_128x64.sv \
+	rtl/tdi_sum_port.sv \
+	rtl/tdi_forward.sv \
+	rtl/tdi_steering.sv \
+	rtl/tdi_line_control.sv \
+	rtl/tdi_knee_config.sv \
+	rtl/tdi_merge.sv \
+	rtl/tdi_compander.sv \
+	rtl/tdi_slice.sv
+SLICE_SDC   := constraints/tdi_slice_func.sdc
+SLICE_MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+SLICE_MACRO_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+SLICE_FLOOR := flow/tdi_slice/config.mk flow/tdi_slice/pins.tcl flow/tdi_slice/macros.tcl \
+	flow/tdi_slice/pdn.tcl flow/scripts/scan_swap.tcl
+SLICE_PLACE := flow/tdi_slice/config.mk
+
+slice: synth-slice equiv-slice place-slice cts-slice views-slice
+
+# SYNTHESIS
+synth-slice: $(SLICE_DIR)/synth.v $(SLICE_DIR)/synth_slvt.txt
+
+$(SLICE_DIR)/synth.stamp: FORCE
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk)
+
+$(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.stamp
+	rm -rf $(SLICE_DIR)/stages
+	SYNTH_MACRO_LIBS='$(SLICE_MACRO_LIB)' SYNTH_MACRO_LEFS='$(SLICE_MACRO_LEF)' \
+		$(call synthesize,tdi_slice,$(SLICE_SDC),$(SLICE_DIR),$(SLICE_RTL))
+
+$(SLICE_DIR)/%_slvt.txt: $(SLICE_DIR)/%.v scripts/slvt_share.py
+	$(PYTHON) scripts/slvt_share.py $< > $@.new && mv $@.new $@
+	cat $@
+
+$(SLICE_DIR)/%_slvt.txt: $(SLICE_DIR)/%.def scripts/slvt_share.py
+	$(PYTHON) scripts/slvt_share.py $< > $@.new && mv $@.new $@
+	cat $@
+
+equiv-slice: $(SLICE_DIR)/equiv.pass
+
+$(SLICE_DIR)/equiv.pass: $(SLICE_DIR)/synth.v
+	rm -f $@
+	$(call equivalence,tdi_slice,$(SLICE_RTL),$(SLICE_DIR),clk_core,$(SLICE_MACRO_LIB))
+	touch $@
+
+# FLOORPLAN
+floorplan-slice: $(SLICE_DIR)/floorplan.def
+
+$(SLICE_DIR)/floorplan.stamp: $(SLICE_DIR)/synth.v FORCE
+	$(call stamp,$(SLICE_DIR)/synth.v $(SLICE_SDC) $(SLICE_FLOOR) tools/tools.mk)
+
+$(SLICE_DIR)/floorplan.def: $(SLICE_DIR)/floorplan.stamp
+	$(call layout_flow,flow/tdi_slice/config.mk,$(SLICE_DIR)/orfs,$(SLICE_DIR)/synth.v,do-yosys do-1_synth do-floorplan)
+	cp $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_DIR)/floorplan.odb
+	cp $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_DIR)/floorplan.sdc
+	ODB_FILE=$(SLICE_DIR)/floorplan.odb DEF_FILE=$@ \
+		$(call layout_script,flow/scripts/save_def.tcl,$(SLICE_DIR)/floorplan_def.log)
+
+# PLACEMENT
+place-slice: $(SLICE_DIR)/placed.def $(SLICE_DIR)/placed_slvt.txt $(SLICE_DIR)/placed_timing.rpt $(SLICE_DIR)/placed.png
+
+$(SLICE_DIR)/place.stamp: $(SLICE_DIR)/floorplan.def FORCE
+	$(call stamp,$(SLICE_DIR)/floorplan.def $(SLICE_PLACE) tools/tools.mk)
+
+$(SLICE_DIR)/placed.def: $(SLICE_DIR)/place.stamp
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_DIR)/floorplan.odb $(SLICE_RESULTS)/2_floorplan.odb
+	cp $(SLICE_DIR)/floorplan.sdc $(SLICE_RESULTS)/2_floorplan.sdc
+	$(call layout_flow,flow/tdi_slice/config.mk,$(SLICE_DIR)/orfs,$(SLICE_DIR)/synth.v,do-place)
+	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_DIR)/placed.odb
+	cp $(SLICE_RESULTS)/3_place.sdc $(SLICE_DIR)/placed.sdc
+	ODB_FILE=$(SLICE_DIR)/placed.odb DEF_FILE=$@ \
+		$(call layout_script,flow/scripts/save_def.tcl,$(SLICE_DIR)/placed_def.log)
+
+$(SLICE_DIR)/placed_timing.rpt: $(SLICE_DIR)/placed.def flow/scripts/report_timing.tcl
+	ODB_FILE=$(SLICE_DIR)/placed.odb SDC_FILE=$(SLICE_SDC) REPORT_FILE=$@ REPORT_CORNER=SS CLOCK_TREE_BUILT=0 \
+		$(call layout_script,flow/scripts/report_timing.tcl,$(SLICE_DIR)/placed_timing.log)
+
+$(SLICE_DIR)/placed.png: $(SLICE_DIR)/placed.def flow/scripts/save_image.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -exit flow/scripts/save_image.tcl > $(SLICE_DIR)/placed_image.log 2>&1
+
+# CLOCK TREE
+cts-slice: $(SLICE_DIR)/cts.def $(SLICE_DIR)/cts_timing_SS.rpt $(SLICE_DIR)/cts_timing_FF.rpt
+
+$(SLICE_DIR)/cts.stamp: $(SLICE_DIR)/placed.def FORCE
+	$(call stamp,$(SLICE_DIR)/placed.def flow/tdi_slice/config.mk flow/tdi_slice/cts_pre.tcl flow/tdi_slice/cts_post.tcl $(SLICE_SDC) tools/tools.mk)
+
+$(SLICE_DIR)/cts.def: $(SLICE_DIR)/cts.stamp
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_DIR)/placed.odb $(SLICE_RESULTS)/3_place.odb
+	cp $(SLICE_DIR)/placed.sdc $(SLICE_RESULTS)/3_place.sdc
+	$(call layout_flow,flow/tdi_slice/config.mk,$(SLICE_DIR)/orfs,$(SLICE_DIR)/synth.v,do-cts)
+	cp $(SLICE_RESULTS)/4_cts.odb $(SLICE_DIR)/cts.odb
+	cp $(SLICE_RESULTS)/4_cts.sdc $(SLICE_DIR)/cts.sdc
+	ODB_FILE=$(SLICE_DIR)/cts.odb DEF_FILE=$@ \
+		$(call layout_script,flow/scripts/save_def.tcl,$(SLICE_DIR)/cts_def.log)
+
+$(SLICE_DIR)/cts_timing_%.rpt: $(SLICE_DIR)/cts.def flow/scripts/report_timing.tcl
+	ODB_FILE=$(SLICE_DIR)/cts.odb SDC_FILE=$(SLICE_SDC) REPORT_FILE=$@ REPORT_CORNER=$* CLOCK_TREE_BUILT=1 \
+		$(call layout_script,flow/scripts/report_timing.tcl,$(SLICE_DIR)/cts_timing_$*.log)
+
+# ROUTING
+route-slice: $(SLICE_DIR)/routed.def
+
+$(SLICE_DIR)/route.stamp: $(SLICE_DIR)/cts.def FORCE
+	$(call stamp,$(SLICE_DIR)/cts.def flow/tdi_slice/config.mk tools/tools.mk)
+
+$(SLICE_DIR)/routed.def: $(SLICE_DIR)/route.stamp
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_DIR)/cts.odb $(SLICE_RESULTS)/4_cts.odb
+	cp $(SLICE_DIR)/cts.sdc $(SLICE_RESULTS)/4_cts.sdc
+	$(call layout_flow,flow/tdi_slice/config.mk,$(SLICE_DIR)/orfs,$(SLICE_DIR)/synth.v,do-route)
+	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_DIR)/routed.odb
+	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_DIR)/routed.sdc
+	ODB_FILE=$(SLICE_DIR)/routed.odb DEF_FILE=$@ \
+		$(call layout_script,flow/scripts/save_def.tcl,$(SLICE_DIR)/routed_def.log)
+
+# FLOORPLAN CHECK
+# The last layout that the slice reached is held to its floorplan targets. Revision B is also held to
+# revision A's south pins.
+SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS = $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_MACRO_LEF)
+SLICE_REFERENCE := $(if $(filter b,$(VARIANT)),$(BUILD)/tdi_slice/a/placed.def)
+SLICE_LAST_DEF = $(firstword $(wildcard $(SLICE_DIR)/routed.def $(SLICE_DIR)/cts.def) $(SLICE_DIR)/placed.def)
+
+check-floorplan-slice: $(SLICE_DIR)/placed.def flow/tdi_slice/floorplan_targets.tcl
+	CHECK_DEF=$(SLICE_LAST_DEF) CHECK_REFERENCE_DEF=$(SLICE_REFERENCE) CHECK_LEFS='$(SLICE_LEFS)' \
+		CHECK_TARGETS=flow/tdi_slice/floorplan_targets.tcl CHECK_CONFIG=flow/tdi_slice/config.mk \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SLICE_DIR)/check_floorplan.log 2>&1 \
+		|| { grep -E 'FAIL|Error' $(SLICE_DIR)/check_floorplan.log; exit 1; }
+	grep -E '^(PASS|FAIL|NOTE)' $(SLICE_DIR)/check_floorplan.log
+
+# TIMING AND ABSTRACT VIEWS
+# The views come from the built clock tree, so that they carry the slice's insertion delay. Each corner is
+# written in a session of its own, from an SDC without drivers, because a session with several corners gives
+# the fast view the slow clock-to-output.
+SLICE_VIEWS := $(SLICE_DIR)/views
+VIEW_CORNERS := SS TT FF
+
+views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/tdi_slice_$(corner).lib)
+
+$(SLICE_VIEWS)/tdi_slice_views.sdc: $(SLICE_SDC)
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(SLICE_VIEWS)/tdi_slice_%.lib: $(SLICE_DIR)/cts.def $(SLICE_VIEWS)/tdi_slice_views.sdc flow/scripts/write_views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(SLICE_VIEWS) ODB_FILE=$(SLICE_DIR)/cts.odb SDC_FILE=$(SLICE_VIEWS)/tdi_slice_views.sdc \
+		$(call layout_script,flow/scripts/write_views.tcl,$(SLICE_VIEWS)/views_$*.log)
+
+clean-slice:
+	rm -rf $(SLICE_DIR)

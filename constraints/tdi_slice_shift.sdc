@@ -1,0 +1,49 @@
+set core_period 10000.0
+
+# CLOCK
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 22 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register file has a typical view only, so it takes twice the common derate at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# SCAN CONTROL
+# Scan shift is on for the whole of this mode.
+set_case_analysis 1 [get_ports scan_en]
+# Scan mode is on for the whole of this mode.
+set_case_analysis 1 [get_ports scan_mode]
+
+# DRIVERS AND LOADS
+set south_inputs [get_ports samp_*]
+set north_inputs [get_ports {rst_core_n line_* cfg_* cal_rsp_* scan_en scan_mode scan_in*}]
+set north_outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $south_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $north_inputs
+set_load 4 $north_outputs
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# SENSOR INTERFACE (SOUTH)
+# The functional budgets stand in shift as well. At 100 MHz only their hold sides matter.
+set_input_delay {*}$outside -max 380 $south_inputs
+set_input_delay {*}$outside -min 0 $south_inputs
+
+# TOP BAND (NORTH)
+set_input_delay {*}$outside -max 250 $north_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+set_output_delay {*}$outside -max 250 $north_outputs
+set_output_delay {*}$outside -min 0 $north_outputs

@@ -1,0 +1,30 @@
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+
+# PLACEMENT
+set max_utilization_pct 64
+set macro_keepout 2.0
+
+# MACROS
+set orientations {
+    fakeregfile_128x64 {R0 MY}
+}
+
+# PINS
+set pin_sides {
+    samp_* S
+    clk_core N
+    rst_core_n N
+    line_* N
+    hdr_* N
+    cfg_* N
+    cal_* N
+    pix_* N
+    status_* N
+    scan_* N
+}
+
+# SCAN
+set scan_chains 4
+set scan_stitched 0
