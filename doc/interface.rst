@@ -338,3 +338,5 @@ Scan
 * clock gates of registers follow ``scan_en``.
 
 To return to functional mode, lower ``scan_en``, then ``scan_mode``, then hold both resets low for their minimum length. Calibration contents are kept.
+
+Outside scan mode each ``scan_out`` bit shows the last flop of its chain, which need not be a reset flop, so its value is not specified there.

@@ -1,0 +1,171 @@
+CHECK_DIR     := $(BUILD)/checks
+CHECK_THREADS ?= 2
+CHECK_SEEDS   ?= 1 2 3
+CHECK_TIMEOUT ?= 3600
+CHECK_CELLS   := $(CHECK_DIR)/asap7_cells.v
+
+.PHONY: checks check-cases check-xcheck check-scan check-flat check-abstract \
+	check-xcheck-case check-scan-case check-flat-case check-abstract-case
+
+checks: check-xcheck check-scan check-flat check-abstract
+check-cases: check-xcheck-case check-scan-case check-flat-case check-abstract-case
+
+# $(call require,MACRO,CHECK): a check cannot run, and so fails, when make lacks the tool macro it needs
+require = $(if $(value $(1)),@true,@echo "$(2) FAIL: $(1) is not defined (tools/tools.mk)"; exit 1)
+
+# $(call verdict,CHECK,LOGS): every log needs the check's PASS line and the run's exit 0
+define verdict
+	@failed=0; for log in $(2); do \
+	    line=$$(grep -E '^$(1) (PASS|FAIL)' $$log 2>/dev/null | tail -1); \
+	    [ -n "$$line" ] || line="$(1) FAIL: $$log has no result (crash or time-out)"; \
+	    echo "$$line"; \
+	    case "$$line" in \
+	        "$(1) PASS"*) grep -qx 'exit 0' $$log || { echo "$(1) FAIL: $$log exited non-zero"; failed=1; } ;; \
+	        *) failed=1 ;; \
+	    esac; \
+	done; test $$failed -eq 0
+endef
+
+# $(call caught,CHECK,LOG,PATTERN): a bad input must end in the check's FAIL line, a non-zero exit and PATTERN
+define caught
+	@line=$$(grep -E '^$(1) (PASS|FAIL)' $(2) | tail -1); echo "$$line"; \
+	case "$$line" in "$(1) FAIL"*) ;; *) echo "$(1) case NOT CAUGHT: see $(2)"; exit 1 ;; esac; \
+	grep -qx 'exit 0' $(2) && { echo "$(1) case NOT CAUGHT: the run exited 0"; exit 1; }; \
+	grep -qE '$(3)' $(2) || { echo "$(1) case NOT CAUGHT: no line matches '$(3)'"; exit 1; }; \
+	echo "$(1) case caught"
+endef
+
+$(CHECK_CELLS): scripts/sim_files.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/sim_files.py cells $@
+
+# FOUR-STATE RESET
+# RTL and the netlists of both levels (synthesized, or XCHECK_STAGE=final) start from X, go through both
+# resets and the scan exit sequence, and must show no unknown control output once each has its stated
+# latency behind it.
+XCHECK_DIR   := $(CHECK_DIR)/xcheck/$(VARIANT)
+XCHECK_STAGE ?= synth
+XCHECK_GATES ?= $(BUILD)/heather_tdi/$(VARIANT)/$(XCHECK_STAGE).v $(BUILD)/tdi_slice/$(VARIANT)/$(XCHECK_STAGE).v
+XCHECK_SCENARIOS := power_up scan_exit
+
+check-xcheck: $(CHECK_CELLS)
+	$(call require,simulate,XCHECK)
+	$(call require,simulate_gates,XCHECK)
+	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	$(PYTHON) scripts/sim_files.py rtl $(XCHECK_DIR)/rtl.f --cells $(CHECK_CELLS) tb/tdi_xcheck_tb.sv
+	$(PYTHON) scripts/sim_files.py gates $(XCHECK_DIR)/gates.f --cells $(CHECK_CELLS) \
+		$(addprefix --netlist ,$(XCHECK_GATES)) tb/tdi_xcheck_tb.sv
+	@for scenario in $(XCHECK_SCENARIOS); do for seed in $(CHECK_SEEDS); do \
+	    log=$(XCHECK_DIR)/rtl-$$scenario-$$seed.log; \
+	    timeout $(CHECK_TIMEOUT) $(call simulate,$(XCHECK_DIR)/rtl.f,tdi_xcheck_tb,$$seed,$$log,+scenario=$$scenario +design=rtl); \
+	    echo "exit $$?" >> $$log; \
+	    log=$(XCHECK_DIR)/$(XCHECK_STAGE)-$$scenario-$$seed.log; \
+	    timeout $(CHECK_TIMEOUT) $(call simulate_gates,$(XCHECK_DIR)/gates.f,tdi_xcheck_tb,$$seed,$$log,+scenario=$$scenario +design=$(XCHECK_STAGE)_$(VARIANT)); \
+	    echo "exit $$?" >> $$log; \
+	done; done
+	$(call verdict,XCHECK,$(XCHECK_DIR)/*.log)
+
+# The status register of a copy of the RTL loses its reset, so the status bits stay unknown.
+XCHECK_CASE_DIR := $(CHECK_DIR)/xcheck_case
+
+check-xcheck-case: $(CHECK_CELLS)
+	$(call require,simulate,XCHECK)
+	@rm -rf $(XCHECK_CASE_DIR) && mkdir -p $(XCHECK_CASE_DIR)
+	cp -r rtl $(XCHECK_CASE_DIR)/rtl
+	patch -s -p1 -d $(XCHECK_CASE_DIR) < tests/cases/xcheck_status_no_reset.patch
+	$(PYTHON) scripts/sim_files.py rtl $(XCHECK_CASE_DIR)/rtl.f --cells $(CHECK_CELLS) \
+		--rtl-dir $(XCHECK_CASE_DIR)/rtl tb/tdi_xcheck_tb.sv
+	@timeout $(CHECK_TIMEOUT) $(call simulate,$(XCHECK_CASE_DIR)/rtl.f,tdi_xcheck_tb,1,$(XCHECK_CASE_DIR)/run.log,+scenario=power_up +design=rtl_case); \
+	    echo "exit $$?" >> $(XCHECK_CASE_DIR)/run.log
+	$(call caught,XCHECK,$(XCHECK_CASE_DIR)/run.log,status_line_error is X)
+
+# SCAN SHIFT
+# The chains are stitched in the layout, so the check reads the final netlists. A chain that does not
+# reach its scan_out fails.
+SCAN_DIR      := $(CHECK_DIR)/scan/$(VARIANT)
+SCAN_NETLISTS ?= $(BUILD)/heather_tdi/$(VARIANT)/final.v $(BUILD)/tdi_slice/$(VARIANT)/final.v
+
+# $(call scan_shift,DIR,NETLISTS)
+define scan_shift
+	@rm -rf $(1) && mkdir -p $(1)
+	@for netlist in $(2); do test -f $$netlist || { echo "SCAN FAIL: $$netlist is missing"; exit 1; }; done
+	@$(PYTHON) scripts/scan_shift.py trace $(addprefix --netlist ,$(2)) --output $(1)/chains.mem > $(1)/trace.log 2>&1 || true
+	@cat $(1)/trace.log
+	$(PYTHON) scripts/sim_files.py gates $(1)/files.f --cells $(CHECK_CELLS) $(addprefix --netlist ,$(2)) \
+		tb/tdi_scan_shift_tb.sv
+	@timeout $(CHECK_TIMEOUT) $(call simulate_gates,$(1)/files.f,tdi_scan_shift_tb,1,$(1)/shift.log,+chains=$(1)/chains.mem); \
+	    echo "exit $$?" >> $(1)/shift.log
+	@grep -E '^chain' $(1)/shift.log | sort -n -k2 || true
+endef
+
+check-scan: $(CHECK_CELLS)
+	$(call require,simulate_gates,SCAN)
+	$(call scan_shift,$(SCAN_DIR),$(SCAN_NETLISTS))
+	$(PYTHON) scripts/scan_shift.py judge $(SCAN_DIR)/trace.log $(SCAN_DIR)/shift.log
+
+# Chain 17 of a small stitched netlist is cut. It must be the only chain that fails.
+SCAN_CASE_DIR := $(CHECK_DIR)/scan_case
+
+check-scan-case: $(CHECK_CELLS)
+	$(call require,simulate_gates,SCAN)
+	$(call scan_shift,$(SCAN_CASE_DIR),tests/cases/scan_chain_cut.v)
+	@if $(PYTHON) scripts/scan_shift.py judge $(SCAN_CASE_DIR)/trace.log $(SCAN_CASE_DIR)/shift.log; then \
+	    echo "SCAN case NOT CAUGHT"; exit 1; fi
+	@test "$$(grep -c '^chain.*FAIL' $(SCAN_CASE_DIR)/shift.log)" -eq 1 && grep -q '^chain 17 .*FAIL' $(SCAN_CASE_DIR)/shift.log \
+	    && test "$$(grep -c '^chain.*PASS' $(SCAN_CASE_DIR)/shift.log)" -eq 19 \
+	    || { echo "SCAN case NOT CAUGHT as expected: chain 17 alone must fail"; exit 1; }
+	@echo "SCAN case caught"
+
+# FLAT TIMING
+# Both levels' final netlists and extracted parasitics, linked as one design, in each mode at SS and FF.
+# Every corner runs in a session of its own, as sign-off does. The script puts the corner in for {corner}.
+FLAT_DIR           := $(CHECK_DIR)/flat/$(VARIANT)
+FLAT_TOP_NETLIST   ?= $(BUILD)/heather_tdi/$(VARIANT)/final.v
+FLAT_SLICE_NETLIST ?= $(BUILD)/tdi_slice/$(VARIANT)/final.v
+FLAT_TOP_SPEF      ?= $(BUILD)/heather_tdi/$(VARIANT)/routed_timing_{corner}.spef
+FLAT_SLICE_SPEF    ?= $(BUILD)/tdi_slice/$(VARIANT)/routed_timing_{corner}.spef
+FLAT_MODES         := func shift
+FLAT_CORNERS       := SS FF
+
+check-flat check-flat-case: NUM_CORES := $(CHECK_THREADS)
+
+check-flat:
+	$(call require,layout_script,FLAT_TIMING)
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    log=$(FLAT_DIR)/$$mode-$$corner.log; \
+	    ( FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/heather_tdi_$$mode.sdc \
+	      FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	      FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	      timeout $(CHECK_TIMEOUT) $(call layout_script,scripts/flat_timing.tcl,$$log) ) > /dev/null; \
+	    echo "exit $$?" >> $$log; \
+	done; done
+	$(call verdict,FLAT_TIMING,$(FLAT_DIR)/*.log)
+
+# The synthesized netlists, without parasitics, under an extra 700 ps of setup uncertainty on clk_core.
+FLAT_CASE_DIR := $(CHECK_DIR)/flat_case
+
+check-flat-case:
+	$(call require,layout_script,FLAT_TIMING)
+	@rm -rf $(FLAT_CASE_DIR) && mkdir -p $(FLAT_CASE_DIR)
+	@( FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC="constraints/heather_tdi_func.sdc tests/cases/flat_timing_uncertainty.sdc" \
+	   FLAT_TOP_NETLIST=$(BUILD)/heather_tdi/$(VARIANT)/synth.v FLAT_SLICE_NETLIST=$(BUILD)/tdi_slice/$(VARIANT)/synth.v \
+	   FLAT_TOP_SPEF=none FLAT_SLICE_SPEF=none \
+	   timeout $(CHECK_TIMEOUT) $(call layout_script,scripts/flat_timing.tcl,$(FLAT_CASE_DIR)/run.log) ) > /dev/null; \
+	    echo "exit $$?" >> $(FLAT_CASE_DIR)/run.log
+	$(call caught,FLAT_TIMING,$(FLAT_CASE_DIR)/run.log,setup WNS -[0-9])
+
+# RESERVED M7 TRACKS
+# Both revisions' abstracts of the top, against the technology LEF's M7 grid.
+ABSTRACT_LEFS ?= $(foreach revision,a b,$(BUILD)/heather_tdi/$(revision)/views/heather_tdi.lef)
+
+check-abstract:
+	timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/check_abstract_m7.py $(ABSTRACT_LEFS)
+
+# One obstruction over the whole M7 layer blocks all 128 reserved tracks. The free case must pass.
+check-abstract-case:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/check_abstract_m7.py tests/cases/abstract_m7_free.lef
+	@$(PYTHON) scripts/check_abstract_m7.py tests/cases/abstract_m7_blocked.lef > $(CHECK_DIR)/abstract_case.log; \
+	    echo "exit $$?" >> $(CHECK_DIR)/abstract_case.log
+	$(call caught,ABSTRACT_M7,$(CHECK_DIR)/abstract_case.log,128 of 128 reserved tracks blocked)
