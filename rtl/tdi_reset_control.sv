@@ -50,8 +50,9 @@ module tdi_reset_control (
       .data_out (delayed_n[k])
     );
 
-    // Scan takes the reset from the pin, as the synchronizer does.
-    assign region_reset_n[k] = scan_mode ? core_reset_n : delayed_n[k];
+    // Under scan the pipeline carries the pin's level from the synchronizer's bypass, so no reset pin
+    // reaches the slices through logic alone.
+    assign region_reset_n[k] = delayed_n[k];
   end
 
 endmodule
