@@ -1,0 +1,98 @@
+Runs
+====
+
+One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) from the flow's own timing with estimated wires, in ps; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, revision
+     - stage reached
+     - WNS
+     - TNS
+     - hold SS / FF
+     - overflow
+     - DRC
+     - area
+     - record
+   * - tdi_slice A, 190 x 178 um
+     - placement
+     - -45.7
+     - -288
+     - -
+     - -
+     - -
+     - 30.0%
+     - ``tdi_slice_sizing.rst``
+   * - tdi_slice A
+     - placement
+     - -16.6
+     - -32
+     - +18.7 / -
+     - -
+     - -
+     - 7,101
+     - ``tdi_slice_sizing.rst``
+   * - tdi_slice B
+     - placement
+     - -2.2 (scan enable -64.8)
+     - -3,708
+     - +18.7 / -
+     - -
+     - -
+     - 7,085
+     - ``tdi_slice_sizing.rst``
+   * - tdi_slice A
+     - clock tree
+     - 0
+     - 0
+     - +19.7 / +9.6
+     - -
+     - -
+     - 7,321
+     - ``tdi_slice_sizing.rst``
+   * - tdi_slice B
+     - clock tree
+     - 0
+     - 0
+     - +21.7 / +9.5
+     - -
+     - -
+     - 7,292
+     - ``tdi_slice_sizing.rst``
+   * - tdi_slice A
+     - detailed route
+     - -
+     - -
+     - -
+     - 18
+     - 0
+     - 44.0%
+     - ``tdi_slice_sizing.rst``
+   * - tdi_slice B
+     - detailed route
+     - -
+     - -
+     - -
+     - 11
+     - 0
+     - 51.9%
+     - ``tdi_slice_sizing.rst``
+   * - heather_tdi A
+     - placement
+     - +62.1 (clk_link +208.0)
+     - 0
+     - +49.2 / -
+     - 0
+     - -
+     - 2.9%
+     - ``heather_tdi_a.rst``
+   * - heather_tdi B
+     - placement
+     - +43.4 (clk_link +184.4)
+     - 0
+     - +51.2 / -
+     - 0
+     - -
+     - 3.0%
+     - ``heather_tdi_a.rst``
