@@ -32,7 +32,7 @@ Bench runs are named by their ``+test`` value, model runs by their ``make model`
    * - R4
      - A core reset alone cleared the write Gray pointer while the read side kept 5, so the link sent stale words with old start-of-line flags. A link reset alone cleared the read pointer while writes went on, which overran the FIFO and replayed old words.
      - serious
-     - Either reset clears both sides of the FIFO, each through its own synchronizer. The write side drops words until the link side's release has crossed back and a line starts. The minimum reset length covers both synchronizers.
+     - Both resets are synchronized, and the FIFO pointers are cleared only while both are low. After a reset of one side the read side discards the words left by stepping its Gray pointer, and the write side drops words until the link side reports that it runs with an empty FIFO and a line starts. The minimum reset length covers both synchronizers and that handshake.
      - Bench reset_core, reset_link and reset_both (mid-traffic with words in the FIFO, at the minimum length, at several clock phases, first access after release).
    * - R5
      - A knee packet reached slice 0 several cycles before slice 3 while the old line's last beats were still in the merge, so one pixel could use the old K1 with the new reciprocal and wrap to a bright value.
@@ -123,7 +123,7 @@ Bench runs are named by their ``+test`` value, model runs by their ``make model`
      - A core reset asserted asynchronously can corrupt the calibration RAM. The queue pointers and the address and enable registers may capture a changing value in the cycle of the reset.
      - serious
      - Both reset edges are synchronized and every register is reset synchronously, so the RAM's inputs come only from registers that change on clock edges. A write in progress completes or does not start.
-     - Bench reset_core (reset lowered part way into a cycle in mid-traffic). Four-state reset simulation (planned).
+     - Bench reset_core (reset lowered part way into a cycle in mid-traffic). Four-state reset check (make check-xcheck) on the RTL and the synthesized netlists.
    * - S2
      - A reset of one clock domain can send a corrupt word on the running link, because the pointers are cleared at different times and the output registers sample a changing empty flag.
      - serious
@@ -133,7 +133,7 @@ Bench runs are named by their ``+test`` value, model runs by their ``make model`
      - The routing obstructions over the reserved M7 tracks can end up in the delivered abstract as OBS and close the tracks at chip level.
      - serious
      - Remove the reservation obstructions before the abstract is written.
-     - Check of both revisions' LEF abstracts for open reserved tracks from the south to the north edge (planned). Floorplan check (reserved obstructions) on the layout.
+     - Abstract check (make check-abstract) of both revisions' LEF abstracts for open reserved tracks from the south to the north edge; it fails on case abstract_m7_blocked.lef and waits for the abstracts. Floorplan check (reserved obstructions) on the layout.
    * - S4
      - At 16 lanes the Liberty power falls to about 0.9 mW a 1R1W macro, under the required 1.5 mW, so a grid can pass sign-off's drop and still fail the requirement.
      - serious
