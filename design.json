@@ -59,7 +59,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 12,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",

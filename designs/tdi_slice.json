@@ -48,7 +48,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 12,
+    "seconds": 15,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",

@@ -193,7 +193,7 @@ Accepted lines are numbered a = 0, 1, 2 and so on from the last core reset. The 
 Beat count and column check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the first header beat after an accepted line, each slice checks that line: the count of its sample beats must be 512 x 32 / LANES, and the sum of the columns of its sample beats with ``samp_block`` low must be 130,816. Otherwise ``status_count_error`` is set. A sample beat with ``samp_block`` high at 32 lanes is not added, gives no pixel and is counted, so the check fails. Sample beats that arrive after a core reset and before the first header beat are dropped and not counted.
+At the first header beat after an accepted line, each slice checks that line: the count of its sample beats must be 512 x 32 / LANES, and the sum of the columns of its sample beats with ``samp_block`` low must be 130,816. Otherwise ``status_count_error`` is set. A sample beat with ``samp_block`` high at 32 lanes is not added and gives no pixel. It is counted, and its column is left out of the sum, so the check fails unless another fault of the same line happens to balance it. Sample beats that arrive after a core reset and before the first header beat are dropped and not counted.
 
 Pixels of a line that failed the check are produced as the sums give them. A missing column leaves stale sums in its slots, so its pixels in the next 31 lines are not specified.
 

@@ -214,6 +214,18 @@ def check_merge_cases():
     assert segments == set(range(8))
 
 
+def check_clamp():
+    # Six visits of one column in line 27 push the long sums of object lines 0 to 26 past 32767.
+    model = Slice()
+    samples = [1022] * LONG_STAGES + [100] * 4
+    for line in range(29):
+        model.run_line([(0, samples)] * (6 if line == 27 else 1))
+    assert model.long[0][0] == SUM_MAX
+    assert model.long[0][1] == SUM_MAX
+    assert add_sample(SUM_MAX, 1022, False) == SUM_MAX
+    assert add_sample(1 << 15 | 32000, 1022, False) == 1 << 15 | SUM_MAX
+
+
 def check_queue():
     # Every header beat is a cycle without a read, so a burst of CAL packets drains as it arrives.
     worst = 0
@@ -264,8 +276,9 @@ def main():
     generator = random.Random(int(sys.argv[1]) if len(sys.argv) > 1 else 1)
     check_merge_cases()
     check_orders(generator)
+    check_clamp()
     check_queue()
-    print("model self-test passed: merge cases, random orders, calibration queue depth at most 3")
+    print("model self-test passed: merge cases, random orders, sum clamp, calibration queue depth at most 3")
 
 
 if __name__ == "__main__":

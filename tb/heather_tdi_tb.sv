@@ -150,6 +150,9 @@ module heather_tdi_tb;
   int          gen_line;
   int          cal_pointer [4];
   int          data_mode;
+  bit          bright_pairs;              // two column pairs take 1022, see sample_value
+  localparam int LONG_PAIR  = 50;           // columns 100 and 101, long stages
+  localparam int SHORT_PAIR = 150;          // columns 300 and 301, every stage
 
   localparam int PACKETS_CAL    = 1;        // rewrite the next pair with a new value
   localparam int PACKETS_MIXED  = 2;        // CAL, KNEE, CURVE, NOP and foreign CONTROL
@@ -267,6 +270,8 @@ module heather_tdi_tb;
     category = mix(object_line, column, slice, seed) % 32;
     level = mix(object_line, column, slice, seed + 1);
     noise = mix(object_line, column, slice * 32 + stage, seed + 2);
+    if (bright_pairs && (column / 2 == SHORT_PAIR || column / 2 == LONG_PAIR && stage < LONG_STAGES))
+      return 10'd1022;
     if (data_mode == 1 && category < 16)
       category = 16 + category;
     if (category < 8)
@@ -466,6 +471,20 @@ module heather_tdi_tb;
         order_column.push_back(high_first ? c : c + 256);
         order_block.push_back(b);
       end
+  endtask
+
+  // More visits of both columns of a bright pair at random places. At 1022 a stage, five more
+  // push the long sums of the 27 object lines that the line adds to past 32767. Ten more in
+  // three lines in a row push a short sum past it.
+  task automatic repeat_pair(int pair, int visits);
+    for (int visit = 0; visit < visits; visit++)
+      for (int half = 0; half < 2; half++)
+        for (int b = 0; b < BLOCKS; b++) begin
+          int position;
+          position = random_range(0, order_column.size());
+          order_column.insert(position, 2 * pair + half);
+          order_block.insert(position, b);
+        end
   endtask
 
   // REFERENCE MODEL
@@ -1334,9 +1353,23 @@ module heather_tdi_tb;
   endtask
 
   task automatic test_lines();
+    int position;
     power_up();
-    warm_up();
-    normal_lines(2);
+
+    // Sums past 32767 in every slot: the long pair repeated in lines 27 and 32 clamps the long
+    // sums of object lines 0 to 31, and the short pair repeated in lines 29 to 34 the short sums
+    // of object lines 0 to 5. The long pair stays under 40000, so that a wrapped sum falls below K1.
+    bright_pairs = 1;
+    load_calibration();
+    for (int line = 4; line < 35; line++) begin
+      plan_defaults();
+      order_random();
+      if (line == 27 || line == 32)
+        repeat_pair(LONG_PAIR, 5);
+      if (line >= 29)
+        repeat_pair(SHORT_PAIR, 10);
+      send_line();
+    end
 
     // short line: one beat missing
     plan_defaults();
@@ -1389,6 +1422,19 @@ module heather_tdi_tb;
       order_block.push_back(1);
       send_line();
       normal_lines(1);
+
+      // a block-high beat in place of a column: the count is right and the column sum is short
+      plan_defaults();
+      plan_forced_count = 1;
+      for (int k = 0; k < 4; k++)
+        plan_forced[k][0] = control_packet(4'b0010);
+      order_random();
+      position = random_range(0, COLUMNS - 1);
+      if (order_column[position] == 0)
+        position = (position + 1) % COLUMNS;
+      order_block[position] = 1;
+      send_line();
+      normal_lines(1);
     end
 
     // a clear in the header beat that also finds the previous line bad
@@ -1410,7 +1456,7 @@ module heather_tdi_tb;
       plan_forced[k][0] = control_packet(4'b1111);
     order_random();
     send_line();
-    normal_lines(8);
+    normal_lines(12);
     drain();
     min_pixels = 12 * 4 * COLUMNS;
   endtask
@@ -1540,8 +1586,71 @@ module heather_tdi_tb;
       link_reset_pulse(minimum + 0.01 * link_period);
       normal_lines(2);
     end
+    scan_round();
     drain();
     min_pixels = 6 * 4 * COLUMNS;
+  endtask
+
+  // Scan mode in mid-traffic with scan_en low, then the exit sequence. CAL packets sent under
+  // scan_mode carry the complement of the stored word and must not land, so the pixels after
+  // the exit are checked against the calibration loaded before it.
+  task automatic scan_round();
+    realtime minimum;
+    realtime fallen;
+    minimum = (24.0 * link_period > 24.0 * core_period) ? 24.0 * link_period : 24.0 * core_period;
+
+    // no calibration write may be pending at entry
+    plan_defaults();
+    plan_packet_mode = 0;
+    order_random();
+    send_line();
+    wait (schedule.size() < 250);
+    @(posedge clk_core);
+    judging = 0;
+    #(core_period * 0.3);
+    scan_mode = 1'b1;
+
+    // pairs far along each slice's rewrite sequence, so that the lines after the exit keep them
+    for (int line = 0; line < 2; line++) begin
+      plan_defaults();
+      plan_headers = 4;
+      plan_forced_count = 4;
+      for (int k = 0; k < 4; k++)
+        for (int h = 0; h < 4; h++) begin
+          int pair;
+          pair = (cal_pointer[k] + 37 * (128 + 4 * line + h)) % 256;
+          plan_forced[k][h] = cal_packet(pair, ~cal_word[k][pair]);
+        end
+      plan_gap_percent = 5;
+      order_random();
+      send_line();
+    end
+    send_idle(40);
+    while (schedule.size() > 0)
+      @(posedge clk_core);
+
+    // exit: scan_en is low already, then scan_mode, then both resets
+    #(core_period * 0.4);
+    scan_mode = 1'b0;
+    repeat (2) @(posedge clk_core);
+    fork
+      link_reset_pulse(minimum + 0.03 * link_period);
+      begin
+        core_reset_fall();
+        fallen = $realtime;
+        wait (link_reset_edges >= 5 && core_fall_edges >= 5);
+        flush_expected();
+        awaiting_sol = 1;
+        judging = 1;
+        #(fallen + minimum + 0.02 * link_period - $realtime);
+        core_reset_rise();
+        release_traffic();
+      end
+    join
+    mark_all_may_lose();
+    gen_line = 0;
+    warm_up(0);
+    normal_lines(3);
   endtask
 
   // MODEL SELF-CHECK
@@ -1624,6 +1733,7 @@ module heather_tdi_tb;
     awaiting_sol = 0;
     driven_beat = '0;
     data_mode = 0;
+    bright_pairs = 0;
     gen_line = 0;
     plan_forced_count = 0;
     plan_extra_strobe = 0;
