@@ -17,10 +17,14 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 SLICE_VIEWS ?= $(PROJECT_DIR)/build/tdi_slice/$(VARIANT)/views
 SLICE_LIB ?= $(SLICE_VIEWS)/tdi_slice_SS.lib
+SLICE_LEF ?= $(SLICE_VIEWS)/tdi_slice.lef
+RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-                         $(SLICE_VIEWS)/tdi_slice.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(SLICE_LIB)
+                         $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(RAM_LIB) $(SLICE_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIB) $(SLICE_VIEWS)/tdi_slice_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIB) $(SLICE_VIEWS)/tdi_slice_FF.lib
 
 # FLOORPLAN
 # 65 groups of 192 M7 tracks make the width. Revision B drops the rows of the northern 8% of the height.
@@ -49,5 +53,26 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
 
+# CLOCK TREE
+export TOP_CONSTRAINTS = $(SDC_FILE)
+export PRE_CTS_TCL = $(HEATHER_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(HEATHER_FLOW)/cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(HEATHER_FLOW)/grt_pre.tcl
+
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(HEATHER_FLOW)/final_report_pre.tcl
+
+# The calibration RAM has no layout. Until the slice's own GDS exists, the slice stays a LEF view and is
+# written as an empty cell.
+SLICE_GDS ?= $(PROJECT_DIR)/build/tdi_slice/$(VARIANT)/final.gds
+ifneq ($(wildcard $(SLICE_GDS)),)
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+else
+export GDS_ALLOW_EMPTY = fake.*|tdi_slice
+endif

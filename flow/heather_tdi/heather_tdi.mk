@@ -4,7 +4,8 @@ TOP_CONFIG := flow/heather_tdi/config.mk
 TOP_VIEWS := $(BUILD)/tdi_slice/$(VARIANT)/views
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: top synth-top floorplan-top place-top check-floorplan-top check-floorplan-case clean-top
+.PHONY: top synth-top floorplan-top place-top cts-top route-top final-top check-floorplan-top check-routed-top \
+	check-floorplan-case clean-top
 
 top: place-top check-floorplan-top
 revision: top
@@ -29,7 +30,8 @@ TOP_RTL := \
 	rtl/tdi_slice.sv
 TOP_SDC := constraints/heather_tdi_func.sdc constraints/heather_tdi_shift.sdc
 TOP_MACRO_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(wildcard $(TOP_VIEWS)/tdi_slice_SS.lib)
-TOP_MACRO_LEFS := $(TOP_PLATFORM)/lef/fakeram_256x64.lef $(wildcard $(TOP_VIEWS)/tdi_slice.lef)
+SLICE_LEF ?= $(TOP_VIEWS)/tdi_slice.lef
+TOP_MACRO_LEFS := $(TOP_PLATFORM)/lef/fakeram_256x64.lef $(wildcard $(SLICE_LEF))
 TOP_FLOOR := $(TOP_CONFIG) flow/heather_tdi/floorplan.tcl flow/heather_tdi/pdn.tcl
 TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -63,7 +65,7 @@ $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.stamp
 place-top: $(TOP_DIR)/placed.def $(TOP_DIR)/placed_timing.rpt $(TOP_DIR)/placed.png
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.def FORCE
-	$(call stamp,$(TOP_DIR)/floorplan.def $(TOP_CONFIG) tools/tools.mk)
+	$(call stamp,$(TOP_DIR)/floorplan.def $(TOP_DIR)/floorplan.stamp $(TOP_CONFIG) tools/tools.mk)
 
 $(TOP_DIR)/placed.def: $(TOP_DIR)/place.stamp
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-place do-3_6_place_repair_timing)
@@ -75,13 +77,91 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/place.stamp
 $(TOP_DIR)/placed_timing.rpt: $(TOP_DIR)/placed.def flow/heather_tdi/place_report.tcl
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,run \
 		RUN_SCRIPT=$(CURDIR)/flow/heather_tdi/place_report.tcl RUN_LOG_NAME_STEM=placed_timing \
-		STAGE_ODB=$(CURDIR)/$(TOP_DIR)/placed.odb STAGE_SDC=$(CURDIR)/$(TOP_DIR)/placed.sdc REPORT_FILE=$(CURDIR)/$@) \
+		STAGE_ODB=$(abspath $(TOP_DIR)/placed.odb) STAGE_SDC=$(abspath $(TOP_DIR)/placed.sdc) REPORT_FILE=$(abspath $@)) \
 		> $(TOP_DIR)/placed_timing.log 2>&1
 
 $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def flow/heather_tdi/picture.tcl
 	STAGE_DEF=$< PICTURE=$@ PICTURE_WIDTH=1200 TECH_LEF='$(word 1,$(TOP_LEFS))' SC_LEF='$(wordlist 2,4,$(TOP_LEFS))' \
 		ADDITIONAL_LEFS='$(TOP_MACRO_LEFS)' QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -no_splash -exit flow/heather_tdi/picture.tcl > $(TOP_DIR)/placed_picture.log 2>&1
+
+# CLOCK TREE
+# Each stage starts from the database that the stage before it saved. A stamp also holds the stamp of the
+# stage before, because a DEF alone misses a change of a macro's abstract.
+TOP_CTS := $(TOP_CONFIG) flow/heather_tdi/cts_pre.tcl flow/heather_tdi/cts_post.tcl
+TOP_REPORT = ODB_FILE=$(1) SDC_FILE=constraints/heather_tdi_func.sdc REPORT_FILE=$(2) REPORT_CORNER=$(3) \
+	PARASITICS=$(4) SLICE_VIEWS=$(TOP_VIEWS) PROJECT_DIR=$(CURDIR) \
+	$(call layout_script,flow/heather_tdi/timing_report.tcl,$(2:.rpt=.log))
+
+cts-top: $(TOP_DIR)/cts.def $(TOP_DIR)/cts_timing_SS.rpt $(TOP_DIR)/cts_timing_FF.rpt
+
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.def FORCE
+	$(call stamp,$(TOP_DIR)/placed.def $(TOP_DIR)/place.stamp $(TOP_CTS) $(TOP_SDC) $(TOP_MACRO_LIBS) tools/tools.mk)
+
+$(TOP_DIR)/cts.def: $(TOP_DIR)/cts.stamp
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_DIR)/placed.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_DIR)/placed.sdc $(TOP_RESULTS)/3_place.sdc
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-cts)
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/cts.odb
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_DIR)/cts.sdc
+	ODB_FILE=$(TOP_DIR)/cts.odb DEF_FILE=$@ \
+		$(call layout_script,flow/scripts/save_def.tcl,$(TOP_DIR)/cts_def.log)
+
+$(TOP_DIR)/cts_timing_%.rpt: $(TOP_DIR)/cts.def flow/heather_tdi/timing_report.tcl
+	$(call TOP_REPORT,$(TOP_DIR)/cts.odb,$@,$*,placement)
+
+# ROUTING
+route-top: $(TOP_DIR)/routed.def $(TOP_DIR)/routed_timing_SS.rpt $(TOP_DIR)/routed_timing_FF.rpt
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.def FORCE
+	$(call stamp,$(TOP_DIR)/cts.def $(TOP_DIR)/cts.stamp $(TOP_CONFIG) flow/heather_tdi/grt_pre.tcl $(TOP_SDC) tools/tools.mk)
+
+$(TOP_DIR)/grt.def: $(TOP_DIR)/route.stamp
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_DIR)/cts.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_DIR)/cts.sdc $(TOP_RESULTS)/4_cts.sdc
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-5_1_grt)
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_DIR)/grt.odb
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_DIR)/grt.sdc
+	ODB_FILE=$(TOP_DIR)/grt.odb DEF_FILE=$@ \
+		$(call layout_script,flow/scripts/save_def.tcl,$(TOP_DIR)/grt_def.log)
+
+$(TOP_DIR)/routed.def: $(TOP_DIR)/grt.def
+	cp $(TOP_DIR)/grt.odb $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_DIR)/grt.sdc $(TOP_RESULTS)/5_1_grt.sdc
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/routed.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_DIR)/routed.sdc
+	ODB_FILE=$(TOP_DIR)/routed.odb DEF_FILE=$@ \
+		$(call layout_script,flow/scripts/save_def.tcl,$(TOP_DIR)/routed_def.log)
+
+$(TOP_DIR)/routed_timing_%.rpt: $(TOP_DIR)/routed.def flow/heather_tdi/timing_report.tcl
+	$(call TOP_REPORT,$(TOP_DIR)/routed.odb,$@,$*,extracted)
+
+# FINAL LAYOUT
+# The final DEF is written from the final database, which still holds the reserved M7 obstructions that the
+# flow's own final DEF leaves out.
+final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds runs/heather_tdi_$(VARIANT)_routed.png
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/routed.def
+	cp $(TOP_DIR)/routed.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_DIR)/routed.sdc $(TOP_RESULTS)/5_route.sdc
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-finish)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.odb
+	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_DIR)/final.sdc
+	ODB_FILE=$(TOP_DIR)/final.odb DEF_FILE=$@ \
+		$(call layout_script,flow/scripts/save_def.tcl,$(TOP_DIR)/final_def.log)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-gds)
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+runs/heather_tdi_$(VARIANT)_routed.png: $(TOP_DIR)/routed.def flow/heather_tdi/picture.tcl
+	STAGE_DEF=$< PICTURE=$@ PICTURE_WIDTH=1000 TECH_LEF='$(word 1,$(TOP_LEFS))' SC_LEF='$(wordlist 2,4,$(TOP_LEFS))' \
+		ADDITIONAL_LEFS='$(TOP_MACRO_LEFS)' QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -exit flow/heather_tdi/picture.tcl > $(TOP_DIR)/routed_picture.log 2>&1
 
 # FLOORPLAN CHECK
 # Revision B is also held to revision A's south, east and west pins.
@@ -93,6 +173,14 @@ check-floorplan-top: $(TOP_DIR)/placed.def
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TOP_DIR)/check_floorplan.log 2>&1 \
 		|| { grep -E 'FAIL|Error' $(TOP_DIR)/check_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL|NOTE)' $(TOP_DIR)/check_floorplan.log
+
+# The routed layout is held to the same targets, the reserved M7 tracks above all.
+check-routed-top: $(TOP_DIR)/routed.def
+	CHECK_DEF=$< CHECK_REFERENCE_DEF=$(TOP_REFERENCE) CHECK_LEFS='$(TOP_LEFS)' \
+		CHECK_TARGETS=flow/heather_tdi/floorplan_targets.tcl CHECK_CONFIG=$(TOP_CONFIG) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TOP_DIR)/check_routed.log 2>&1 \
+		|| { grep -E 'FAIL|Error' $(TOP_DIR)/check_routed.log; exit 1; }
+	grep -E '^(PASS|FAIL|NOTE)' $(TOP_DIR)/check_routed.log
 
 # The kept bad layout must fail the check, with all eleven of its faults found.
 CASE_DIR := tests/cases/check_floorplan_bad

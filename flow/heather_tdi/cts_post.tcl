@@ -1,0 +1,91 @@
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(TOP_CONSTRAINTS)
+
+proc clock_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {[regexp {\(clk_core \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    error "no clk_core arrival at $pin in scene $scene"
+}
+
+proc ram_clock_lead {gate scene} {
+    set ram_pins [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
+    expr {[mean_clock_arrival clk_core $scene] - [clock_arrival [get_full_name [lindex $ram_pins 0]] $scene]}
+}
+
+# Nets from a register's clock pin up to the clock port, through the tree's buffers
+proc tree_path {net} {
+    set path [list $net]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        lappend path $net
+    }
+    return $path
+}
+
+proc distance {inst x y} {
+    lassign [$inst getLocation] inst_x inst_y
+    expr {abs($inst_x - $x) + abs($inst_y - $y)}
+}
+
+# CALIBRATION RAM CLOCKS
+# Each RAM's gate hangs on the tree path of the nearest register, as far down as still leaves the RAM clocked
+# 40 ps ahead of the registers at FF, which the RAM's 50 ps hold time at every corner needs.
+set registers [lmap pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set inst
+}]
+estimate_parasitics -placement
+foreach name $::ram_clock_gates {
+    set gate [$block findInst $name]
+    lassign [$gate getLocation] x y
+    set nearest [lindex [lsort -integer -index 0 [lmap register $registers {
+        list [distance $register $x $y] $register
+    }]] 0 1]
+    set path [tree_path [[$nearest findITerm CLK] getNet]]
+    foreach net $path {
+        [$gate findITerm CLK] connect $net
+        estimate_parasitics -placement
+        set lead [ram_clock_lead $name fast]
+        if {$lead >= 40.0} break
+        [$gate findITerm CLK] disconnect
+    }
+    if {[[$gate findITerm CLK] getNet] eq "NULL"} {
+        [$gate findITerm CLK] connect [lindex $path end]
+        estimate_parasitics -placement
+    }
+    puts [format "calibration RAM clock: %s on %s, %.1f ps ahead at FF, %.1f ps at SS" $name \
+        [[[$gate findITerm CLK] getNet] getName] [ram_clock_lead $name fast] [ram_clock_lead $name slow]]
+}
+detailed_placement
+
+# SLICE CLOCK PINS
+foreach slice [get_cells -filter "ref_name == tdi_slice" *] {
+    set pin [get_full_name [get_pins [get_full_name $slice]/clk_core]]
+    puts [format "slice clock: %s at %.1f ps SS, %.1f ps FF; registers at %.1f ps SS, %.1f ps FF" $pin \
+        [clock_arrival $pin slow] [clock_arrival $pin fast] \
+        [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
+}
+
+# SETUP REPAIR
+# Hold waits for the global routes. The placement estimate puts the tree about 90 ps later than extraction
+# does, and hold buffers placed against it sat on setup paths that met hold by 90 ps once routed.
+# The port delays follow a register near the mean arrival, which the RAM gates and the repair both move, so
+# the constraints are read again before each round.
+foreach round {1 2} {
+    source $::env(TOP_CONSTRAINTS)
+    estimate_parasitics -placement
+    repair_timing_helper -setup
+    detailed_placement
+}
+source $::env(TOP_CONSTRAINTS)
