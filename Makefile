@@ -10,7 +10,7 @@ BUILD     := build
 SLICE_DIR := $(BUILD)/tdi_slice/$(VARIANT)
 SLICE_RESULTS := $(SLICE_DIR)/orfs/results/asap7/tdi_slice/base
 
-.PHONY: all revision slice synth-slice equiv-slice floorplan-slice place-slice cts-slice route-slice views-slice \
+.PHONY: all revision slice synth-slice equiv-slice floorplan-slice place-slice cts-slice route-slice final-slice views-slice \
 	check-floorplan-slice clean-slice FORCE
 
 # Every result of both revisions. Each level adds its own targets to revision.
@@ -54,9 +54,9 @@ SLICE_MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 SLICE_MACRO_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 SLICE_FLOOR := flow/tdi_slice/config.mk flow/tdi_slice/pins.tcl flow/tdi_slice/macros.tcl \
 	flow/tdi_slice/pdn.tcl flow/scripts/scan_swap.tcl
-SLICE_PLACE := flow/tdi_slice/config.mk
+SLICE_PLACE := flow/tdi_slice/config.mk flow/tdi_slice/scan.tcl flow/scripts/scan_stitch.tcl
 
-slice: synth-slice equiv-slice place-slice cts-slice views-slice
+slice: synth-slice equiv-slice place-slice cts-slice route-slice final-slice views-slice
 
 # SYNTHESIS
 synth-slice: $(SLICE_DIR)/synth.v $(SLICE_DIR)/synth_slvt.txt
@@ -110,6 +110,7 @@ $(SLICE_DIR)/placed.def: $(SLICE_DIR)/place.stamp
 	$(call layout_flow,flow/tdi_slice/config.mk,$(SLICE_DIR)/orfs,$(SLICE_DIR)/synth.v,do-place)
 	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_DIR)/placed.odb
 	cp $(SLICE_RESULTS)/3_place.sdc $(SLICE_DIR)/placed.sdc
+	cp $(SLICE_RESULTS)/scan_chains.txt $(SLICE_DIR)/scan_chains.txt
 	ODB_FILE=$(SLICE_DIR)/placed.odb DEF_FILE=$@ \
 		$(call layout_script,flow/scripts/save_def.tcl,$(SLICE_DIR)/placed_def.log)
 
@@ -157,6 +158,29 @@ $(SLICE_DIR)/routed.def: $(SLICE_DIR)/route.stamp
 	ODB_FILE=$(SLICE_DIR)/routed.odb DEF_FILE=$@ \
 		$(call layout_script,flow/scripts/save_def.tcl,$(SLICE_DIR)/routed_def.log)
 
+# FINAL STAGE
+# Filler cells are placed with the routing. This stage writes the final database, DEF and netlist, and
+# streams the GDS with the register files as empty cells.
+final-slice: $(SLICE_DIR)/final.def $(SLICE_DIR)/final_slvt.txt $(SLICE_DIR)/routed.png
+
+$(SLICE_DIR)/final.stamp: $(SLICE_DIR)/routed.def FORCE
+	$(call stamp,$(SLICE_DIR)/routed.def flow/tdi_slice/config.mk tools/tools.mk)
+
+$(SLICE_DIR)/final.def: $(SLICE_DIR)/final.stamp
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_DIR)/routed.odb $(SLICE_RESULTS)/5_route.odb
+	cp $(SLICE_DIR)/routed.sdc $(SLICE_RESULTS)/5_route.sdc
+	rm -f $(SLICE_RESULTS)/6_*
+	$(call layout_flow,flow/tdi_slice/config.mk,$(SLICE_DIR)/orfs,$(SLICE_DIR)/synth.v,do-finish do-gds)
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_DIR)/final.odb
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_DIR)/final.v
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_DIR)/final.gds
+	cp $(SLICE_RESULTS)/6_final.def $@
+
+$(SLICE_DIR)/routed.png: $(SLICE_DIR)/final.def flow/scripts/save_image.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -exit flow/scripts/save_image.tcl > $(SLICE_DIR)/routed_image.log 2>&1
+
 # FLOORPLAN CHECK
 # The last layout that the slice reached is held to its floorplan targets. Revision B is also held to
 # revision A's south pins.
@@ -174,21 +198,28 @@ check-floorplan-slice: $(SLICE_DIR)/placed.def flow/tdi_slice/floorplan_targets.
 	grep -E '^(PASS|FAIL|NOTE)' $(SLICE_DIR)/check_floorplan.log
 
 # TIMING AND ABSTRACT VIEWS
-# The views come from the built clock tree, so that they carry the slice's insertion delay. Each corner is
-# written in a session of its own, from an SDC without drivers, because a session with several corners gives
-# the fast view the slow clock-to-output.
+# The views come from the final database with extracted parasitics. Each corner is written in a session of
+# its own, from an SDC without drivers, because a session with several corners gives the fast view the slow
+# clock-to-output.
 SLICE_VIEWS := $(SLICE_DIR)/views
 VIEW_CORNERS := SS TT FF
 
-views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/tdi_slice_$(corner).lib)
+views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/tdi_slice_$(corner).lib) $(SLICE_VIEWS)/tdi_slice.lef
 
 $(SLICE_VIEWS)/tdi_slice_views.sdc: $(SLICE_SDC)
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-$(SLICE_VIEWS)/tdi_slice_%.lib: $(SLICE_DIR)/cts.def $(SLICE_VIEWS)/tdi_slice_views.sdc flow/scripts/write_views.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(SLICE_VIEWS) ODB_FILE=$(SLICE_DIR)/cts.odb SDC_FILE=$(SLICE_VIEWS)/tdi_slice_views.sdc \
+$(SLICE_VIEWS)/tdi_slice_%.lib: $(SLICE_DIR)/final.def $(SLICE_VIEWS)/tdi_slice_views.sdc flow/scripts/write_views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(SLICE_VIEWS) ODB_FILE=$(SLICE_DIR)/final.odb SDC_FILE=$(SLICE_VIEWS)/tdi_slice_views.sdc \
+		SPEF_FILE=$(SLICE_DIR)/routed_timing_$*.spef \
 		$(call layout_script,flow/scripts/write_views.tcl,$(SLICE_VIEWS)/views_$*.log)
+
+# The closed abstract covers the pins on M4 to M6, where the top then finds no access. Those layers open
+# 0.6 um at the north and south edges, and the slice's own shapes there stand as they are.
+$(SLICE_VIEWS)/tdi_slice.lef: $(SLICE_VIEWS)/tdi_slice_SS.lib flow/scripts/abstract_edges.py
+	$(PYTHON) flow/scripts/abstract_edges.py $(SLICE_VIEWS)/tdi_slice_closed.lef $(SLICE_VIEWS)/tdi_slice_shapes.lef $@ \
+		--layers M4 M5 M6 --band 0.6
 
 clean-slice:
 	rm -rf $(SLICE_DIR)

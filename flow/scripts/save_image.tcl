@@ -7,7 +7,8 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(DEF_FILE)
 
 # The supply rails cover every row, so they are left out to show the cells.
-save_image -resolution 0.4 \
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.4}]
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Detailed\ view true} \

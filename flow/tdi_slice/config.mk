@@ -22,12 +22,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# 3066 sites of 0.054 um across and 604 rows of 0.27 um. Revision B gives up 59 rows at the north edge.
+# The die is 3066 sites of 0.054 um across and 604 rows of 0.27 um high. Revision B gives up 59 rows at
+# the north edge.
 SLICE_WIDTH    = 165.564
 SLICE_HEIGHT_a = 163.080
 SLICE_HEIGHT_b = 147.150
+
+# The core leaves out two rows at the north and south edges. The vias of the outermost rails stop short
+# of the M5 edge pins there, and cells on those rails saw a static drop of 2%.
+CORE_TOP_a = 162.540
+CORE_TOP_b = 146.610
 export DIE_AREA  = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT_$(VARIANT))
-export CORE_AREA = $(DIE_AREA)
+export CORE_AREA = 0 0.540 $(SLICE_WIDTH) $(CORE_TOP_$(VARIANT))
 
 export FOOTPRINT_TCL       = $(SLICE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
@@ -40,6 +46,7 @@ export PDN_TCL             = $(SLICE_FLOW)/pdn.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(SLICE_FLOW)/scan.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL            = $(SLICE_FLOW)/cts_pre.tcl

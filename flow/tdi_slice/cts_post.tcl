@@ -13,7 +13,8 @@ proc add_clock_buffer {name master input x y} {
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    # The net must not share the instance's name, which a Verilog netlist cannot hold.
+    set output [odb::dbNet_create $block ${name}_output]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $output
@@ -50,6 +51,7 @@ dict for {column gates} $columns {
     }
     lappend column_buffers $name
 }
+global_connect
 detailed_placement
 estimate_parasitics -placement
 
