@@ -4,11 +4,11 @@ CHECK_SEEDS   ?= 1 2 3
 CHECK_TIMEOUT ?= 3600
 CHECK_CELLS   := $(CHECK_DIR)/asap7_cells.v
 
-.PHONY: checks check-cases check-xcheck check-scan check-flat check-abstract \
-	check-xcheck-case check-scan-case check-flat-case check-abstract-case
+.PHONY: checks check-cases check-xcheck check-scan check-flat check-abstract check-macro-power \
+	check-xcheck-case check-scan-case check-flat-case check-abstract-case check-macro-power-case
 
-checks: check-xcheck check-scan check-flat check-abstract
-check-cases: check-xcheck-case check-scan-case check-flat-case check-abstract-case
+checks: check-xcheck check-scan check-flat check-abstract check-macro-power
+check-cases: check-xcheck-case check-scan-case check-flat-case check-abstract-case check-macro-power-case
 
 # $(call require,MACRO,CHECK): a check cannot run, and so fails, when make lacks the tool macro it needs
 require = $(if $(value $(1)),@true,@echo "$(2) FAIL: $(1) is not defined (tools/tools.mk)"; exit 1)
@@ -169,3 +169,23 @@ check-abstract-case:
 	@$(PYTHON) scripts/check_abstract_m7.py tests/cases/abstract_m7_blocked.lef > $(CHECK_DIR)/abstract_case.log; \
 	    echo "exit $$?" >> $(CHECK_DIR)/abstract_case.log
 	$(call caught,ABSTRACT_M7,$(CHECK_DIR)/abstract_case.log,128 of 128 reserved tracks blocked)
+
+# MACRO POWER
+# Sign-off's IR drop takes each macro's power from its Liberty at the workload's activity. The drop
+# covers the requirements only where every macro is analyzed at no less than 1.5 mW (1R1W) and 2.5 mW
+# (256x64). The register files are counted in the slice's run and the calibration macros in the top's.
+MACRO_POWER_TABLES ?= $(BUILD)/signoff/tdi_slice-$(VARIANT)/power/instances.tsv \
+	$(BUILD)/signoff/heather_tdi-$(VARIANT)/power/instances.tsv
+MACRO_POWER_EXPECT := --expect fakeregfile_128x64=36 --expect fakeram_256x64=4
+
+check-macro-power:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/check_macro_power.py $(MACRO_POWER_TABLES) $(MACRO_POWER_EXPECT)
+
+# One register file of the small table stands at 1.49 mW.
+check-macro-power-case:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/check_macro_power.py tests/cases/macro_power_low.tsv \
+	    --expect fakeregfile_128x64=2 --expect fakeram_256x64=1 > $(CHECK_DIR)/macro_power_case.log; \
+	    echo "exit $$?" >> $(CHECK_DIR)/macro_power_case.log
+	$(call caught,MACRO_POWER,$(CHECK_DIR)/macro_power_case.log,1 of 2 fakeregfile_128x64 instances under 1.5 mW)

@@ -10,6 +10,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-F
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 TRANSPARENT = re.compile(r"^(BUF|INV|HB|CKINV)\w*_ASAP7_75t_\w+$")
 INVERTING = re.compile(r"^(INV|CKINV)")
+SCAN_CELL = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 
 
 class NetlistError(Exception):
@@ -316,6 +317,19 @@ def trace_chain(modules, top, chain, roots):
             return None, f"scan flop {element} ({cell}) has no connected output"
 
 
+def scan_cells(modules, name, counts):
+    """Scan flops under a module, its children's included."""
+    if name not in counts:
+        total = 0
+        for cell, _ in modules[name].instances.values():
+            if cell in modules:
+                total += scan_cells(modules, cell, counts)
+            elif SCAN_CELL.match(cell):
+                total += 1
+        counts[name] = total
+    return counts[name]
+
+
 def trace(args):
     try:
         modules = read_netlists(args.netlist)
@@ -350,9 +364,16 @@ def trace(args):
 
     with open(args.output, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines) + "\n")
-    verdict = "FAIL" if broken else "PASS"
-    print(f"SCAN_TRACE {verdict}: {CHAINS - broken} of {CHAINS} chains reach their scan_out, {flops} scan flops")
-    return 1 if broken else 0
+
+    # A scan flop that no chain passes through is never tested.
+    placed = scan_cells(modules, args.top, {})
+    unchained = ""
+    if placed != flops:
+        unchained = f", {placed - flops} of {placed} scan flops on no traced chain"
+    verdict = "FAIL" if broken or unchained else "PASS"
+    print(f"SCAN_TRACE {verdict}: {CHAINS - broken} of {CHAINS} chains reach their scan_out, {flops} scan flops"
+          f"{unchained}")
+    return 1 if verdict == "FAIL" else 0
 
 
 def judge(args):

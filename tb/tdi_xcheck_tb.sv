@@ -7,11 +7,9 @@ module tdi_xcheck_tb;
 
   localparam int DATA_BITS      = 10 * `TDI_LANES;
   localparam int CHAINS         = 20;
-  localparam int LINK_CHAIN     = 19;
   localparam int RESET_CYCLES   = 24;   // minimum length of either reset, in cycles of each clock
   localparam int STATUS_LATENCY = 8;    // clk_core cycles from rst_core_n low to the status bits low
   localparam int LINK_LATENCY   = 4;    // clk_link cycles from a reset to the link outputs low
-  localparam int RELEASE_CYCLES = 6;    // cycles from a release until the block takes inputs
   localparam int IDLE_CYCLES    = 200;  // clk_core cycles judged after the release
   localparam int SHIFT_CYCLES   = 64;
   localparam int REPORT_LIMIT   = 10;
@@ -100,8 +98,6 @@ module tdi_xcheck_tb;
   bit     judge_status;       // status bits low during reset, known and low after it
   bit     judge_link;         // link outputs low during reset, control bits known and low after it
   bit     link_in_reset;
-  bit     judge_core_scan;
-  bit     judge_link_scan;
   int     failures;
   longint samples;
   string  scenario;
@@ -123,21 +119,11 @@ module tdi_xcheck_tb;
     end
   endfunction
 
-  function automatic void expect_known(string signal, logic [95:0] value);
-    samples++;
-    if ($isunknown(value)) begin
-      report(signal, value, "known");
-    end
-  endfunction
-
   always @(negedge clk_core) begin
     if (judge_status) begin
       expect_low("status_line_error", status_line_error);
       expect_low("status_count_error", status_count_error);
       expect_low("status_fifo_overflow", status_fifo_overflow);
-    end
-    if (judge_core_scan) begin
-      expect_known("scan_out[18:0]", scan_out[LINK_CHAIN-1:0]);
     end
   end
 
@@ -148,9 +134,6 @@ module tdi_xcheck_tb;
       if (link_in_reset) begin
         expect_low("pix_data", pix_data);
       end
-    end
-    if (judge_link_scan) begin
-      expect_known("scan_out[19]", scan_out[LINK_CHAIN]);
     end
   end
 
@@ -188,17 +171,9 @@ module tdi_xcheck_tb;
     link_in_reset = 1'b0;
   endtask
 
+  // Outside scan mode a stitched scan_out shows the last flop of its chain, which need not be a reset
+  // flop, so scan_out is not judged here. The scan shift check covers it.
   task automatic judge_release();
-    fork
-      begin
-        repeat (RELEASE_CYCLES) @(posedge clk_core);
-        judge_core_scan = 1'b1;
-      end
-      begin
-        repeat (RELEASE_CYCLES) @(posedge clk_link);
-        judge_link_scan = 1'b1;
-      end
-    join
     repeat (IDLE_CYCLES) @(posedge clk_core);
   endtask
 
