@@ -413,29 +413,45 @@ if {[info exists reserved_layer]} {
 }
 
 # SCAN CHAINS
-# A chain runs from scan_in[i] through scan flops (SI to the output), buffers and the slices' own chains to scan_out[i].
+# A chain runs from scan_in[i] through scan flops (SI to the output), buffers, inverters and the slices' own
+# chains to scan_out[i]. A flop output also feeds the function, so each step searches every net that buffers
+# and inverters reach and expects exactly one next element among them.
 proc chain_step {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { return [list end [$bterm getName]] }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {[[$inst getMaster] isBlock]} {
-            set out [$inst findITerm [string map {scan_in scan_out} $pin]]
-            if {$pin ne [[$out getMTerm] getName] && [$out getNet] ne "NULL"} { return [list block [$out getNet]] }
-            continue
+    set found {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend found [list end [$bterm getName]]
+            }
         }
-        set inputs [lmap other [$inst getITerms] { if {[$other isInputSignal]} { set other } else continue }]
-        if {$pin ne "SI" && [llength $inputs] != 1} continue
-        foreach other [$inst getITerms] {
-            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-                return [list [expr {$pin eq "SI" ? "flop" : "buffer"}] [$other getNet]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[$master isBlock]} {
+                if {![string match scan_in* $pin]} continue
+                set out [$inst findITerm [string map {scan_in scan_out} $pin]]
+                lappend found [list block [expr {$out eq "NULL" ? "" : [$out getNet]}]]
+            } elseif {$pin eq "SI"} {
+                set output [$inst findITerm QN]
+                if {$output eq "NULL"} { set output [$inst findITerm Q] }
+                lappend found [list flop [expr {$output eq "NULL" ? "" : [$output getNet]}]]
+            } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                set output [$inst findITerm Y]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
             }
         }
     }
-    return [list open ""]
+    if {[llength $found] != 1} {
+        return [list open ""]
+    }
+    return [lindex $found 0]
 }
 
 if {!$scan_stitched} {
@@ -450,12 +466,12 @@ if {!$scan_stitched} {
         while {$net ne "NULL" && $net ne ""} {
             lassign [chain_step $net] kind next
             if {$kind eq "end"} { set end $next; break }
-            if {$kind in {flop block}} { incr length }
             if {$kind eq "open" || $length > 200000} break
+            incr length
             set net $next
         }
         if {$end ne "scan_out\[$chain\]"} {
-            puts "  chain $chain ends at [expr {$end eq "" ? "an open net" : $end}]"
+            puts "  chain $chain ends at [expr {$end eq "" ? "an open net or a branch" : $end}] after $length elements"
             incr broken
         }
         lappend lengths $length

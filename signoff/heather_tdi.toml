@@ -116,3 +116,32 @@ load_ff = 4
 name = "scan_mode"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.link_flushing", "u_link_fifo.read_gray", "u_link_fifo.write_gray"]
+reason = "the link FIFO's Gray pointers and its flush flag each cross through a two-stage synchronizer of the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+to = ["u_link_fifo.u_link_seen.meta", "u_reset_control.u_link_sync.u_sync.meta"]
+reason = "the link reset pin is taken by two-stage synchronizers only, one in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_link_fifo.u_core_seen.meta", "u_reset_control.u_core_sync.u_sync.meta"]
+reason = "the core reset pin is taken by two-stage synchronizers only, one in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_reset_control.chain_n"]
+reason = "synthesis maps the core reset synchronizer's scan bypass as an OA222 with a consensus term, so the pin stays in the cone of chain_n[0] with scan_mode low; the term is redundant there, and chain_n[0] takes the synchronized reset, which the rtl and equiv checks confirm"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.memory"]
+to = ["u_link_fifo.pix_data", "u_link_fifo.pix_sol"]
+reason = "FIFO words are read only at addresses that the synchronized write pointer shows as written, so they are held while they cross"

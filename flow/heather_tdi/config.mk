@@ -36,6 +36,7 @@ export DIE_AREA = $(DIE_AREA_$(VARIANT))
 export CORE_AREA = $(CORE_AREA_$(VARIANT))
 
 export FOOTPRINT_TCL = $(HEATHER_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(HEATHER_FLOW)/scan_swap.tcl
 export BUFFER_STRIP_HEIGHT = 4.32
 export CHANNEL_LIMIT = 12
 export CAL_RAM_GAP = 10
@@ -49,6 +50,7 @@ export PDN_TCL = $(HEATHER_FLOW)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(HEATHER_FLOW)/scan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
@@ -59,7 +61,9 @@ export PRE_CTS_TCL = $(HEATHER_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(HEATHER_FLOW)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# The sample ports' hold into the slices is read against the registers' mean arrival, which moves about
+# 20 ps closer to the slices' clock pins at FF once the clock wires are extracted, so repair keeps 25 ps.
+export HOLD_SLACK_MARGIN = 25
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(HEATHER_FLOW)/grt_pre.tcl

@@ -35,4 +35,4 @@ set pin_sides {
 
 # SCAN
 set scan_chains 20
-set scan_stitched 0
+set scan_stitched 1

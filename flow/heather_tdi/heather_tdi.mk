@@ -5,13 +5,14 @@ TOP_VIEWS := $(BUILD)/tdi_slice/$(VARIANT)/views
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: top synth-top floorplan-top place-top cts-top route-top final-top check-floorplan-top check-routed-top \
-	check-floorplan-case clean-top
+	views-top check-floorplan-case clean-top
 
-top: place-top check-floorplan-top
-revision: top
+top: synth-top place-top cts-top route-top final-top check-floorplan-top check-routed-top
+revision: top views-top
 
 # TOP SOURCES
-# The slices enter as black boxes, bound to their Liberty view where it exists and else to their RTL ports.
+# The slices enter as black boxes, bound to their own Liberty view. The views are prerequisites, so that a
+# clean build makes the slice first.
 TOP_RTL := \
 	rtl/tdi_pkg.sv \
 	rtl/tdi_clock_gate.sv \
@@ -29,10 +30,12 @@ TOP_RTL := \
 	rtl/heather_tdi.sv \
 	rtl/tdi_slice.sv
 TOP_SDC := constraints/heather_tdi_func.sdc constraints/heather_tdi_shift.sdc
-TOP_MACRO_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(wildcard $(TOP_VIEWS)/tdi_slice_SS.lib)
+TOP_MACRO_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TOP_VIEWS)/tdi_slice_SS.lib
+TOP_FAST_LIBS := $(TOP_VIEWS)/tdi_slice_FF.lib
 SLICE_LEF ?= $(TOP_VIEWS)/tdi_slice.lef
-TOP_MACRO_LEFS := $(TOP_PLATFORM)/lef/fakeram_256x64.lef $(wildcard $(SLICE_LEF))
-TOP_FLOOR := $(TOP_CONFIG) flow/heather_tdi/floorplan.tcl flow/heather_tdi/pdn.tcl
+TOP_MACRO_LEFS := $(TOP_PLATFORM)/lef/fakeram_256x64.lef $(SLICE_LEF)
+TOP_FLOOR := $(TOP_CONFIG) flow/heather_tdi/floorplan.tcl flow/heather_tdi/pdn.tcl flow/heather_tdi/scan_swap.tcl
+TOP_PLACE := $(TOP_CONFIG) flow/heather_tdi/scan.tcl flow/scripts/scan_stitch.tcl
 TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(TOP_MACRO_LEFS)
@@ -40,7 +43,7 @@ TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # SYNTHESIS
 synth-top: $(TOP_DIR)/synth.v
 
-$(TOP_DIR)/synth.stamp: FORCE
+$(TOP_DIR)/synth.stamp: $(TOP_MACRO_LIBS) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) tools/synth.tcl tools/tools.mk)
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
@@ -51,7 +54,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 # FLOORPLAN
 floorplan-top: $(TOP_DIR)/floorplan.def
 
-$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v FORCE
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(TOP_MACRO_LEFS) FORCE
 	$(call stamp,$(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_FLOOR) $(TOP_MACRO_LEFS) tools/tools.mk)
 
 $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.stamp
@@ -65,12 +68,13 @@ $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.stamp
 place-top: $(TOP_DIR)/placed.def $(TOP_DIR)/placed_timing.rpt $(TOP_DIR)/placed.png
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.def FORCE
-	$(call stamp,$(TOP_DIR)/floorplan.def $(TOP_DIR)/floorplan.stamp $(TOP_CONFIG) tools/tools.mk)
+	$(call stamp,$(TOP_DIR)/floorplan.def $(TOP_DIR)/floorplan.stamp $(TOP_PLACE) tools/tools.mk)
 
 $(TOP_DIR)/placed.def: $(TOP_DIR)/place.stamp
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-place do-3_6_place_repair_timing)
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_DIR)/placed.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_DIR)/placed.sdc
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_DIR)/scan_chains.txt
 	ODB_FILE=$(TOP_DIR)/placed.odb DEF_FILE=$@ \
 		$(call layout_script,flow/scripts/save_def.tcl,$(TOP_DIR)/placed_def.log)
 
@@ -95,8 +99,8 @@ TOP_REPORT = ODB_FILE=$(1) SDC_FILE=constraints/heather_tdi_func.sdc REPORT_FILE
 
 cts-top: $(TOP_DIR)/cts.def $(TOP_DIR)/cts_timing_SS.rpt $(TOP_DIR)/cts_timing_FF.rpt
 
-$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.def FORCE
-	$(call stamp,$(TOP_DIR)/placed.def $(TOP_DIR)/place.stamp $(TOP_CTS) $(TOP_SDC) $(TOP_MACRO_LIBS) tools/tools.mk)
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.def $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) FORCE
+	$(call stamp,$(TOP_DIR)/placed.def $(TOP_DIR)/place.stamp $(TOP_CTS) $(TOP_SDC) $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) tools/tools.mk)
 
 $(TOP_DIR)/cts.def: $(TOP_DIR)/cts.stamp
 	mkdir -p $(TOP_RESULTS)
@@ -193,3 +197,44 @@ check-floorplan-case:
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# HAND-OFF VIEWS
+# Liberty and SPEF at each corner come from the final database, each corner in a session of its own and
+# from constraints without drivers, because a session with several corners gives the fast view the slow
+# clock-to-output. The SDC of both modes is written out resolved, as sign-off reads it.
+TOP_HANDOFF := $(TOP_DIR)/views
+TOP_VIEW_CORNERS := SS TT FF
+TOP_VIEW_FILES := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_HANDOFF)/heather_tdi_$(corner).lib) \
+	$(TOP_HANDOFF)/heather_tdi.lef $(TOP_HANDOFF)/heather_tdi_shift.sdc $(TOP_HANDOFF)/heather_tdi.v \
+	$(TOP_HANDOFF)/heather_tdi.gds
+
+views-top: $(TOP_VIEW_FILES)
+
+$(TOP_HANDOFF)/heather_tdi_%_views.sdc: constraints/heather_tdi_%.sdc
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(TOP_HANDOFF)/heather_tdi_%.lib: $(TOP_DIR)/final.def $(TOP_HANDOFF)/heather_tdi_func_views.sdc \
+		$(TOP_VIEWS)/tdi_slice_%.lib flow/heather_tdi/views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(TOP_HANDOFF) ODB_FILE=$(TOP_DIR)/final.odb SDC_FILE=$(TOP_HANDOFF)/heather_tdi_func_views.sdc \
+		SLICE_VIEWS=$(TOP_VIEWS) PROJECT_DIR=$(CURDIR) SIGNOFF_MODE=1 \
+		$(call layout_script,flow/heather_tdi/views.tcl,$(TOP_HANDOFF)/views_$*.log)
+
+$(TOP_HANDOFF)/heather_tdi_shift.sdc: $(TOP_HANDOFF)/heather_tdi_SS.lib $(TOP_HANDOFF)/heather_tdi_shift_views.sdc flow/heather_tdi/views_sdc.tcl
+	ODB_FILE=$(TOP_DIR)/final.odb SDC_FILE=$(TOP_HANDOFF)/heather_tdi_shift_views.sdc SPEF_FILE=$(TOP_HANDOFF)/heather_tdi_SS.spef \
+		VIEW_SDC=$@ SLICE_VIEWS=$(TOP_VIEWS) PROJECT_DIR=$(CURDIR) SIGNOFF_MODE=1 \
+		$(call layout_script,flow/heather_tdi/views_sdc.tcl,$(TOP_HANDOFF)/views_shift_sdc.log)
+
+# The abstract closes every used layer but M7, whose block wires it gives as they are, so that the chip
+# keeps the reserved tracks over the block.
+$(TOP_HANDOFF)/heather_tdi.lef: $(TOP_HANDOFF)/heather_tdi_SS.lib flow/heather_tdi/abstract_layers.py
+	$(PYTHON) flow/heather_tdi/abstract_layers.py $(TOP_HANDOFF)/heather_tdi_closed.lef \
+		$(TOP_HANDOFF)/heather_tdi_shapes.lef $@ --exact M7
+
+$(TOP_HANDOFF)/heather_tdi.v: $(TOP_DIR)/final.def
+	@mkdir -p $(dir $@)
+	cp $(TOP_DIR)/final.v $@
+
+$(TOP_HANDOFF)/heather_tdi.gds: $(TOP_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
