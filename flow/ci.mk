@@ -70,6 +70,7 @@ flow-checks-top:
 flow_checks = test -n "$(call last_stage,$(1))" && \
 	ODB_FILE=$(call last_stage,$(1)) SDC_FILE=$(2) REPORT_CORNER=$(3) EXTRA_LIBS="$(4)" \
 	REPORT_FILE=$(1)/flow_checks_$(3).txt \
+	SPEF_FILE=$(if $(findstring routed.odb,$(call last_stage,$(1))),$(wildcard $(1)/routed_timing_$(3).spef)) \
 	CLOCK_TREE_BUILT=$(if $(findstring placed.odb,$(call last_stage,$(1))),0,1) \
 	ROUTED=$(if $(findstring routed.odb,$(call last_stage,$(1))),1,0) \
 	$(call layout_script,flow/scripts/flow_checks.tcl,$(1)/flow_checks_$(3).log)

@@ -5,9 +5,16 @@ foreach lib [split [string trim $::env(EXTRA_LIBS)]] {
 }
 read_db $::env(ODB_FILE)
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+
+# The functional mode as sign-off reads it, with the scan controls held low.
+set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$::env(SPEF_FILE) ne ""} {
+    read_spef $::env(SPEF_FILE)
+} else {
+    estimate_parasitics -placement
+}
 
 set report [open $::env(REPORT_FILE) w]
 set block [ord::get_db_block]
