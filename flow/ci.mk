@@ -21,10 +21,10 @@ ci-model-self-test:
 	$(PYTHON) model/tdi_model.py
 
 ci-function-top:
-	signoff run signoff/heather_tdi.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/heather_tdi-function
+	signoff run signoff/heather_tdi.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/heather_tdi-function
 
 ci-function-slice:
-	signoff run signoff/tdi_slice.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/tdi_slice-function
+	signoff run signoff/tdi_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/tdi_slice-function
 
 ci-flow-slice:
 	$(MAKE) VARIANT=a NUM_CORES=8 slice route-slice

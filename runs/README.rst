@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) from the flow's own timing with estimated wires, in ps; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
+One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +96,39 @@ One row a run that decided something. Setup and hold are worst slack at SS (hold
      - -
      - 3.0%
      - ``heather_tdi_a.rst``
+   * - tdi_slice A, scan stitched, core inset
+     - sign-off, SIGNOFF PASS
+     - +19.8
+     - 0
+     - +26.4 / +10.4
+     - -
+     - 0
+     - 7,234
+     - ``tdi_slice_final.rst``
+   * - tdi_slice B
+     - sign-off, 27 passed, record open
+     - +21.0
+     - 0
+     - +16.7 / +9.4
+     - -
+     - 0
+     - 52.6%
+     - ``tdi_slice_final.rst``
+   * - heather_tdi A, on the slice's final views
+     - detailed route, sign-off checks in part
+     - +42.1
+     - 0
+     - +13.8 / +1.5
+     - 0
+     - 0
+     - -
+     - ``heather_tdi_final.rst``
+   * - heather_tdi B, on the slice's final views
+     - detailed route
+     - -4.8 (flow, scan_out in functional mode)
+     - -
+     - - / +13.2 (flow)
+     - 0
+     - 0
+     - -
+     - ``heather_tdi_final.rst``
