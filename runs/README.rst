@@ -127,7 +127,7 @@ One row a run that decided something. Setup and hold are worst slack at SS (hold
      - detailed route
      - -4.8 (flow, scan_out in functional mode)
      - -
-     - - / +13.2 (flow)
+     - not reported / +13.2 (flow)
      - 0
      - 0
      - -
