@@ -20,6 +20,25 @@ all:
 
 revision: slice
 
+# SIGN-OFF
+# Every level of both revisions from committed files to GDS, then the sign-off command at each level,
+# the slice first since the top's level check reads its run, and the project's own checks. Each run goes
+# on after a failure, and the target fails if any did.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff
+signoff: all
+	@failed=0; \
+	for revision in $(REVISIONS); do \
+	    for level in tdi_slice heather_tdi; do \
+	        signoff run signoff/$$level.toml -D variant=$$revision -j $(SIGNOFF_CORES) \
+	            --out $(BUILD)/signoff/$$level-$$revision || failed=1; \
+	    done; \
+	    $(MAKE) VARIANT=$$revision checks || failed=1; \
+	done; \
+	$(MAKE) check-cases || failed=1; \
+	test $$failed -eq 0
+
 include tools/tools.mk
 -include model/model.mk
 -include flow/heather_tdi/heather_tdi.mk
