@@ -1,0 +1,27 @@
+name,figure,value
+tdi_slice-a,bench_line_cycles,513
+tdi_slice-a,cell_area_um2,7234.29
+tdi_slice-a,core_area_um2,26821.4
+tdi_slice-a,die_area_um2,27000.2
+tdi_slice-a,excepted_endpoints,0
+tdi_slice-a,exceptions,4
+tdi_slice-a,hold_slack_ns,0.010424
+tdi_slice-a,period_ns,0.7407
+tdi_slice-a,power_mw,176.763
+tdi_slice-a,setup_slack_ns,0.019844
+tdi_slice-a,synth_cells,37901
+tdi_slice-a,timed_endpoints,45636
+tdi_slice-a,wire_length_um,385701
+tdi_slice-b,bench_line_cycles,513
+tdi_slice-b,cell_area_um2,7248.27
+tdi_slice-b,core_area_um2,24183.9
+tdi_slice-b,die_area_um2,24362.7
+tdi_slice-b,excepted_endpoints,0
+tdi_slice-b,exceptions,4
+tdi_slice-b,hold_slack_ns,0.009386
+tdi_slice-b,period_ns,0.7407
+tdi_slice-b,power_mw,176.742
+tdi_slice-b,setup_slack_ns,0.020988
+tdi_slice-b,synth_cells,37901
+tdi_slice-b,timed_endpoints,45636
+tdi_slice-b,wire_length_um,388206
