@@ -1,4 +1,19 @@
 name,figure,value
+heather_tdi-a,bench_line_cycles,513
+heather_tdi-a,cell_area_um2,2892.13
+heather_tdi-a,core_area_um2,193825
+heather_tdi-a,die_area_um2,194952
+heather_tdi-a,excepted_endpoints,674
+heather_tdi-a,exceptions,16
+heather_tdi-a,hold_slack_ns,0.001531
+heather_tdi-a,line_time_ns,379.979
+heather_tdi-a,max_delays_ns,10.7407
+heather_tdi-a,period_ns,0.7407
+heather_tdi-a,power_mw,735.575
+heather_tdi-a,setup_slack_ns,0.042098
+heather_tdi-a,synth_cells,12800
+heather_tdi-a,timed_endpoints,20864
+heather_tdi-a,wire_length_um,159319
 tdi_slice-a,bench_line_cycles,513
 tdi_slice-a,cell_area_um2,7234.29
 tdi_slice-a,core_area_um2,26821.4
