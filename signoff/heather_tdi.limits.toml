@@ -58,3 +58,7 @@ load_ff = 6
 figure = "line_time_ns"
 value = "bench_line_cycles * period_ns"
 max = 769.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 175000
