@@ -46,7 +46,7 @@ $(CHECK_CELLS): scripts/sim_files.py
 # latency behind it.
 XCHECK_DIR   := $(CHECK_DIR)/xcheck/$(VARIANT)
 XCHECK_STAGE ?= synth
-XCHECK_GATES ?= $(BUILD)/heather_tdi/$(VARIANT)/$(XCHECK_STAGE).v $(BUILD)/tdi_slice/$(VARIANT)/$(XCHECK_STAGE).v
+XCHECK_GATES ?= $(BUILD)/heather_tdi/$(VARIANT)/$(XCHECK_STAGE).v $(BUILD)/tdi_slice/$(XCHECK_STAGE).v
 XCHECK_SCENARIOS := power_up scan_exit
 
 check-xcheck: $(CHECK_CELLS)
@@ -84,7 +84,7 @@ check-xcheck-case: $(CHECK_CELLS)
 # The chains are stitched in the layout, so the check reads the final netlists. A chain that does not
 # reach its scan_out fails.
 SCAN_DIR      := $(CHECK_DIR)/scan/$(VARIANT)
-SCAN_NETLISTS ?= $(BUILD)/heather_tdi/$(VARIANT)/final.v $(BUILD)/tdi_slice/$(VARIANT)/final.v
+SCAN_NETLISTS ?= $(BUILD)/heather_tdi/$(VARIANT)/final.v $(BUILD)/tdi_slice/final.v
 
 # $(call scan_shift,DIR,NETLISTS)
 define scan_shift
@@ -122,9 +122,9 @@ check-scan-case: $(CHECK_CELLS)
 # Every corner runs in a session of its own, as sign-off does. The script puts the corner in for {corner}.
 FLAT_DIR           := $(CHECK_DIR)/flat/$(VARIANT)
 FLAT_TOP_NETLIST   ?= $(BUILD)/heather_tdi/$(VARIANT)/final.v
-FLAT_SLICE_NETLIST ?= $(BUILD)/tdi_slice/$(VARIANT)/final.v
+FLAT_SLICE_NETLIST ?= $(BUILD)/tdi_slice/final.v
 FLAT_TOP_SPEF      ?= $(BUILD)/heather_tdi/$(VARIANT)/routed_timing_{corner}.spef
-FLAT_SLICE_SPEF    ?= $(BUILD)/tdi_slice/$(VARIANT)/routed_timing_{corner}.spef
+FLAT_SLICE_SPEF    ?= $(BUILD)/tdi_slice/routed_timing_{corner}.spef
 FLAT_MODES         := func shift
 FLAT_CORNERS       := SS FF
 
@@ -150,7 +150,7 @@ check-flat-case:
 	$(call require,layout_script,FLAT_TIMING)
 	@rm -rf $(FLAT_CASE_DIR) && mkdir -p $(FLAT_CASE_DIR)
 	@( FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC="constraints/heather_tdi_func.sdc tests/cases/flat_timing_uncertainty.sdc" \
-	   FLAT_TOP_NETLIST=$(BUILD)/heather_tdi/$(VARIANT)/synth.v FLAT_SLICE_NETLIST=$(BUILD)/tdi_slice/$(VARIANT)/synth.v \
+	   FLAT_TOP_NETLIST=$(BUILD)/heather_tdi/$(VARIANT)/synth.v FLAT_SLICE_NETLIST=$(BUILD)/tdi_slice/synth.v \
 	   FLAT_TOP_SPEF=none FLAT_SLICE_SPEF=none \
 	   timeout $(CHECK_TIMEOUT) $(call layout_script,scripts/flat_timing.tcl,$(FLAT_CASE_DIR)/run.log) ) > /dev/null; \
 	    echo "exit $$?" >> $(FLAT_CASE_DIR)/run.log
@@ -175,7 +175,7 @@ check-abstract-case:
 # Sign-off's IR drop takes each macro's power from its Liberty at the workload's activity. The drop
 # covers the requirements only where every macro is analyzed at no less than 1.5 mW (1R1W) and 2.5 mW
 # (256x64). The register files are counted in the slice's run and the calibration macros in the top's.
-MACRO_POWER_TABLES ?= $(BUILD)/signoff/tdi_slice-$(VARIANT)/power/instances.tsv \
+MACRO_POWER_TABLES ?= $(BUILD)/signoff/tdi_slice/power/instances.tsv \
 	$(BUILD)/signoff/heather_tdi-$(VARIANT)/power/instances.tsv
 MACRO_POWER_EXPECT := --expect fakeregfile_128x64=36 --expect fakeram_256x64=4
 
@@ -207,14 +207,14 @@ IR_CELL_LEFS  := $(IR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(IR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 IR_TOP_LEFS    = $(IR_CELL_LEFS) $(IR_PLATFORM)/lef/fakeram_256x64.lef $(1)/tdi_slice_split.lef
 IR_SLICE_LEFS := $(IR_CELL_LEFS) $(IR_PLATFORM)/lef/fakeregfile_128x64.lef
-IR_SLICE_RUN   = $(BUILD)/signoff/tdi_slice-$(VARIANT)
+IR_SLICE_RUN   = $(BUILD)/signoff/tdi_slice
 IR_TOP_RUN     = $(BUILD)/signoff/heather_tdi-$(VARIANT)
 IR_TOP_DEF    ?= $(BUILD)/heather_tdi/$(VARIANT)/final.def
-IR_SLICE_DEF  ?= $(BUILD)/tdi_slice/$(VARIANT)/final.def
+IR_SLICE_DEF  ?= $(BUILD)/tdi_slice/final.def
 IR_TOP_LIMIT  := 2.25
 IR_SLICE_LIMIT := 0.75
 # The early analysis, on the top's floorplan, knows no workload yet: each slice draws a round figure above
-# its sign-off power (176.8 mW in run tdi_slice-a) and each calibration RAM the requirements' 2.5 mW.
+# its sign-off power (176.8 mW in the first full pass) and each calibration RAM the requirements' 2.5 mW.
 IR_EARLY_SLICE_MW := 190
 
 check-ir check-ir-case check-ir-early: NUM_CORES := $(CHECK_THREADS)
@@ -222,7 +222,7 @@ check-ir check-ir-case check-ir-early: NUM_CORES := $(CHECK_THREADS)
 # $(call ir_inputs,DIR,DEF): the slice abstract cut into pieces and the bump points of a top layout
 define ir_inputs
 	@mkdir -p $(1)
-	$(PYTHON) scripts/split_pins.py $(BUILD)/tdi_slice/$(VARIANT)/views/tdi_slice.lef $(1)/tdi_slice_split.lef
+	$(PYTHON) scripts/split_pins.py $(BUILD)/tdi_slice/views/tdi_slice.lef $(1)/tdi_slice_split.lef
 	$(PYTHON) scripts/bump_sources.py $(2) --toml $(1)/bumps.toml --tcl $(1)/bumps.tcl
 endef
 
@@ -284,7 +284,7 @@ check-ir-early:
 # figures for the record of the stand-in, not a check; each run's lines are printed.
 IR_LUMPED_DIR := $(CHECK_DIR)/ir_lumped/$(VARIANT)
 
-IR_LUMPED_LEFS = $(IR_CELL_LEFS) $(IR_PLATFORM)/lef/fakeram_256x64.lef $(BUILD)/tdi_slice/$(VARIANT)/views/tdi_slice.lef
+IR_LUMPED_LEFS = $(IR_CELL_LEFS) $(IR_PLATFORM)/lef/fakeram_256x64.lef $(BUILD)/tdi_slice/views/tdi_slice.lef
 
 ir-lumped:
 	@rm -rf $(IR_LUMPED_DIR) && mkdir -p $(IR_LUMPED_DIR)

@@ -170,7 +170,7 @@ def read_abstract(path, macro_name):
         if word == "MACRO":
             name = tokens[position + 1]
             position += 2
-            macro = {"origin": (0.0, 0.0), "size": None, "shapes": []}
+            macro = {"origin": (0.0, 0.0), "size": None, "shapes": [], "pins": {}}
             while True:
                 if position >= len(tokens):
                     raise CheckError(f"{path}: MACRO {name} has no END")
@@ -183,15 +183,20 @@ def read_abstract(path, macro_name):
                 if word == "PIN":
                     pin = tokens[position + 1]
                     position += 2
+                    details = {"direction": None, "use": "SIGNAL", "shapes": []}
                     while not (tokens[position] == "END" and tokens[position + 1] == pin):
                         if tokens[position] == "PORT":
                             position += 1
                             for shape in geometry(f"PIN {pin}"):
                                 macro["shapes"].append(("PIN " + pin,) + shape)
+                                details["shapes"].append(shape)
                         else:
-                            statement()
+                            words = statement()
+                            if words and words[0] in ("DIRECTION", "USE"):
+                                details[words[0].lower()] = " ".join(words[1:])
                         if position >= len(tokens) - 1:
                             raise CheckError(f"{path}: PIN {pin} has no END")
+                    macro["pins"][pin] = details
                     position += 2
                 elif word == "OBS":
                     position += 1

@@ -25,39 +25,6 @@ if {$corner ne "SS"} {
     exit
 }
 
-write_sdc -no_timestamp $view_dir/${design}_func.sdc
-
-# PIN ORDER
-# Each edge is listed from its south or west end, with the pin's layer and the centre of its shape.
-set die [$block getDieArea]
-set pins {}
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            set distances [list \
-                N [expr {[$die yMax] - $y}] S [expr {$y - [$die yMin]}] \
-                E [expr {[$die xMax] - $x}] W [expr {$x - [$die xMin]}]]
-            set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
-            set along [expr {$edge in {N S} ? $x : $y}]
-            lappend pins [list $edge $along [$bterm getName] [[$box getTechLayer] getName] $x $y]
-        }
-    }
-}
-set output [open $view_dir/${design}_pins.txt w]
-puts $output "# edge order pin layer x_um y_um"
-foreach edge {N E S W} {
-    set order 0
-    foreach pin [lsort -integer -index 1 [lsearch -all -inline -exact -index 0 $pins $edge]] {
-        lassign $pin edge along name layer x y
-        puts $output [format "%s %d %s %s %.3f %.3f" $edge $order $name $layer \
-            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        incr order
-    }
-}
-close $output
-
 # ABSTRACT
 # The reserved M7 tracks belong to the chip, so their obstructions are removed from this session's copy of
 # the database. Every used layer is closed over the die except M7, whose shapes the abstract gives exactly.

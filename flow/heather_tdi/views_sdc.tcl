@@ -1,7 +1,8 @@
 source $::env(PROJECT_DIR)/flow/scripts/corner_libs.tcl
 read_corner_libraries SS
-read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-read_liberty $::env(SLICE_VIEWS)/tdi_slice_SS.lib
+foreach library $::env(VIEW_LIBS) {
+    read_liberty $library
+}
 read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
