@@ -7,37 +7,46 @@ PYTHON    ?= python3
 export VARIANT FLOW_HOME
 
 BUILD     := build
-SLICE_DIR := $(BUILD)/tdi_slice/$(VARIANT)
+SLICE_DIR := $(BUILD)/tdi_slice
 SLICE_RESULTS := $(SLICE_DIR)/orfs/results/asap7/tdi_slice/base
 
 .PHONY: all revision slice synth-slice equiv-slice floorplan-slice place-slice cts-slice route-slice final-slice views-slice \
 	check-floorplan-slice clean-slice FORCE
 
-# Every result of both revisions. Each level adds its own targets to revision.
+# Every result of both revisions. One slice layout serves both, so it is built once, and each revision
+# adds its top's targets to revision.
 REVISIONS := a b
-all:
+all: slice
 	$(foreach revision,$(REVISIONS),$(MAKE) VARIANT=$(revision) revision &&) true
 
 revision: slice
 
 # SIGN-OFF
-# Every level of both revisions from committed files to GDS, then the sign-off command at each level,
-# the slice first since the top's level check reads its run, and the project's own checks. The revisions
-# and the checks' bad-input cases are independent, so make -j3 signoff runs them side by side. Each run
-# goes on after a failure, and the target fails if any did.
+# Every level of both revisions from committed files to GDS, then the sign-off command at each level and
+# the project's own checks. The slice is signed off once, ahead of the tops, since the tops' level check
+# reads its run. The revisions and the checks' bad-input cases are independent, so make -j3 signoff runs
+# them side by side. A failed run does not stop the others, and the target fails if any did.
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff signoff-cases $(addprefix signoff-,$(REVISIONS))
-signoff: $(addprefix signoff-,$(REVISIONS)) signoff-cases
+.PHONY: signoff signoff-slice signoff-cases signoff-handoff $(addprefix signoff-,$(REVISIONS))
+signoff: $(addprefix signoff-,$(REVISIONS)) signoff-cases signoff-handoff
 
-$(addprefix signoff-,$(REVISIONS)): signoff-%: all
+signoff-slice: all
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/tdi_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tdi_slice; \
+	    echo $$? > $(BUILD)/signoff/tdi_slice.exit
+
+$(addprefix signoff-,$(REVISIONS)): signoff-%: signoff-slice
 	@failed=0; \
-	for level in tdi_slice heather_tdi; do \
-	    signoff run signoff/$$level.toml -D variant=$* -j $(SIGNOFF_CORES) \
-	        --out $(BUILD)/signoff/$$level-$* || failed=1; \
-	done; \
+	test "$$(cat $(BUILD)/signoff/tdi_slice.exit)" = 0 || failed=1; \
+	signoff run signoff/heather_tdi.toml -D variant=$* -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/heather_tdi-$* || failed=1; \
 	$(MAKE) VARIANT=$* checks || failed=1; \
 	test $$failed -eq 0
+
+# The hand-off folder of both revisions, with its read-back and drop-in checks.
+signoff-handoff: all
+	$(MAKE) handoff-folder
 
 # The cases read revision A's layout and sign-off runs.
 signoff-cases: signoff-a
@@ -48,6 +57,7 @@ include tools/tools.mk
 -include flow/heather_tdi/heather_tdi.mk
 -include flow/checks.mk
 include flow/ci.mk
+include flow/handoff.mk
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage is
@@ -55,7 +65,7 @@ include flow/ci.mk
 # stage before it saved, because a stage that is not redone leaves the flow's own results stale.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo "VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)"; sha256sum $(1); } > $@.new
+	@{ echo "$(if $(findstring /tdi_slice/,$@),,VARIANT=$(VARIANT) )NUM_CORES=$(NUM_CORES)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -205,16 +215,14 @@ $(SLICE_DIR)/routed.png: $(SLICE_DIR)/final.def flow/scripts/save_image.tcl
 		$(OPENROAD) -no_init -no_splash -exit flow/scripts/save_image.tcl > $(SLICE_DIR)/routed_image.log 2>&1
 
 # FLOORPLAN CHECK
-# The last layout that the slice reached is held to its floorplan targets. Revision B is also held to
-# revision A's south pins.
+# The last layout that the slice reached is held to its floorplan targets.
 SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 SLICE_LEFS = $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_MACRO_LEF)
-SLICE_REFERENCE := $(if $(filter b,$(VARIANT)),$(BUILD)/tdi_slice/a/placed.def)
 SLICE_LAST_DEF = $(firstword $(wildcard $(SLICE_DIR)/routed.def $(SLICE_DIR)/cts.def) $(SLICE_DIR)/placed.def)
 
 check-floorplan-slice: $(SLICE_DIR)/placed.def flow/tdi_slice/floorplan_targets.tcl
-	CHECK_DEF=$(SLICE_LAST_DEF) CHECK_REFERENCE_DEF=$(SLICE_REFERENCE) CHECK_LEFS='$(SLICE_LEFS)' \
+	CHECK_DEF=$(SLICE_LAST_DEF) CHECK_LEFS='$(SLICE_LEFS)' \
 		CHECK_TARGETS=flow/tdi_slice/floorplan_targets.tcl CHECK_CONFIG=flow/tdi_slice/config.mk \
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SLICE_DIR)/check_floorplan.log 2>&1 \
 		|| { grep -E 'FAIL|Error' $(SLICE_DIR)/check_floorplan.log; exit 1; }

@@ -86,7 +86,10 @@ set_output_delay {*}$link_outside -min 0 [get_ports {scan_out[19]}]
 
 # RESETS
 # Each reset pin is asynchronous and is taken by a two-stage synchronizer of its own domain. Its wire is
-# bounded to one core cycle, and hold is dropped, since no clock launches it.
+# bounded to one core cycle, and hold is dropped. A zero input delay on the synchronizer's own clock gives
+# the path a launch, without which the bound leaves the first stages unconstrained in the flow's timer.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_link [get_ports rst_link_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
 

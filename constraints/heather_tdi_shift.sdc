@@ -86,7 +86,9 @@ set_output_delay {*}$link_outside -min 0 [get_ports {scan_out[19]}]
 
 # RESETS
 # Under scan_mode the reset pins bypass their synchronizers and are held steady by the tester through the shift.
-# Bound them to one cycle and drop hold, as in functional mode.
+# Bound them to one cycle and drop hold, as in functional mode, with the same launch.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_link [get_ports rst_link_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
 

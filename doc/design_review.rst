@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing across levels and corners, clocks, power and the design's own hazards. Every fault below was shown with a failing case and fixed in the plan. Rows R1 to R21 come from the first round and S1 to S4 from a second reading.
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing across levels and corners, clocks, power and the design's own hazards. Every fault below was shown with a failing case and fixed in the plan. Rows R1 to R21 come from the first round, S1 to S4 from a second reading, and O1 to O4 from a reading of the outline that the plan derives from the first full pass.
 
 Bench runs are named by their ``+test`` value, model runs by their ``make model`` name, and cases by their file in ``tests/cases/``. A check marked planned is not built yet.
 
@@ -139,3 +139,23 @@ Bench runs are named by their ``+test`` value, model runs by their ``make model`
      - serious
      - Our own drop analysis runs at both levels with at least 1.5 mW a 1R1W macro and 2.5 mW a 256x64 macro, whatever sign-off's figure, and must pass.
      - Own drop analysis at both levels with 1.5 mW a register file and 2.5 mW a calibration RAM (make check-ir, run by make signoff), beside make check-macro-power.
+   * - O1
+     - The outline's utilization was taken over the whole slice, but the core stops two rows short of the north and south edges. A slice of 147.15 um is then at 52.6%, not 52%.
+     - minor
+     - Revision A's slice is held to 52% within one point, measured over the core. A slice of 548 rows (147.96 um) gives about 52% and stays under the die area goal.
+     - Floorplan check (utilization target, 52.8% on the routed slice), which fails on case check_floorplan_bad.
+   * - O2
+     - With revision A at 848 rows, a revision B of 781 rows gives up 7.90% of the height, and the die area goal passes it.
+     - minor
+     - Revision B has at most the floor of 0.92 times revision A's rows, 780 rows (210.6 um).
+     - Floorplan check of revision B against revision A's layout (outline width and height in rows), which fails on case check_floorplan_bad. Drop-in check of both abstracts.
+   * - O3
+     - The side pin band of 198 to 222 um put east and west pins above revision B's new north edge at 210.6 um.
+     - minor
+     - East and west pins stand from 166 to 208 um, in the top band that both revisions share.
+     - Floorplan check (pin sides and band, pins against the other revision). Drop-in check of both abstracts.
+   * - O4
+     - The slice row needs 57 M7 groups, not 61, and the smaller die carries fewer bumps (about 56 VSS pads in revision B), which leaves little margin under the top's 2.25% share.
+     - minor
+     - The plan gives 61 groups for the 3.3:1 ratio. The early drop analysis runs again on the new floorplan of both revisions before routing. It read 1.97% on VSS in revision A with one pair of M8 and M9 straps a pitch, so both layers now take two pairs.
+     - make check-ir-early on both revisions' floorplans (0.66% on VSS with the new grid). Own drop analysis and sign-off's ir on the routed top.

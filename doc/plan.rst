@@ -289,26 +289,26 @@ Inside a slice the 36 macros stand in nine columns of four, one bank a column, w
 Derived sizes
 ~~~~~~~~~~~~~
 
-Utilization is standard-cell area (taps and buffers included, fill and decap not) over core area less macro area, measured on the routed slice.
+Utilization is standard-cell area (taps and buffers included, fill and decap not) over the core less the macros in it, measured on the routed slice. The core stops two rows (0.54 um) short of the slice's north and south edges.
 
-* A macro is 8.36 x 33.6 um = 280.9 um2, so 36 macros take 10,112 um2 a slice.
-* The plan estimate of synthesized cells is 9,500 um2 a slice. Scan, clock tree, repair and hold buffers grow that by about 1.3 times to 12,350 um2 routed.
-* At 52% the slice needs 12,350 / 0.52 = 23,750 um2 beside its macros, 33,860 um2 in all. We take about 190 x 178 um.
-* Nine columns of macros take 75.2 um of the width and four macros 134.4 um of the height. That leaves about 115 um for the logic channels and about 44 um for the south and north bands.
-* Four slices and three 12 um channels take 796 um. The die width must be a multiple of 12.288 um, so we take 65 groups (798.72 um) and go to 66 groups (811.008 um) if the trial layout widens the slices.
-* The height is about 244 um: the slice, a 12 um channel, the top band of 42 um macros with about 4 um of spare bus height, and the input strip.
+The first estimate (9,500 um2 of synthesized cells a slice, growing 1.3 times) gave a slice of about 190 x 178 um and a block of 798.72 x 244.08 um. The first full pass came out 40% smaller, and the outline is now derived from its measured figures:
 
-The outline is set from the trial layout's measured growth, and the floorplan scripts take the outline and the revision as inputs.
+* The slice synthesizes to 37,901 cells at ``LANES = 32`` and routes to 7,400 um2 of standard cells, taps and buffers included. Its 36 macros of 8.36 x 33.6 um take 10,112 um2.
+* Nine macro columns with 18 um logic channels, wide enough for taps, make the slice 165.564 um wide (3,066 sites). Four macros stand 134.4 um tall, and the south and north bands take the rest of the height.
+* At 52% the cells need 7,400 / 0.52 = 14,230 um2 beside the macros, so the core is about 24,340 um2, or 147.0 um of core height. We take 548 rows, 147.96 um, of which 146.88 um are core.
+* The slice is therefore 165.564 x 147.96 um (24,497 um2, under the 24,700 um2 goal). The routed slice holds 7,504 um2 of cells, 52.8% of 14,206 um2.
+* The slice row is 4 x 165.564 + 3 x 11.844 = 697.79 um wide, with the channels snapped to the 0.192 um grid that puts the slices' pins on the top's tracks. That needs 57 groups of 12.288 um. We take 61 groups (749.568 um), which leave about 25 um at each end for the line timing and the gather and give the 3.3:1 outline at the height below.
+* From the south edge revision A stacks the input strip (4.99 um to the slice row), the slice row (147.96 um), the 11.98 um channel and a top band of 63.5 um. That makes 848 rows, 228.96 um, and an outline of 749.568 x 228.96 um (3.27:1, 171,620 um2, under the 175,000 um2 goal).
+* The east and west pins stand in the part of the top band that both revisions share, from 166 to 208 um.
+
+Both revisions use the one slice layout, which is built and signed off once. It meets revision A's 52% and revision B's 64% bound at the same time.
 
 Revision B
 ~~~~~~~~~~
 
-Revision B keeps the width and every south, east and west pin and gives up the northern 8% of the height, 0.08 x 244 = 19.5 um. The top band cannot shrink below its 42 um macros, so it gives its 4 um of spare height first and the slices give the other 15.5 um (about 16 um).
+Revision B keeps the width and every south, east and west pin and gives up at least 8% of the height from the top band alone. It keeps 780 rows, the floor of 0.92 x 848, so its outline is 749.568 x 210.6 um (92.0% of revision A's height, 157,859 um2). Its top band is 45.1 um high, which still holds the 42 um calibration macros against the north edge with their halos, and the buses pass them on M5 and M6. The north-edge scan and status pins move down with the edge, and the south, east and west pins stay exactly where they are.
 
-* A slice of 190 x 162 um has 30,780 - 10,112 = 20,670 um2 beside its macros.
-* At 12,350 um2 of cells that is 59.8% utilization, under the 64% allowed.
-* The 64% bound allows 0.64 x 20,670 = 13,230 um2, so revision B fails if the routed cells grow by more than 1.39 times their synthesized area.
-* The south and north bands of the slice shrink from about 44 um to about 28 um together.
+The floorplan check holds the outline to these rules: revision A's ratio between 3.2 and 3.4, revision B as wide as revision A with at most 780 of its 848 rows, the slice at 52% within one point and under 64%, and every channel at most 12 um.
 
 Clocking
 --------
@@ -360,7 +360,7 @@ Layers and power
 
 The chip routes from the sensor interface to the detection pipeline over the block on M7. In every group of 192 M7 tracks counted from the west edge of the die, the first 64 are reserved. At the 64 nm M7 pitch a group is 12.288 um, which is why the die width is a multiple of it, and the integration notes place every copy of the block on the chip's 12.288 um group grid. The top's flow places routing obstructions over the reserved tracks, and its M7 power straps stay between them. The obstructions are taken out again before the abstract is written, so that the abstract leaves the tracks open, and a project check reads every block wire of the final layout against the tracks in both revisions.
 
-Static IR drop is limited to 3% per rail, split as 0.75% inside the slices and 2.25% in the top's grid, because the drops of the two levels add. The requirements assume 1.5 mW for each 1R1W macro and 2.5 mW for each 256x64 macro. Sign-off takes a macro's power from its Liberty at the workload's activity (1.345 pJ an edge on each of its read and write clocks) and adds any ``power.macro_mw`` on top. We gate each macro clock per access, which gives about 1.9 mW a macro at 32 lanes, and set no ``power.macro_mw``. The macros alone then put 1.6 to 2.0 W/mm2 on a slice (1.5 to 1.9 mW a macro over 190 x 178 um), so the top's M8 and M9 straps are dense and wide. The chip feeds each rail from 16 um bump pads at a 50 um pitch, modelled as source points along the M9 straps under each pad: VDD pads at (25 + 50 i, 25 + 50 j) um and VSS pads at (50 + 50 i, 50 + 50 j) um from the die's south-west corner, and points 2 um apart on every M9 strap of the pad's rail that passes under it. The same points feed sign-off's drop analysis and our own. The measured workload gives 3.4 to 3.7 mW a register file, not 1.9 (sign-off power run of the slice, revision A), which the drop analyses carry.
+Static IR drop is limited to 3% per rail, split as 0.75% inside the slices and 2.25% in the top's grid, because the drops of the two levels add. The requirements assume 1.5 mW for each 1R1W macro and 2.5 mW for each 256x64 macro. Sign-off takes a macro's power from its Liberty at the workload's activity (1.345 pJ an edge on each of its read and write clocks) and adds any ``power.macro_mw`` on top. We gate each macro clock per access, which gives about 1.9 mW a macro at 32 lanes, and set no ``power.macro_mw``. The macros alone then put about 2.8 W/mm2 on a slice (1.9 mW a macro over 165.6 x 148 um), so the top's M8 and M9 straps are dense and wide: two pairs of 2.0 um M9 straps in every 12.288 um group and two pairs of 1.6 um M8 straps every 5.4 um, at close to the 1 um spacing that wide metal needs on both layers. The chip feeds each rail from 16 um bump pads at a 50 um pitch, modelled as source points along the M9 straps under each pad: VDD pads at (25 + 50 i, 25 + 50 j) um and VSS pads at (50 + 50 i, 50 + 50 j) um from the die's south-west corner, and points 2 um apart on every M9 strap of the pad's rail that passes under it. The same points feed sign-off's drop analysis and our own. The measured workload gives 3.4 to 3.7 mW a register file, not 1.9 (sign-off power run of the slice, revision A), which the drop analyses carry.
 
 Sign-off's analyzer puts a hardened block's whole current at the middle of each of its supply pin rectangles. The slice's M6 supply pins run across the whole slice and are fed from its own M5 straps every 4.32 um, so at the top that model crowds each pin's current onto one point and the drop reads high. Our own analysis at the top therefore cuts the slice's M6 supply pins, in a copy of the abstract that only it reads, into pieces at that strap pitch, and otherwise runs the same analyzer on the same layout, sources and power.
 

@@ -7,7 +7,7 @@ CI_CORES ?= 4
 # The function checks and the flow run side by side, each group in its own order.
 CI_FUNCTION := lock model-self-test function-top function-slice
 CI_FLOW     := flow-slice equiv-slice early-slice floorplan-slice flow-top early-top floorplan-top \
-	floorplan-case ir-early-top flow-results
+	floorplan-case ir-early-top flow-results views-top flow-top-b dropin dropin-case
 
 .PHONY: check $(addprefix ci-,$(CI_FUNCTION) $(CI_FLOW))
 
@@ -27,22 +27,22 @@ ci-function-slice:
 	signoff run signoff/tdi_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/tdi_slice-function
 
 ci-flow-slice:
-	$(MAKE) VARIANT=a NUM_CORES=8 slice route-slice
+	$(MAKE) NUM_CORES=8 slice
 
 ci-flow-top:
 	$(MAKE) VARIANT=a NUM_CORES=8 top
 
 ci-equiv-slice:
-	$(MAKE) VARIANT=a NUM_CORES=8 equiv-slice
+	$(MAKE) NUM_CORES=8 equiv-slice
 
 ci-early-slice:
-	signoff run signoff/tdi_slice.toml --early $(BUILD)/tdi_slice/a/placed.def -j $(CI_CORES) --out $(CI_DIR)/tdi_slice-early
+	signoff run signoff/tdi_slice.toml --early $(BUILD)/tdi_slice/placed.def -j $(CI_CORES) --out $(CI_DIR)/tdi_slice-early
 
 ci-early-top:
 	signoff run signoff/heather_tdi.toml --early $(BUILD)/heather_tdi/a/placed.def -j $(CI_CORES) --out $(CI_DIR)/heather_tdi-early
 
 ci-floorplan-slice:
-	$(MAKE) VARIANT=a check-floorplan-slice
+	$(MAKE) check-floorplan-slice
 
 ci-floorplan-top:
 	$(MAKE) VARIANT=a check-floorplan-top
@@ -53,18 +53,31 @@ ci-floorplan-case:
 ci-ir-early-top:
 	$(MAKE) VARIANT=a check-ir-early
 
+# Revision B's top and both tops' abstracts, for the drop-in check. B's floorplan check reads A's layout.
+ci-views-top:
+	$(MAKE) VARIANT=a NUM_CORES=8 views-top
+
+ci-flow-top-b:
+	$(MAKE) VARIANT=b NUM_CORES=8 top views-top
+
+ci-dropin:
+	$(MAKE) check-dropin
+
+ci-dropin-case:
+	$(MAKE) check-dropin-case
+
 ci-flow-results: flow-checks-slice flow-checks-top
 	$(PYTHON) scripts/check_flow.py --pending signoff/pending \
-		--level tdi_slice-a=$(BUILD)/tdi_slice/a --level heather_tdi-a=$(BUILD)/heather_tdi/a
+		--level tdi_slice=$(BUILD)/tdi_slice --level heather_tdi-a=$(BUILD)/heather_tdi/a
 
 # FLOW RESULTS
 # The last database that a level reached is held to its constraints at SS (setup and hold) and FF (hold).
 last_stage = $(firstword $(foreach stage,routed cts placed,$(wildcard $(1)/$(stage).odb)))
-TOP_EXTRA_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(BUILD)/tdi_slice/a/views/tdi_slice_$(1).lib
+TOP_EXTRA_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(BUILD)/tdi_slice/views/tdi_slice_$(1).lib
 
 .PHONY: flow-checks-slice flow-checks-top
 flow-checks-slice:
-	$(foreach corner,SS FF,$(call flow_checks,$(BUILD)/tdi_slice/a,constraints/tdi_slice_func.sdc,$(corner),) &&) true
+	$(foreach corner,SS FF,$(call flow_checks,$(BUILD)/tdi_slice,constraints/tdi_slice_func.sdc,$(corner),) &&) true
 
 flow-checks-top:
 	$(foreach corner,SS FF,$(call flow_checks,$(BUILD)/heather_tdi/a,constraints/heather_tdi_func.sdc,$(corner),$(call TOP_EXTRA_LIBS,$(corner))) &&) true

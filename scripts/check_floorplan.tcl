@@ -80,6 +80,45 @@ if {[info exists die_width_step]} {
         "$die_width um, [format %.3f $groups] groups of $die_width_step um"
 }
 
+# Revision A's outline holds the ratio band. Revision B, checked against revision A's layout, keeps its
+# width and at most the given share of its rows.
+proc outline_of {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nUNITS DISTANCE MICRONS (\d+)} $text -> units] ||
+        ![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y0 x1 y1]} {
+        return ""
+    }
+    list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]
+}
+set die_height [um [$die dy]]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set outline_a [list $die_width $die_height]
+if {$reference ne ""} {
+    set outline_a [outline_of $reference]
+    if {$outline_a eq ""} {
+        verdict 0 outline:reference "no DIEAREA in $reference"
+        set outline_a [list $die_width $die_height]
+    }
+}
+lassign $outline_a width_a height_a
+if {[info exists aspect_band]} {
+    lassign $aspect_band low high
+    set ratio [expr {$width_a / $height_a}]
+    verdict [expr {$ratio >= $low && $ratio <= $high}] outline:ratio \
+        "[format %.3f $width_a] x [format %.3f $height_a] um of revision A, [format %.2f $ratio]:1, band $low to $high"
+}
+if {$reference ne "" && [info exists reference_height_share]} {
+    set rows [expr {round($die_height / $row_height)}]
+    set rows_a [expr {round($height_a / $row_height)}]
+    set allowed [expr {int(floor($reference_height_share * $rows_a + 1e-9))}]
+    verdict [expr {abs($die_width - $width_a) < 1e-6}] outline:revision_width \
+        "$die_width um, revision A $width_a um"
+    verdict [expr {$rows <= $allowed}] outline:revision_height \
+        "$rows rows ([format %.2f [expr {100.0 * $rows / $rows_a}]]% of revision A's $rows_a), bound $allowed rows"
+}
+
 # UTILIZATION
 # Standard cells with taps and buffers, without fill and decap, over the core less the macros in it.
 set cell_area 0.0
@@ -101,6 +140,10 @@ set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 verdict [expr {$utilization <= $max_utilization_pct}] utilization \
     "[format %.1f $utilization]% ([format %.0f $cell_area] um2 of [format %.0f $free_area] um2), bound $max_utilization_pct%"
+if {[info exists target_utilization_pct]} {
+    verdict [expr {abs($utilization - $target_utilization_pct) <= $utilization_tolerance_pct}] utilization:target \
+        "[format %.1f $utilization]%, target $target_utilization_pct% within $utilization_tolerance_pct points"
+}
 
 # MACROS
 foreach inst $macros {

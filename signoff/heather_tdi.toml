@@ -21,10 +21,10 @@ sdc = ["constraints/heather_tdi_shift.sdc"]
 
 [[macro]]
 name = "tdi_slice"
-lef = "build/tdi_slice/$variant/views/tdi_slice.lef"
-gds = "build/tdi_slice/$variant/final.gds"
-lib = { slow = "build/tdi_slice/$variant/views/tdi_slice_SS.lib", typical = "build/tdi_slice/$variant/views/tdi_slice_TT.lib", fast = "build/tdi_slice/$variant/views/tdi_slice_FF.lib" }
-report = "build/signoff/tdi_slice-$variant/report.json"
+lef = "build/tdi_slice/views/tdi_slice.lef"
+gds = "build/tdi_slice/final.gds"
+lib = { slow = "build/tdi_slice/views/tdi_slice_SS.lib", typical = "build/tdi_slice/views/tdi_slice_TT.lib", fast = "build/tdi_slice/views/tdi_slice_FF.lib" }
+report = "build/signoff/tdi_slice/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"

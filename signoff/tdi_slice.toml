@@ -1,14 +1,12 @@
 include = "signoff/tdi_slice.limits.toml"
-name = "tdi_slice-$variant"
+# One slice layout serves both revisions.
+name = "tdi_slice"
 design = "designs/tdi_slice.json"
 
-[vars]
-variant = "a"
-
 [files]
-synth = "build/tdi_slice/$variant/synth.v"
-def = "build/tdi_slice/$variant/final.def"
-gds = "build/tdi_slice/$variant/final.gds"
+synth = "build/tdi_slice/synth.v"
+def = "build/tdi_slice/final.def"
+gds = "build/tdi_slice/final.gds"
 
 [[mode]]
 name = "func"

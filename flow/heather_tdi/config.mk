@@ -15,7 +15,7 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/heather_tdi/$(VARIANT)/synth.
 # RVT comes first, as in the slices, so that taps, ties and the clock tree match theirs.
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
-SLICE_VIEWS ?= $(PROJECT_DIR)/build/tdi_slice/$(VARIANT)/views
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/tdi_slice/views
 SLICE_LIB ?= $(SLICE_VIEWS)/tdi_slice_SS.lib
 SLICE_LEF ?= $(SLICE_VIEWS)/tdi_slice.lef
 RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -27,11 +27,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIB) $(SLICE_VIEWS)/tdi_slice
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIB) $(SLICE_VIEWS)/tdi_slice_FF.lib
 
 # FLOORPLAN
-# 65 groups of 192 M7 tracks make the width. Revision B drops the rows of the northern 8% of the height.
-DIE_AREA_a = 0 0 798.72 244.08
-CORE_AREA_a = 0.54 0.54 798.18 243.54
-DIE_AREA_b = 0 0 798.72 224.37
-CORE_AREA_b = 0.54 0.54 798.18 223.83
+# 61 groups of 192 M7 tracks make the width, and revision A is 848 rows high. Revision B keeps 780 rows,
+# the floor of 92% of them, and gives the rest up at the north edge.
+DIE_AREA_a = 0 0 749.568 228.96
+CORE_AREA_a = 0.54 0.54 749.028 228.42
+DIE_AREA_b = 0 0 749.568 210.6
+CORE_AREA_b = 0.54 0.54 749.028 210.06
 export DIE_AREA = $(DIE_AREA_$(VARIANT))
 export CORE_AREA = $(CORE_AREA_$(VARIANT))
 
@@ -40,9 +41,9 @@ export POST_FLOORPLAN_TCL = $(HEATHER_FLOW)/scan_swap.tcl
 export BUFFER_STRIP_HEIGHT = 4.32
 export CHANNEL_LIMIT = 12
 export CAL_RAM_GAP = 10
-# Inside both revisions' top bands: above revision A's band floor (about 196 um with a 178 um slice) and
-# below revision B's north edge (224.37 um).
-export SIDE_PIN_BAND = 198 222
+# Inside the top band that both revisions share: above its floor (164.9 um) and below revision B's north
+# edge (210.6 um).
+export SIDE_PIN_BAND = 166 208
 
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -73,7 +74,7 @@ export PRE_FINAL_REPORT_TCL = $(HEATHER_FLOW)/final_report_pre.tcl
 
 # The calibration RAM has no layout. Until the slice's own GDS exists, the slice stays a LEF view and is
 # written as an empty cell.
-SLICE_GDS ?= $(PROJECT_DIR)/build/tdi_slice/$(VARIANT)/final.gds
+SLICE_GDS ?= $(PROJECT_DIR)/build/tdi_slice/final.gds
 ifneq ($(wildcard $(SLICE_GDS)),)
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*

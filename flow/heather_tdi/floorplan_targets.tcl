@@ -5,6 +5,10 @@ set reserved_layer M7
 set reserved_tracks 64
 set die_width_step 12.288
 
+# OUTLINE
+set aspect_band {3.2 3.4}
+set reference_height_share 0.92
+
 # PLACEMENT
 set max_utilization_pct 60
 set macro_keepout 1.0
@@ -20,7 +24,7 @@ set pin_edges {fakeram_256x64 cal_*}
 
 # PINS
 # Side bands hold the east and west pins where revisions A and B overlap.
-set side_band {198 222}
+set side_band {166 208}
 set pin_sides {
     samp* S
     line_strobe W

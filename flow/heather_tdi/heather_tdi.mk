@@ -1,7 +1,7 @@
 TOP_DIR := $(BUILD)/heather_tdi/$(VARIANT)
 TOP_RESULTS := $(TOP_DIR)/orfs/results/asap7/heather_tdi/base
 TOP_CONFIG := flow/heather_tdi/config.mk
-TOP_VIEWS := $(BUILD)/tdi_slice/$(VARIANT)/views
+TOP_VIEWS := $(BUILD)/tdi_slice/views
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: top synth-top floorplan-top place-top cts-top route-top final-top check-floorplan-top check-routed-top \
@@ -186,14 +186,24 @@ check-routed-top: $(TOP_DIR)/routed.def
 		|| { grep -E 'FAIL|Error' $(TOP_DIR)/check_routed.log; exit 1; }
 	grep -E '^(PASS|FAIL|NOTE)' $(TOP_DIR)/check_routed.log
 
-# The kept bad layout must fail the check, with all eleven of its faults found.
+# The kept bad layout must fail the check, with all sixteen of its faults found. Its reference, as revision
+# A, is narrower and has fewer rows, and its outline, utilization and pins miss their targets.
 CASE_DIR := tests/cases/check_floorplan_bad
+CASE_FAULTS := settings:MAX_ROUTING_LAYER settings:CHANNEL_LIMIT outline:width outline:ratio outline:revision_width \
+	outline:revision_height utilization:target macro:u_ram1 keepouts channels:width channels:blockage channels:band \
+	pins pins:revisions reserved:obstructions reserved:wires
 check-floorplan-case:
 	@mkdir -p $(BUILD)/check_floorplan_case
-	CHECK_DEF=$(CASE_DIR)/layout.def CHECK_TARGETS=$(CASE_DIR)/targets.tcl CHECK_CONFIG=$(CASE_DIR)/config.mk \
+	CHECK_DEF=$(CASE_DIR)/layout.def CHECK_REFERENCE_DEF=$(CASE_DIR)/reference.def CHECK_TARGETS=$(CASE_DIR)/targets.tcl \
+		CHECK_CONFIG=$(CASE_DIR)/config.mk \
 		CHECK_LEFS='$(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_PLATFORM)/lef/fakeram_256x64.lef' \
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_case/check.log 2>&1; \
-		test $$? -eq 1 && test $$(grep -c '^FAIL' $(BUILD)/check_floorplan_case/check.log) -eq 11
+		test $$? -eq 1
+	@for fault in $(CASE_FAULTS); do grep -q "^FAIL $$fault:" $(BUILD)/check_floorplan_case/check.log \
+	    || { echo "floorplan case NOT CAUGHT: no FAIL $$fault"; exit 1; }; done
+	@test $$(grep -c '^FAIL' $(BUILD)/check_floorplan_case/check.log) -eq $(words $(CASE_FAULTS)) \
+	    || { echo "floorplan case: unexpected FAIL lines"; grep '^FAIL' $(BUILD)/check_floorplan_case/check.log; exit 1; }
+	@echo "floorplan case caught: $(words $(CASE_FAULTS)) faults"
 
 clean-top:
 	rm -rf $(TOP_DIR)
@@ -204,9 +214,10 @@ clean-top:
 # clock-to-output. The SDC of both modes is written out resolved, as sign-off reads it.
 TOP_HANDOFF := $(TOP_DIR)/views
 TOP_VIEW_CORNERS := SS TT FF
-TOP_VIEW_FILES := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_HANDOFF)/heather_tdi_$(corner).lib) \
-	$(TOP_HANDOFF)/heather_tdi.lef $(TOP_HANDOFF)/heather_tdi_shift.sdc $(TOP_HANDOFF)/heather_tdi.v \
-	$(TOP_HANDOFF)/heather_tdi.gds
+TOP_VIEW_MODES := func shift
+TOP_VIEW_FILES := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_HANDOFF)/heather_tdi_$(corner).lib $(TOP_HANDOFF)/heather_tdi_$(corner).spef) \
+	$(foreach mode,$(TOP_VIEW_MODES),$(TOP_HANDOFF)/heather_tdi_$(mode).sdc) \
+	$(TOP_HANDOFF)/heather_tdi.lef $(TOP_HANDOFF)/heather_tdi.v $(TOP_HANDOFF)/heather_tdi.gds $(TOP_HANDOFF)/heather_tdi_pins.txt
 
 views-top: $(TOP_VIEW_FILES)
 
@@ -214,22 +225,28 @@ $(TOP_HANDOFF)/heather_tdi_%_views.sdc: constraints/heather_tdi_%.sdc
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-$(TOP_HANDOFF)/heather_tdi_%.lib: $(TOP_DIR)/final.def $(TOP_HANDOFF)/heather_tdi_func_views.sdc \
+$(TOP_HANDOFF)/heather_tdi_%.lib $(TOP_HANDOFF)/heather_tdi_%.spef: $(TOP_DIR)/final.def $(TOP_HANDOFF)/heather_tdi_func_views.sdc \
 		$(TOP_VIEWS)/tdi_slice_%.lib flow/heather_tdi/views.tcl
 	VIEW_CORNER=$* VIEW_DIR=$(TOP_HANDOFF) ODB_FILE=$(TOP_DIR)/final.odb SDC_FILE=$(TOP_HANDOFF)/heather_tdi_func_views.sdc \
 		SLICE_VIEWS=$(TOP_VIEWS) PROJECT_DIR=$(CURDIR) SIGNOFF_MODE=1 \
 		$(call layout_script,flow/heather_tdi/views.tcl,$(TOP_HANDOFF)/views_$*.log)
 
-$(TOP_HANDOFF)/heather_tdi_shift.sdc: $(TOP_HANDOFF)/heather_tdi_SS.lib $(TOP_HANDOFF)/heather_tdi_shift_views.sdc flow/heather_tdi/views_sdc.tcl
-	ODB_FILE=$(TOP_DIR)/final.odb SDC_FILE=$(TOP_HANDOFF)/heather_tdi_shift_views.sdc SPEF_FILE=$(TOP_HANDOFF)/heather_tdi_SS.spef \
-		VIEW_SDC=$@ SLICE_VIEWS=$(TOP_VIEWS) PROJECT_DIR=$(CURDIR) SIGNOFF_MODE=1 \
-		$(call layout_script,flow/heather_tdi/views_sdc.tcl,$(TOP_HANDOFF)/views_shift_sdc.log)
+$(foreach mode,$(TOP_VIEW_MODES),$(TOP_HANDOFF)/heather_tdi_$(mode).sdc): $(TOP_HANDOFF)/heather_tdi_%.sdc: \
+		$(TOP_HANDOFF)/heather_tdi_SS.spef $(TOP_HANDOFF)/heather_tdi_%_views.sdc flow/heather_tdi/views_sdc.tcl
+	ODB_FILE=$(TOP_DIR)/final.odb SDC_FILE=$(TOP_HANDOFF)/heather_tdi_$*_views.sdc SPEF_FILE=$(TOP_HANDOFF)/heather_tdi_SS.spef \
+		VIEW_SDC=$@ VIEW_LIBS='$(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(TOP_VIEWS)/tdi_slice_SS.lib' \
+		PROJECT_DIR=$(CURDIR) SIGNOFF_MODE=1 \
+		$(call layout_script,flow/heather_tdi/views_sdc.tcl,$(TOP_HANDOFF)/views_$*_sdc.log)
 
 # The abstract closes every used layer but M7, whose block wires it gives as they are, so that the chip
 # keeps the reserved tracks over the block.
 $(TOP_HANDOFF)/heather_tdi.lef: $(TOP_HANDOFF)/heather_tdi_SS.lib flow/heather_tdi/abstract_layers.py
 	$(PYTHON) flow/heather_tdi/abstract_layers.py $(TOP_HANDOFF)/heather_tdi_closed.lef \
 		$(TOP_HANDOFF)/heather_tdi_shapes.lef $@ --exact M7
+
+$(TOP_HANDOFF)/heather_tdi_pins.txt: $(TOP_DIR)/final.def scripts/pin_order.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/pin_order.py $< $@
 
 $(TOP_HANDOFF)/heather_tdi.v: $(TOP_DIR)/final.def
 	@mkdir -p $(dir $@)

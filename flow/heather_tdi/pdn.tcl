@@ -18,8 +18,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offs
 # Offsets count from the core edge, so the die-to-core margin is taken off.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 3.456 -pitch $group_width \
     -offset [expr {5.6 - $core_x0}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.544 -pitch $group_width \
+# M8 and M9 carry power alone, so each takes two pairs a pitch at close to its 1 um wide-metal spacing. With
+# one pair, the early analysis of the 228.96 um outline (56 VSS bumps) read 1.97% on VSS against 2.25%.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.072 -pitch [expr {$group_width / 2}] \
     -offset [expr {2.0 - $core_x0}]
 
 add_pdn_connect -grid top -layers {M1 M2}

@@ -1,7 +1,6 @@
 export DESIGN_NAME     = tdi_slice
 export DESIGN_NICKNAME = tdi_slice
 export PLATFORM        = asap7
-export VARIANT        ?= a
 
 SLICE_FLOW = $(PROJECT_DIR)/flow/tdi_slice
 
@@ -22,18 +21,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# The die is 3066 sites of 0.054 um across and 604 rows of 0.27 um high. Revision B gives up 59 rows at
-# the north edge.
-SLICE_WIDTH    = 165.564
-SLICE_HEIGHT_a = 163.080
-SLICE_HEIGHT_b = 147.150
+# The die is 3066 sites of 0.054 um across and 548 rows of 0.27 um high, the same in both revisions.
+SLICE_WIDTH  = 165.564
+SLICE_HEIGHT = 147.960
 
 # The core leaves out two rows at the north and south edges. The vias of the outermost rails stop short
 # of the M5 edge pins there, and cells on those rails saw a static drop of 2%.
-CORE_TOP_a = 162.540
-CORE_TOP_b = 146.610
-export DIE_AREA  = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT_$(VARIANT))
-export CORE_AREA = 0 0.540 $(SLICE_WIDTH) $(CORE_TOP_$(VARIANT))
+CORE_TOP = 147.420
+export DIE_AREA  = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA = 0 0.540 $(SLICE_WIDTH) $(CORE_TOP)
 
 export FOOTPRINT_TCL       = $(SLICE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl

@@ -34,18 +34,37 @@ foreach name $::macro_clock_gates {
     dict lappend columns $column [list $gate [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# One trunk a half of the slice keeps each trunk's wire to its columns short. A single trunk in the middle
+# clocked the outer columns 12 ps after the middle one.
 set die [$block getDieArea]
 set middle_x [expr {[ord::dbu_to_microns [$die dx]] / 2}]
-set middle_y [expr {[ord::dbu_to_microns [$die dy]] / 2}]
 set root [[$block findBTerm clk_core] getNet]
-set trunk [add_clock_buffer macro_clock_trunk BUFx16f_ASAP7_75t_R $root $middle_x $middle_y]
 
-set column_buffers {}
+set places {}
 dict for {column gates} $columns {
     set x [expr {[tcl::mathop::+ {*}[lmap gate $gates {lindex $gate 1}]] / [llength $gates]}]
     set y [expr {[tcl::mathop::+ {*}[lmap gate $gates {lindex $gate 2}]] / [llength $gates]}]
+    dict set places $column [list $x $y [expr {$x < $middle_x ? "west" : "east"}]]
+}
+
+set trunks {}
+set trunk_nets {}
+foreach side {west east} {
+    set members [dict filter $places script {column place} { expr {[lindex $place 2] eq $side} }]
+    if {[dict size $members] == 0} continue
+    set xs [lmap place [dict values $members] {lindex $place 0}]
+    set ys [lmap place [dict values $members] {lindex $place 1}]
+    set name macro_clock_trunk_$side
+    dict set trunk_nets $side [add_clock_buffer $name BUFx16f_ASAP7_75t_R $root \
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    lappend trunks $name
+}
+
+set column_buffers {}
+dict for {column gates} $columns {
+    lassign [dict get $places $column] x y side
     set name macro_clock_column[llength $column_buffers]
-    set branch [add_clock_buffer $name BUFx12_ASAP7_75t_R $trunk $x $y]
+    set branch [add_clock_buffer $name BUFx12_ASAP7_75t_R [dict get $trunk_nets $side] $x $y]
     foreach gate $gates {
         [[lindex $gate 0] findITerm CLK] connect $branch
     }
@@ -84,12 +103,12 @@ proc macro_clock_lead {scene} {
 }
 
 set faster [list \
-    [list macro_clock_trunk BUFx16f_ASAP7_75t_SL] \
+    [list $trunks BUFx16f_ASAP7_75t_SL] \
     [list $::macro_clock_gates ICGx4_ASAP7_75t_SL] \
     [list $column_buffers BUFx12_ASAP7_75t_SL] \
     [list $::macro_clock_gates ICGx8DC_ASAP7_75t_SL] \
     [list $column_buffers BUFx16f_ASAP7_75t_SL] \
-    [list macro_clock_trunk BUFx24_ASAP7_75t_SL]]
+    [list $trunks BUFx24_ASAP7_75t_SL]]
 set lead [macro_clock_lead fast]
 foreach step $faster {
     if {$lead >= 45.0} break
@@ -109,6 +128,66 @@ foreach step $faster {
     }
     estimate_parasitics -placement
 }
+# The columns furthest from the trunk still lag by up to 20 ps, and a larger cell on every column loads the
+# trunk more than it gains. The latest column alone therefore takes a larger buffer, then larger gates, as
+# long as the smallest lead grows.
+proc latest_macro_gate {scene} {
+    set latest ""
+    set latest_arrival ""
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *] -filter "name =~ *clk"] {
+        set arrival [clock_arrival [get_full_name $pin] $scene]
+        if {$latest_arrival eq "" || $arrival > $latest_arrival} {
+            set latest_arrival $arrival
+            set latest [get_full_name $pin]
+        }
+    }
+    set net [[[ord::get_db_block] findITerm $latest] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "register file clock pin $latest has no driver"
+}
+
+proc try_masters {insts master} {
+    upvar 1 lead lead
+    set previous [lmap inst $insts {[$inst getMaster] getName}]
+    if {[lsearch -exact $previous $master] >= 0 && [llength [lsort -unique $previous]] == 1} { return 0 }
+    foreach inst $insts { $inst swapMaster [[ord::get_db] findMaster $master] }
+    estimate_parasitics -placement
+    set new_lead [macro_clock_lead fast]
+    if {$new_lead > $lead + 0.2} {
+        set lead $new_lead
+        return 1
+    }
+    foreach inst $insts old $previous { $inst swapMaster [[ord::get_db] findMaster $old] }
+    estimate_parasitics -placement
+    return 0
+}
+
+set tried {}
+for {set round 0} {$round < 12 && $lead < 45.0} {incr round} {
+    set gate [latest_macro_gate fast]
+    set buffer [[[$gate findITerm CLK] getNet] getITerms]
+    set buffer [lindex [lmap iterm $buffer { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
+    set column_gates [lmap iterm [[[$gate findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm getInst
+    }]
+    set improved 0
+    foreach step [list [list $buffer BUFx16f_ASAP7_75t_SL] [list $buffer BUFx24_ASAP7_75t_SL] \
+            [list $column_gates ICGx8DC_ASAP7_75t_SL]] {
+        lassign $step insts master
+        set key "[[lindex $insts 0] getName] $master"
+        if {$key in $tried} continue
+        lappend tried $key
+        if {[try_masters $insts $master]} {
+            set improved 1
+            break
+        }
+    }
+    if {!$improved} break
+}
+
 # A lead under 40 ps is reported and left to hold repair at the register file inputs, because the branch
 # has no faster cell left.
 if {$lead < 40.0} {

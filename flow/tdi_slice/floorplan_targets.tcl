@@ -3,7 +3,11 @@ set min_routing_layer M2
 set max_routing_layer M6
 
 # PLACEMENT
+# One slice serves both revisions, so it meets revision A's target and revision B's bound at once. The
+# target holds on the routed slice, and the core stops two rows short of the north and south edges.
 set max_utilization_pct 64
+set target_utilization_pct 52
+set utilization_tolerance_pct 1.0
 set macro_keepout 2.0
 
 # MACROS

@@ -18,3 +18,7 @@ set pin_sides {
 }
 set scan_chains 0
 set scan_stitched 0
+set aspect_band {3.2 3.4}
+set reference_height_share 0.92
+set target_utilization_pct 52
+set utilization_tolerance_pct 1.0
