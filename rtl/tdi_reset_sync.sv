@@ -7,6 +7,7 @@ module tdi_reset_sync (
 );
 
   logic synced_n;
+  logic functional_mode;
 
   tdi_sync u_sync (
     .clk      (clk),
@@ -14,7 +15,22 @@ module tdi_reset_sync (
     .data_out (synced_n)
   );
 
-  // Scan takes the reset straight from the pin so that shifting never resets chain flops.
-  assign reset_n = scan_mode ? reset_pin_n : synced_n;
+  // SCAN BYPASS
+  // Scan takes the reset straight from the pin so that shifting never resets chain flops. The selector is
+  // made of kit cells because synthesis maps a written one with a consensus term, which leaves the pin in
+  // the cone of the functional reset. It has no hazard cover, and needs none, because scan_mode changes
+  // only ahead of a reset of both domains.
+  INVx1_ASAP7_75t_R u_mode (
+    .A (scan_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_pin_n),
+    .B1 (functional_mode),
+    .B2 (synced_n),
+    .Y  (reset_n)
+  );
 
 endmodule

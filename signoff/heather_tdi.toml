@@ -136,12 +136,6 @@ to = ["u_link_fifo.u_core_seen.meta", "u_reset_control.u_core_sync.u_sync.meta"]
 reason = "the core reset pin is taken by two-stage synchronizers only, one in each domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["u_reset_control.chain_n"]
-reason = "synthesis maps the core reset synchronizer's scan bypass as an OA222 with a consensus term, so the pin stays in the cone of chain_n[0] with scan_mode low; the term is redundant there, and chain_n[0] takes the synchronized reset, which the rtl and equiv checks confirm"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_link_fifo.memory"]
 to = ["u_link_fifo.pix_data", "u_link_fifo.pix_sol"]
