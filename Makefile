@@ -27,19 +27,21 @@ revision: slice
 # reads its run. The revisions and the checks' bad-input cases are independent, so make -j3 signoff runs
 # them side by side. A failed run does not stop the others, and the target fails if any did.
 SIGNOFF_CORES ?= 8
+# --record renews runs/signoff.csv from these runs.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-slice signoff-cases signoff-handoff $(addprefix signoff-,$(REVISIONS))
 signoff: $(addprefix signoff-,$(REVISIONS)) signoff-cases signoff-handoff
 
 signoff-slice: all
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/tdi_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tdi_slice; \
+	signoff run signoff/tdi_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tdi_slice; \
 	    echo $$? > $(BUILD)/signoff/tdi_slice.exit
 
 $(addprefix signoff-,$(REVISIONS)): signoff-%: signoff-slice
 	@failed=0; \
 	test "$$(cat $(BUILD)/signoff/tdi_slice.exit)" = 0 || failed=1; \
-	signoff run signoff/heather_tdi.toml -D variant=$* -j $(SIGNOFF_CORES) \
+	signoff run signoff/heather_tdi.toml -D variant=$* $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) \
 	    --out $(BUILD)/signoff/heather_tdi-$* || failed=1; \
 	$(MAKE) VARIANT=$* checks || failed=1; \
 	test $$failed -eq 0

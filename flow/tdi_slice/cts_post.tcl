@@ -35,9 +35,12 @@ foreach name $::macro_clock_gates {
 }
 
 # One trunk a half of the slice keeps each trunk's wire to its columns short. A single trunk in the middle
-# clocked the outer columns 12 ps after the middle one.
+# clocked the outer columns 12 ps after the middle one. The trunks stand at the slice's middle height, away
+# from the column buffers at their gates' centroid: beside one, the pair drew enough current through one
+# rail segment to read 0.757% of static drop on VSS against the slice's 0.75%.
 set die [$block getDieArea]
 set middle_x [expr {[ord::dbu_to_microns [$die dx]] / 2}]
+set middle_y [expr {[ord::dbu_to_microns [$die dy]] / 2}]
 set root [[$block findBTerm clk_core] getNet]
 
 set places {}
@@ -53,10 +56,9 @@ foreach side {west east} {
     set members [dict filter $places script {column place} { expr {[lindex $place 2] eq $side} }]
     if {[dict size $members] == 0} continue
     set xs [lmap place [dict values $members] {lindex $place 0}]
-    set ys [lmap place [dict values $members] {lindex $place 1}]
     set name macro_clock_trunk_$side
     dict set trunk_nets $side [add_clock_buffer $name BUFx16f_ASAP7_75t_R $root \
-        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $middle_y]
     lappend trunks $name
 }
 
