@@ -1,0 +1,112 @@
+Surviving mutants
+=================
+
+The sign-off mutation check meets its bars at both levels (29 of 30 over all modules and 19 of 20 in control logic, in revisions A and B alike) and leaves two survivors at each level. Each one adds a macro access that the design does not need. The sign-off bench drives the slice through the top and may not reach inside the design, so a test can only see what reaches a port of ``heather_tdi``. We looked for a legal input sequence that makes such a port differ and found none for any of the four. The rows ``mutants_survivors_slice`` and ``mutants_survivors_top`` therefore stay in the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - change, as sign-off lists it
+   * - tdi_slice
+     - 6
+     - ``rtl/tdi_rf_128x64.sv`` line 20, ``scan_mode`` stuck at 0 in ``~scan_mode`` of ``g_port[11].u_port.g_macro[1].u_rf.write_active``
+   * - tdi_slice
+     - 102
+     - the same line, ``~scan_mode`` stuck at 1 in ``g_port[1].u_port.g_macro[0].u_rf.write_active``
+   * - heather_tdi
+     - 27
+     - ``rtl/tdi_steering.sv`` line 72, ``u_slice1.u_steering.g_long[2].merge_read[0]`` stuck at 1
+   * - heather_tdi
+     - 94
+     - ``rtl/tdi_calibration.sv`` line 77, ``g_channel[1].u_calibration.ram_enable`` set to 1 by the core reset instead of 0
+
+Register file written under scan (6 and 102)
+--------------------------------------------
+
+Both mutants let one register file take a write while ``scan_mode`` is high. The write comes from a sum access in the pipeline, either from beats sent under scan mode or, in the netlist, from values shifted into the port registers. The read enable is still held off, so the macro's read data does not change while ``scan_mode`` is high and nothing formed in scan mode differs.
+
+The block returns to functional mode only through a reset of both domains after ``scan_mode`` falls (*Interface of heather-tdi*, section Scan). Between the fall of ``scan_mode`` and that reset the block has not yet returned to functional mode, so the rules on sums and pixels do not hold there. After the reset, the first 31 accepted lines give no pixels (section Line timing). The pixel of line a >= 31 merges the long sum of object line a - 31, first written by its stage 0 in line a - 31, and its short sum, first written by its stage 28 in line a - 3. Both lines come after the reset, and a first visit replaces the field instead of adding to it (section Sums), so no field written under scan mode is ever merged. A first visit writes the other three fields of the word back as it read them, but each of those is replaced in turn by its own first visit before it is merged.
+
+Only a column missing from a line leaves a field unwritten, and the specification leaves that column's pixels in the next 31 lines open (section Beat count and column check), so a test cannot rely on those pixels.
+
+What does differ is the slice's ``pix_data`` while its ``pix_valid`` is low. In the lines after the exit reset the merge path still reads the sums of lines that give no pixels, and the compander's output register loads in every cycle. The specification gives ``pix_data`` no value in those cycles. The gather at the top loads a group only when slice 0's pixel is valid, so such a value never reaches ``pix_data`` of ``heather_tdi``.
+
+Extra access on long port 2 (27)
+--------------------------------
+
+Long port 2 holds slots 4 and 5. In lines whose index t is 1 or 2, both slots hold long sums that wait for their short partner, so the port is idle. The mutant gives it an access on every sample beat of those lines. In line 3 the access is the design's own merge read of slot 4.
+
+An access of a sum port is a whole read-modify-write. With no field enabled, the add passes its operand through, and the operand is written back at the end of the pipeline. That operand is the youngest update of the same word still in flight, or else the word read from the macro. Forwarding covers every update in the pipeline, including the write that lands on the edge of the read, where the register file model returns a complemented word. So the extra access writes back exactly the stored sums, and a later access that forwards from it gets the word it would have read anyway.
+
+Its data is not merged. In lines 1 and 2 the merge takes object line t - 31 from long slot t + 1, which is slot 2 or 3 on long port 1. Sums, pixels and status are therefore the same for every legal input. Port 2's sum register does differ. The merge selects it from line 3 on, so the slice's ``pix_data`` can show a value formed from it while ``pix_valid`` is low, and the gather does not load that value.
+
+Under ``scan_mode`` no macro is read, so pixels formed in scan mode come from the last word that each register file returned before ``scan_mode`` rose, and extra reads can change that word. The specification gives no pixel values under scan mode, and the bench does not judge them. We saw such a difference only with a wider form of the change, in which every long port is read on every beat.
+
+Calibration read during reset (94)
+----------------------------------
+
+The calibration RAM is single port, with one set of port registers for the enable, write bit and address, so a read can never meet a write. The mutant sets the enable instead of clearing it while the region's core reset is held. The write bit is still cleared, so the RAM reads the last registered address in every cycle of the reset and in the first cycle after it. A read changes only the RAM's read register, never its contents. The write queue is cleared by the same reset.
+
+After the release, strobes and beats are taken from cycle 6 on (section Release). Every sample beat requests its own read, and its pixel uses the word from that read (section Calibration), so every word that a pixel uses was read after the reset. The calibration response, the merge path and the slice's ``pix_data`` do carry the word read during the reset, but only while ``pix_valid`` is low, and the gather does not load them. Under ``scan_mode`` the RAM's enable is held off after the port register, so a reset taken from the pin in scan mode does not read it.
+
+What we ran
+-----------
+
+We applied each change to a copy of the RTL with the patches in ``tests/cases``:
+
+* ``mutant_rf_scan_write.patch`` lets every register file write under scan, a wider form of 6 and 102.
+* ``mutant_steering_merge_read.patch`` is mutant 27 in all four slices.
+* ``mutant_calibration_reset_read.patch`` is mutant 94 in all four calibration channels.
+* ``mutant_steering_every_read.patch`` reads every long port on every sample beat, a wider form of 27.
+
+For 6 and 102 we also ran sign-off's own mutated slice netlist with the mutant selected, and compared it with the same netlist with no mutant selected, because its random start values differ from the RTL's. The sign-off bench ran on each design in its twelve runs and in nine more (random seeds 3 and 4, orders seed 2, calibration seed 2, reset_core seeds 2 and 4, reset_both seeds 4 to 6). A copy of the bench in the build folder carried a trace that reaches inside the design, so it is not part of the project. Over windows of 256 core cycles, that trace hashed the top's ports, each slice's pixel ports with and without ``pix_valid``, its header, calibration request and status ports, and the calibration response. We then compared the hashes with the unmutated design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - runs
+     - bench
+     - ports of heather_tdi
+     - slice pixels with pix_valid high
+     - slice pix_data in every cycle
+   * - 6, sign-off netlist
+     - 21
+     - pass
+     - same
+     - same
+     - differs for about 1,300 cycles after the scan exit reset (reset_both runs)
+   * - 102, sign-off netlist
+     - 21
+     - pass
+     - same
+     - same
+     - differs for about 1,300 cycles after the scan exit reset (reset_both runs)
+   * - every register file written under scan
+     - 12
+     - pass
+     - same
+     - same
+     - differs after the scan exit reset (reset_both runs)
+   * - 27 in all four slices
+     - 21
+     - pass
+     - same
+     - same
+     - differs in one or two windows in 13 of 21 runs
+   * - 94 in all four channels
+     - 21
+     - pass
+     - same
+     - same
+     - differs in the window of each core reset after power-up, as does the calibration response
+   * - every long port read on every beat
+     - 12
+     - pass
+     - differs only in the windows with ``scan_mode`` high, which the bench does not judge
+     - differs only in the same windows
+     - differs
+
+The comparison covers the bench's own sequences and proves nothing beyond them. The reasons above are what the rows rest on. Sign-off's proof cuts the macros out and sees the extra access at their pins, and it did not set these mutants aside. No bench changed, so we did not rerun the sign-off mutation check. The revision B runs list the same four survivors, since both revisions share the RTL.
