@@ -194,88 +194,117 @@ check-macro-power-case:
 # DROP ANALYSIS
 # The project's own static drop analysis (flow/scripts/ir_drop.tcl), beside sign-off's ir. The top is fed
 # at the bump model's points on its M9 straps (scripts/bump_sources.py, the same points as sign-off's
-# [power] sources), and each slice draws its current along its M6 supply pins, cut for this analysis
-# into pieces at the slice's own M5 strap pitch (scripts/split_pins.py). The slice is fed over its M6 pins.
-# Each level runs twice: with the power of its own sign-off run, and with the requirements' macro power
-# (1.5 mW a register file, 2.5 mW a calibration RAM). The limits are the levels' shares of the 3% a rail.
-# The analysis runs in OpenROAD, whose drop analysis sign-off's ir uses too, so that the two differ only in
-# the sources and the cut pins. The router's own drop analysis spreads a block's current over its pins in
-# another way and reads the top far higher on the same inputs (runs/heather_tdi_ir.rst).
+# [power] sources). The analyzer joins all pin shapes of one instance to one node, so a slice instance
+# would tie its supply pins together. Each slice is therefore replaced in a copy of the top's DEF by one
+# placeholder instance a piece of its M6 supply pins, cut at its own M5-M6 vias, with the slice's M5
+# straps and those vias copied in from its final DEF (scripts/slice_pin_loads.py). Each piece draws the
+# power of the slice's instances that it feeds, from the slice's sign-off run, and an equal split of the
+# same power runs beside it; both must pass. The slice is fed over its M6 pins.
+# Each level runs with the power of its own sign-off run and with the requirements' macro power (1.5 mW a
+# register file, 2.5 mW a calibration RAM). The limits are the levels' shares of the 3% a rail, and the
+# worst drops of the two levels must add up to no more than 3% (scripts/ir_sum.py).
+# The analysis runs in OpenROAD, whose drop analysis sign-off's ir uses too. The router's own drop analysis
+# spreads a block's current over its pins in another way and reads the top far higher on the same inputs
+# (runs/heather_tdi_ir.rst).
 IR_DIR        := $(CHECK_DIR)/ir/$(VARIANT)
 IR_PLATFORM   := $(FLOW_HOME)/platforms/asap7
 IR_CELL_LEFS  := $(IR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(IR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-IR_TOP_LEFS    = $(IR_CELL_LEFS) $(IR_PLATFORM)/lef/fakeram_256x64.lef $(1)/tdi_slice_split.lef
+IR_TOP_LEFS    = $(IR_CELL_LEFS) $(IR_PLATFORM)/lef/fakeram_256x64.lef $(1)/tdi_slice_loads.lef
 IR_SLICE_LEFS := $(IR_CELL_LEFS) $(IR_PLATFORM)/lef/fakeregfile_128x64.lef
 IR_SLICE_RUN   = $(BUILD)/signoff/tdi_slice
 IR_TOP_RUN     = $(BUILD)/signoff/heather_tdi-$(VARIANT)
 IR_TOP_DEF    ?= $(BUILD)/heather_tdi/$(VARIANT)/final.def
 IR_SLICE_DEF  ?= $(BUILD)/tdi_slice/final.def
+IR_SLICE_LEF  ?= $(BUILD)/tdi_slice/views/tdi_slice.lef
 IR_TOP_LIMIT  := 2.25
 IR_SLICE_LIMIT := 0.75
+IR_SUM_LIMIT  := 3
+# Leave IR_MESH empty to see the pins alone, without the slice's M5 straps (runs/heather_tdi_ir.rst).
+IR_MESH       ?= --mesh
 # The early analysis, on the top's floorplan, knows no workload yet: each slice draws a round figure above
-# its sign-off power (176.8 mW in the first full pass) and each calibration RAM the requirements' 2.5 mW.
+# its sign-off power (176.8 mW in the first full pass), split equally over its vias, and each calibration
+# RAM the requirements' 2.5 mW.
 IR_EARLY_SLICE_MW := 190
 
 check-ir check-ir-case check-ir-early: NUM_CORES := $(CHECK_THREADS)
 
-# $(call ir_inputs,DIR,DEF): the slice abstract cut into pieces and the bump points of a top layout
-define ir_inputs
+# $(call ir_bumps,DIR,DEF): the bump points of a top layout
+define ir_bumps
 	@mkdir -p $(1)
-	$(PYTHON) scripts/split_pins.py $(BUILD)/tdi_slice/views/tdi_slice.lef $(1)/tdi_slice_split.lef
 	$(PYTHON) scripts/bump_sources.py $(2) --toml $(1)/bumps.toml --tcl $(1)/bumps.tcl
 endef
 
-# $(call ir_run,LOG,LEFS,DEF,POWER,MASTER_MW,SOURCES,LIMIT[,SCALE])
+# $(call ir_loads,DIR,DEF,POWER): the top's DEF with each slice's current drawn at its pin pieces
+define ir_loads
+	$(PYTHON) scripts/slice_pin_loads.py $(IR_SLICE_LEF) $(IR_SLICE_DEF) $(2) --lefs $(IR_SLICE_LEFS) \
+		$(IR_MESH) $(3) --out $(1)
+endef
+
+# $(call ir_run,LOG,LEFS,DEF,POWER,MASTER_MW,SOURCES,LIMIT,SCALE[,LOADS])
 define ir_run
 	@( IR_LEFS="$(2)" IR_DEF=$(3) IR_POWER=$(4) IR_MASTER_MW="$(5)" IR_SOURCES=$(6) IR_NETS="VDD VSS" \
 	   IR_VOLTS=0.7 IR_LIMIT_PCT=$(7) IR_OUT=$(basename $(1)) IR_RC=$(IR_PLATFORM)/setRC.tcl IR_SCALE=$(8) \
+	   IR_LOADS="$(9)" \
 	   timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/ir_drop.tcl \
 	   > $(1) 2>&1 ); echo "exit $$?" >> $(1)
 endef
 
+# $(call ir_sum,LOG,TOP_LOG,SLICE_LOG)
+define ir_sum
+	@$(PYTHON) scripts/ir_sum.py $(2) $(3) --limit $(IR_SUM_LIMIT) > $(1) 2>&1; echo "exit $$?" >> $(1)
+endef
+
+# The slices' power goes to the pieces, so the slice instances themselves draw none.
 check-ir:
 	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
-	@for file in $(IR_TOP_DEF) $(IR_SLICE_DEF) $(IR_SLICE_RUN)/report.json $(IR_SLICE_RUN)/power/instances.tsv \
+	@for file in $(IR_TOP_DEF) $(IR_SLICE_DEF) $(IR_SLICE_LEF) $(IR_SLICE_RUN)/power/instances.tsv \
 	    $(IR_TOP_RUN)/power/instances.tsv; do test -f $$file || { echo "IR FAIL: $$file is missing"; exit 1; }; done
-	$(call ir_inputs,$(IR_DIR),$(IR_TOP_DEF))
+	$(call ir_bumps,$(IR_DIR),$(IR_TOP_DEF))
 	@cmp -s $(IR_DIR)/bumps.toml signoff/heather_tdi_bumps_$(VARIANT).toml || \
 	    { echo "IR FAIL: signoff/heather_tdi_bumps_$(VARIANT).toml differs from the points of $(IR_TOP_DEF)"; exit 1; }
-	$(PYTHON) scripts/block_power.py $(IR_SLICE_RUN)/report.json $(IR_SLICE_RUN)/power/instances.tsv \
-		> $(IR_DIR)/slice_signoff_mw.txt
-	$(PYTHON) scripts/block_power.py $(IR_SLICE_RUN)/report.json $(IR_SLICE_RUN)/power/instances.tsv \
-		--macro fakeregfile_128x64=1.5 > $(IR_DIR)/slice_required_mw.txt
-	$(call ir_run,$(IR_DIR)/top_signoff.log,$(call IR_TOP_LEFS,$(IR_DIR)),$(IR_TOP_DEF),$(IR_TOP_RUN)/power/instances.tsv,\
-		tdi_slice $$(cat $(IR_DIR)/slice_signoff_mw.txt),$(IR_DIR)/bumps.tcl,$(IR_TOP_LIMIT),1.0)
-	$(call ir_run,$(IR_DIR)/top_required.log,$(call IR_TOP_LEFS,$(IR_DIR)),$(IR_TOP_DEF),$(IR_TOP_RUN)/power/instances.tsv,\
-		tdi_slice $$(cat $(IR_DIR)/slice_required_mw.txt) fakeram_256x64 2.5,$(IR_DIR)/bumps.tcl,$(IR_TOP_LIMIT),1.0)
+	$(call ir_loads,$(IR_DIR),$(IR_TOP_DEF),--table $(IR_SLICE_RUN)/power/instances.tsv --required fakeregfile_128x64=1.5)
+	$(call ir_run,$(IR_DIR)/top_signoff.log,$(call IR_TOP_LEFS,$(IR_DIR)),$(IR_DIR)/top_loads.def,$(IR_TOP_RUN)/power/instances.tsv,\
+		tdi_slice 0,$(IR_DIR)/bumps.tcl,$(IR_TOP_LIMIT),1.0,$(IR_DIR)/loads_instances.tsv)
+	$(call ir_run,$(IR_DIR)/top_required.log,$(call IR_TOP_LEFS,$(IR_DIR)),$(IR_DIR)/top_loads.def,$(IR_TOP_RUN)/power/instances.tsv,\
+		tdi_slice 0 fakeram_256x64 2.5,$(IR_DIR)/bumps.tcl,$(IR_TOP_LIMIT),1.0,$(IR_DIR)/loads_required.tsv)
+	$(call ir_run,$(IR_DIR)/top_equal.log,$(call IR_TOP_LEFS,$(IR_DIR)),$(IR_DIR)/top_loads.def,$(IR_TOP_RUN)/power/instances.tsv,\
+		tdi_slice 0,$(IR_DIR)/bumps.tcl,$(IR_TOP_LIMIT),1.0,$(IR_DIR)/loads_equal.tsv)
 	$(call ir_run,$(IR_DIR)/slice_signoff.log,$(IR_SLICE_LEFS),$(IR_SLICE_DEF),$(IR_SLICE_RUN)/power/instances.tsv,,pins,$(IR_SLICE_LIMIT),1.0)
 	$(call ir_run,$(IR_DIR)/slice_required.log,$(IR_SLICE_LEFS),$(IR_SLICE_DEF),$(IR_SLICE_RUN)/power/instances.tsv,\
 		fakeregfile_128x64 1.5,pins,$(IR_SLICE_LIMIT),1.0)
-	@grep -h '^IR [VD]' $(IR_DIR)/*.log
+	$(call ir_sum,$(IR_DIR)/sum_signoff.log,$(IR_DIR)/top_signoff.log,$(IR_DIR)/slice_signoff.log)
+	$(call ir_sum,$(IR_DIR)/sum_required.log,$(IR_DIR)/top_required.log,$(IR_DIR)/slice_required.log)
+	@for log in $(IR_DIR)/*.log; do grep -E '^IR (VDD|VSS|SUM)' $$log | sed "s|^|$$(basename $$log .log): |"; done
 	$(call verdict,IR,$(IR_DIR)/*.log)
 
-# The same top analysis with every instance's power tripled must fail its limit.
+# Two bad inputs. The worst drops of two small logs, top over its share, add up to more than 3%; the sum
+# cannot pass 3% while both levels keep their shares, so the case has the top over its share as well.
+# Then the top analysis with every instance's power tripled must fail its limit.
 IR_CASE_DIR := $(CHECK_DIR)/ir_case
 
 check-ir-case:
 	@rm -rf $(IR_CASE_DIR) && mkdir -p $(IR_CASE_DIR)
-	$(call ir_inputs,$(IR_CASE_DIR),$(IR_TOP_DEF))
-	$(PYTHON) scripts/block_power.py $(IR_SLICE_RUN)/report.json $(IR_SLICE_RUN)/power/instances.tsv \
-		> $(IR_CASE_DIR)/slice_signoff_mw.txt
-	$(call ir_run,$(IR_CASE_DIR)/run.log,$(call IR_TOP_LEFS,$(IR_CASE_DIR)),$(IR_TOP_DEF),$(IR_TOP_RUN)/power/instances.tsv,\
-		tdi_slice $$(cat $(IR_CASE_DIR)/slice_signoff_mw.txt),$(IR_CASE_DIR)/bumps.tcl,$(IR_TOP_LIMIT),3.0)
+	$(call ir_sum,$(IR_CASE_DIR)/sum.log,tests/cases/ir_sum_top.log,tests/cases/ir_sum_slice.log)
+	@cat $(IR_CASE_DIR)/sum.log
+	$(call caught,IR,$(IR_CASE_DIR)/sum.log,IR FAIL: VSS top over 2.25 %. sum over 3 %)
+	$(call ir_bumps,$(IR_CASE_DIR),$(IR_TOP_DEF))
+	$(call ir_loads,$(IR_CASE_DIR),$(IR_TOP_DEF),--table $(IR_SLICE_RUN)/power/instances.tsv)
+	$(call ir_run,$(IR_CASE_DIR)/run.log,$(call IR_TOP_LEFS,$(IR_CASE_DIR)),$(IR_CASE_DIR)/top_loads.def,$(IR_TOP_RUN)/power/instances.tsv,\
+		tdi_slice 0,$(IR_CASE_DIR)/bumps.tcl,$(IR_TOP_LIMIT),3.0,$(IR_CASE_DIR)/loads_instances.tsv)
 	$(call caught,IR,$(IR_CASE_DIR)/run.log,over 2.25 %)
 
 # The early analysis of the plan (design review R8): the top's floorplan grid, fed at the bump points,
 # with the slices and RAMs alone drawing current.
 IR_EARLY_DIR := $(CHECK_DIR)/ir_early/$(VARIANT)
+IR_EARLY_DEF ?= $(BUILD)/heather_tdi/$(VARIANT)/floorplan.def
 
 check-ir-early:
 	@rm -rf $(IR_EARLY_DIR) && mkdir -p $(IR_EARLY_DIR)
-	$(call ir_inputs,$(IR_EARLY_DIR),$(BUILD)/heather_tdi/$(VARIANT)/floorplan.def)
-	$(call ir_run,$(IR_EARLY_DIR)/run.log,$(call IR_TOP_LEFS,$(IR_EARLY_DIR)),$(BUILD)/heather_tdi/$(VARIANT)/floorplan.def,none,\
-		tdi_slice $(IR_EARLY_SLICE_MW) fakeram_256x64 2.5,$(IR_EARLY_DIR)/bumps.tcl,$(IR_TOP_LIMIT),1.0)
+	$(call ir_bumps,$(IR_EARLY_DIR),$(IR_EARLY_DEF))
+	$(call ir_loads,$(IR_EARLY_DIR),$(IR_EARLY_DEF),--equal-mw $(IR_EARLY_SLICE_MW))
+	$(call ir_run,$(IR_EARLY_DIR)/run.log,$(call IR_TOP_LEFS,$(IR_EARLY_DIR)),$(IR_EARLY_DIR)/top_loads.def,none,\
+		tdi_slice 0 fakeram_256x64 2.5,$(IR_EARLY_DIR)/bumps.tcl,$(IR_TOP_LIMIT),1.0,$(IR_EARLY_DIR)/loads_equal.tsv)
 	@grep -h '^IR [VD]' $(IR_EARLY_DIR)/run.log
 	$(call verdict,IR,$(IR_EARLY_DIR)/run.log)
 
@@ -284,11 +313,11 @@ check-ir-early:
 # figures for the record of the stand-in, not a check; each run's lines are printed.
 IR_LUMPED_DIR := $(CHECK_DIR)/ir_lumped/$(VARIANT)
 
-IR_LUMPED_LEFS = $(IR_CELL_LEFS) $(IR_PLATFORM)/lef/fakeram_256x64.lef $(BUILD)/tdi_slice/views/tdi_slice.lef
+IR_LUMPED_LEFS = $(IR_CELL_LEFS) $(IR_PLATFORM)/lef/fakeram_256x64.lef $(IR_SLICE_LEF)
 
 ir-lumped:
 	@rm -rf $(IR_LUMPED_DIR) && mkdir -p $(IR_LUMPED_DIR)
-	$(call ir_inputs,$(IR_LUMPED_DIR),$(IR_TOP_DEF))
+	$(call ir_bumps,$(IR_LUMPED_DIR),$(IR_TOP_DEF))
 	$(PYTHON) scripts/block_power.py $(IR_SLICE_RUN)/report.json $(IR_SLICE_RUN)/power/instances.tsv \
 		> $(IR_LUMPED_DIR)/slice_signoff_mw.txt
 	$(call ir_run,$(IR_LUMPED_DIR)/bumps.log,$(IR_LUMPED_LEFS),$(IR_TOP_DEF),$(IR_TOP_RUN)/power/instances.tsv,\

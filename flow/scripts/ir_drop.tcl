@@ -3,8 +3,10 @@
 # Inputs (environment):
 #   IR_LEFS        technology, cell and macro abstracts, in that order
 #   IR_DEF         the layout
-#   IR_POWER       a table of instance power (columns instance, cell, total_w), one row an instance; "none"
-#                  for an early analysis, in which only the instances of IR_MASTER_MW draw current
+#   IR_POWER       tables of instance power (columns instance, cell, total_w), one row an instance; "none"
+#                  for an early analysis, in which only the instances of IR_MASTER_MW and of the
+#                  tables in IR_LOADS draw current
+#   IR_LOADS       further power tables (the slices' pin pieces), read also in an early analysis
 #   IR_MASTER_MW   "MASTER MW ...": every instance of MASTER takes MW milliwatts instead of its row
 #   IR_SOURCES     a Tcl file that sets the dict bump_sources: NET -> {{x y} ...} in um, on M9; "pins" to
 #                  feed each net over its block pins instead
@@ -26,8 +28,9 @@ foreach name {IR_LEFS IR_DEF IR_POWER IR_SOURCES IR_NETS IR_VOLTS IR_LIMIT_PCT I
 }
 set early [expr {$::env(IR_POWER) eq "none"}]
 set over_pins [expr {$::env(IR_SOURCES) eq "pins"}]
-set inputs [concat $::env(IR_LEFS) [list $::env(IR_DEF) $::env(IR_RC)]]
-if {!$early} { lappend inputs $::env(IR_POWER) }
+set tables [expr {[info exists ::env(IR_LOADS)] ? $::env(IR_LOADS) : {}}]
+if {!$early} { set tables [concat $::env(IR_POWER) $tables] }
+set inputs [concat $::env(IR_LEFS) [list $::env(IR_DEF) $::env(IR_RC)] $tables]
 if {!$over_pins} { lappend inputs $::env(IR_SOURCES) }
 foreach path $inputs {
     if {![file readable $path]} { ir_fail "$path is missing" }
@@ -69,32 +72,45 @@ set tech [ord::get_db_tech]
 
 # Instance power
 set rows [dict create]
-if {!$early} {
-set handle [open $::env(IR_POWER)]
-set header [split [gets $handle] "\t"]
-foreach column {instance cell total_w} {
-    set index($column) [lsearch -exact $header $column]
-    if {$index($column) < 0} { ir_fail "$::env(IR_POWER) has no column $column" }
-}
-set number 1
-while {[gets $handle line] >= 0} {
-    incr number
-    if {$line eq ""} { continue }
-    set fields [split $line "\t"]
-    if {[llength $fields] != [llength $header]} { ir_fail "$::env(IR_POWER) line $number has [llength $fields] fields" }
-    set watts [lindex $fields $index(total_w)]
-    if {![string is double -strict $watts]} { ir_fail "$::env(IR_POWER) line $number: total_w '$watts' is not a number" }
-    dict set rows [lindex $fields $index(instance)] $watts
-}
-close $handle
+foreach table $tables {
+    set handle [open $table]
+    set header [split [gets $handle] "\t"]
+    foreach column {instance cell total_w} {
+        set index($column) [lsearch -exact $header $column]
+        if {$index($column) < 0} { ir_fail "$table has no column $column" }
+    }
+    set number 1
+    while {[gets $handle line] >= 0} {
+        incr number
+        if {$line eq ""} { continue }
+        set fields [split $line "\t"]
+        if {[llength $fields] != [llength $header]} { ir_fail "$table line $number has [llength $fields] fields" }
+        set watts [lindex $fields $index(total_w)]
+        if {![string is double -strict $watts]} { ir_fail "$table line $number: total_w '$watts' is not a number" }
+        dict set rows [lindex $fields $index(instance)] $watts
+    }
+    close $handle
 }
 
-set total 0.0
+# Each rail carries the power of the instances that have a pin on it. The slices' pin pieces have one.
+set total [dict create]
+foreach net_name $nets { dict set total $net_name 0.0 }
 set missing {}
 set overridden [dict create]
+set master_nets [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     set master [[$inst getMaster] getName]
+    if {![dict exists $master_nets $master]} {
+        set on {}
+        foreach mterm [[$inst getMaster] getMTerms] {
+            switch [$mterm getSigType] {
+                POWER { lappend on [lindex $nets 0] }
+                GROUND { lappend on {*}[lrange $nets 1 end] }
+            }
+        }
+        dict set master_nets $master [lsort -unique $on]
+    }
     if {[dict exists $master_mw $master]} {
         set watts [expr {[dict get $master_mw $master] * 1e-3}]
         dict incr overridden $master
@@ -107,7 +123,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set watts [expr {$watts * $scale}]
-    set total [expr {$total + $watts}]
+    foreach net_name [dict get $master_nets $master] { dict set total $net_name [expr {[dict get $total $net_name] + $watts}] }
     set_pdnsim_inst_power -inst [$inst getName] -power $watts
 }
 if {[llength $missing] > 0} {
@@ -116,7 +132,9 @@ if {[llength $missing] > 0} {
 dict for {master count} $overridden {
     puts "IR power: $count instances of $master at [dict get $master_mw $master] mW each"
 }
-puts [format "IR power: %.1f mW in all (scale %s)" [expr {$total * 1e3}] $scale]
+foreach net_name $nets {
+    puts [format "IR power: %.1f mW on %s (scale %s)" [expr {[dict get $total $net_name] * 1e3}] $net_name $scale]
+}
 
 if {$early} { puts "IR power: early analysis, only the instances above draw current" }
 
