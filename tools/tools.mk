@@ -23,6 +23,10 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout_script = $(LAYPNR) -no_init -no_splash -threads $(NUM_CORES) -exit $(1) > $(2) 2>&1 \
 	|| { tail -30 $(2); exit 1; }
 
+# DROP ANALYSIS
+# The router's own drop analyzer, run on the same script as OpenROAD's; the caller reads the exit status.
+drop_engine = $(LAYPNR)
+
 # EQUIVALENCE
 # The checker refuses paths through the build link and inputs in its own folder, so it runs in the real
 # folder of the level with the netlist, reference and hints one folder below.
