@@ -72,7 +72,7 @@ ci-flow-results: flow-checks-slice flow-checks-top
 
 # FLOW RESULTS
 # The last database that a level reached is held to its constraints at SS (setup and hold) and FF (hold).
-last_stage = $(firstword $(foreach stage,routed cts placed,$(wildcard $(1)/$(stage).odb)))
+last_stage = $(firstword $(foreach stage,eco routed cts placed,$(wildcard $(1)/$(stage).odb)))
 TOP_EXTRA_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(BUILD)/tdi_slice/views/tdi_slice_$(1).lib
 
 .PHONY: flow-checks-slice flow-checks-top
@@ -86,7 +86,7 @@ flow-checks-top:
 flow_checks = test -n "$(call last_stage,$(1))" && \
 	ODB_FILE=$(call last_stage,$(1)) SDC_FILE=$(2) REPORT_CORNER=$(3) EXTRA_LIBS="$(4)" \
 	REPORT_FILE=$(1)/flow_checks_$(3).txt \
-	SPEF_FILE=$(if $(findstring routed.odb,$(call last_stage,$(1))),$(wildcard $(1)/routed_timing_$(3).spef)) \
+	SPEF_FILE=$(if $(filter eco.odb routed.odb,$(notdir $(call last_stage,$(1)))),$(wildcard $(1)/routed_timing_$(3).spef)) \
 	CLOCK_TREE_BUILT=$(if $(findstring placed.odb,$(call last_stage,$(1))),0,1) \
-	ROUTED=$(if $(findstring routed.odb,$(call last_stage,$(1))),1,0) \
+	ROUTED=$(if $(filter eco.odb routed.odb,$(notdir $(call last_stage,$(1)))),1,0) \
 	$(call layout_script,flow/scripts/flow_checks.tcl,$(1)/flow_checks_$(3).log)

@@ -64,6 +64,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 # The sample ports' hold into the slices is read against the registers' mean arrival, which moves about
 # 20 ps closer to the slices' clock pins at FF once the clock wires are extracted, so repair keeps 25 ps.
+# A larger margin puts hold buffers on the sample ports at the cost of their setup; the few misses that
+# only the extracted wires show are mended by the ECO stage on the routed database instead.
 export HOLD_SLACK_MARGIN = 25
 
 # ROUTING

@@ -116,7 +116,7 @@ $(TOP_DIR)/cts_timing_%.rpt: $(TOP_DIR)/cts.def flow/heather_tdi/timing_report.t
 	$(call TOP_REPORT,$(TOP_DIR)/cts.odb,$@,$*,placement)
 
 # ROUTING
-route-top: $(TOP_DIR)/routed.def $(TOP_DIR)/routed_timing_SS.rpt $(TOP_DIR)/routed_timing_FF.rpt
+route-top: $(TOP_DIR)/routed.def $(TOP_DIR)/eco.odb $(TOP_DIR)/routed_timing_SS.rpt $(TOP_DIR)/routed_timing_FF.rpt
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.def FORCE
 	$(call stamp,$(TOP_DIR)/cts.def $(TOP_DIR)/cts.stamp $(TOP_CONFIG) flow/heather_tdi/grt_pre.tcl $(TOP_SDC) tools/tools.mk)
@@ -140,16 +140,29 @@ $(TOP_DIR)/routed.def: $(TOP_DIR)/grt.def
 	ODB_FILE=$(TOP_DIR)/routed.odb DEF_FILE=$@ \
 		$(call layout_script,flow/scripts/save_def.tcl,$(TOP_DIR)/routed_def.log)
 
-$(TOP_DIR)/routed_timing_%.rpt: $(TOP_DIR)/routed.def flow/heather_tdi/timing_report.tcl
-	$(call TOP_REPORT,$(TOP_DIR)/routed.odb,$@,$*,extracted)
+# ECO
+# Hold misses that only the extracted wires show are repaired on the routed database, and the router lays
+# the touched nets again. Without a miss the routed database passes through unchanged.
+ECO_HOLD_MARGIN := 5
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/routed.def flow/heather_tdi/eco_hold.tcl
+	rm -f $@.new
+	ODB_FILE=$(TOP_DIR)/routed.odb SDC_FILE=constraints/heather_tdi_func.sdc SLICE_VIEWS=$(TOP_VIEWS) PROJECT_DIR=$(CURDIR) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ODB=$@.new ECO_DRC_REPORT=$(TOP_DIR)/eco_drc.rpt ECO_SPEF=$(TOP_DIR)/eco.spef \
+		$(call layout_script,flow/heather_tdi/eco_hold.tcl,$(TOP_DIR)/eco.log)
+	grep '^eco:' $(TOP_DIR)/eco.log
+	if [ -f $@.new ]; then mv $@.new $@; else cp $(TOP_DIR)/routed.odb $@; fi
+
+$(TOP_DIR)/routed_timing_%.rpt: $(TOP_DIR)/eco.odb flow/heather_tdi/timing_report.tcl
+	$(call TOP_REPORT,$(TOP_DIR)/eco.odb,$@,$*,extracted)
 
 # FINAL LAYOUT
 # The final DEF is written from the final database, which still holds the reserved M7 obstructions that the
 # flow's own final DEF leaves out.
 final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds runs/heather_tdi_$(VARIANT)_routed.png
 
-$(TOP_DIR)/final.def: $(TOP_DIR)/routed.def
-	cp $(TOP_DIR)/routed.odb $(TOP_RESULTS)/5_route.odb
+$(TOP_DIR)/final.def: $(TOP_DIR)/eco.odb
+	cp $(TOP_DIR)/eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_DIR)/routed.sdc $(TOP_RESULTS)/5_route.sdc
 	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-finish)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.odb

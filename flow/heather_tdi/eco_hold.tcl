@@ -1,0 +1,90 @@
+source $::env(PROJECT_DIR)/flow/scripts/corner_libs.tcl
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# CORNERS
+define_corners slow fast
+foreach {corner lib_corner} {slow SS fast FF} {
+    foreach vt {RVT LVT SLVT} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+    read_liberty -corner $corner $::env(SLICE_VIEWS)/tdi_slice_$lib_corner.lib
+}
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# EXTRACTED TIMING
+# One set of extraction rules serves both corners.
+proc extract_both {} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+    read_spef -corner slow $::env(ECO_SPEF)
+    read_spef -corner fast $::env(ECO_SPEF)
+    # The port delays follow a register near the mean arrival, which is found only once the wires are known.
+    read_sdc $::env(SDC_FILE)
+}
+extract_both
+set hold_before [sta::worst_slack_cmd min]
+set setup_before [sta::worst_slack_cmd max]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
+
+# HOLD REPAIR
+# Only hold is repaired here, and only where the extracted wires show a miss. The margin covers the move
+# from these wires to sign-off's own extraction.
+set margin $::env(ECO_HOLD_MARGIN)
+if {$hold_before * 1e12 >= $margin} {
+    puts "eco: no hold miss within $margin ps, the database is kept as it is"
+    exit 0
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -setup_margin 20 -verbose
+detailed_placement
+check_placement -verbose
+
+# Nets of new, moved and resized cells lose their wires, and the router lays them again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+extract_both
+puts [format "eco: after, setup %.1f ps, hold %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+write_db $::env(ECO_ODB)
