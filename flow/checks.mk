@@ -203,9 +203,9 @@ check-macro-power-case:
 # Each level runs with the power of its own sign-off run and with the requirements' macro power (1.5 mW a
 # register file, 2.5 mW a calibration RAM). The limits are the levels' shares of the 3% a rail, and the
 # worst drops of the two levels must add up to no more than 3% (scripts/ir_sum.py).
-# The analysis runs in OpenROAD, whose drop analysis sign-off's ir uses too. The router's own drop analysis
-# spreads a block's current over its pins in another way and reads the top far higher on the same inputs
-# (runs/heather_tdi_ir.rst).
+# Each analysis runs in OpenROAD, whose drop analysis sign-off's ir uses too. With one pin a placeholder the
+# router's own analyzer reads the same inputs, and the sign-off power run and the early run go through it as
+# well; every run must pass (runs/heather_tdi_ir.rst).
 IR_DIR        := $(CHECK_DIR)/ir/$(VARIANT)
 IR_PLATFORM   := $(FLOW_HOME)/platforms/asap7
 IR_CELL_LEFS  := $(IR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -241,12 +241,12 @@ define ir_loads
 		$(IR_MESH) $(3) --out $(1)
 endef
 
-# $(call ir_run,LOG,LEFS,DEF,POWER,MASTER_MW,SOURCES,LIMIT,SCALE[,LOADS])
+# $(call ir_run,LOG,LEFS,DEF,POWER,MASTER_MW,SOURCES,LIMIT,SCALE[,LOADS[,ENGINE]]): OpenROAD unless ENGINE is given
 define ir_run
 	@( IR_LEFS="$(2)" IR_DEF=$(3) IR_POWER=$(4) IR_MASTER_MW="$(5)" IR_SOURCES=$(6) IR_NETS="VDD VSS" \
 	   IR_VOLTS=0.7 IR_LIMIT_PCT=$(7) IR_OUT=$(basename $(1)) IR_RC=$(IR_PLATFORM)/setRC.tcl IR_SCALE=$(8) \
 	   IR_LOADS="$(9)" \
-	   timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/ir_drop.tcl \
+	   timeout $(CHECK_TIMEOUT) $(or $(10),$(OPENROAD)) -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/ir_drop.tcl \
 	   > $(1) 2>&1 ); echo "exit $$?" >> $(1)
 endef
 
@@ -273,8 +273,12 @@ check-ir:
 	$(call ir_run,$(IR_DIR)/slice_signoff.log,$(IR_SLICE_LEFS),$(IR_SLICE_DEF),$(IR_SLICE_RUN)/power/instances.tsv,,pins,$(IR_SLICE_LIMIT),1.0)
 	$(call ir_run,$(IR_DIR)/slice_required.log,$(IR_SLICE_LEFS),$(IR_SLICE_DEF),$(IR_SLICE_RUN)/power/instances.tsv,\
 		fakeregfile_128x64 1.5,pins,$(IR_SLICE_LIMIT),1.0)
+	$(call ir_run,$(IR_DIR)/top_signoff_router.log,$(call IR_TOP_LEFS,$(IR_DIR)),$(IR_DIR)/top_loads.def,$(IR_TOP_RUN)/power/instances.tsv,\
+		tdi_slice 0,$(IR_DIR)/bumps.tcl,$(IR_TOP_LIMIT),1.0,$(IR_DIR)/loads_instances.tsv,$(drop_engine))
+	$(call ir_run,$(IR_DIR)/slice_signoff_router.log,$(IR_SLICE_LEFS),$(IR_SLICE_DEF),$(IR_SLICE_RUN)/power/instances.tsv,,pins,$(IR_SLICE_LIMIT),1.0,,$(drop_engine))
 	$(call ir_sum,$(IR_DIR)/sum_signoff.log,$(IR_DIR)/top_signoff.log,$(IR_DIR)/slice_signoff.log)
 	$(call ir_sum,$(IR_DIR)/sum_required.log,$(IR_DIR)/top_required.log,$(IR_DIR)/slice_required.log)
+	$(call ir_sum,$(IR_DIR)/sum_signoff_router.log,$(IR_DIR)/top_signoff_router.log,$(IR_DIR)/slice_signoff_router.log)
 	@for log in $(IR_DIR)/*.log; do grep -E '^IR (VDD|VSS|SUM)' $$log | sed "s|^|$$(basename $$log .log): |"; done
 	$(call verdict,IR,$(IR_DIR)/*.log)
 
@@ -305,8 +309,10 @@ check-ir-early:
 	$(call ir_loads,$(IR_EARLY_DIR),$(IR_EARLY_DEF),--equal-mw $(IR_EARLY_SLICE_MW))
 	$(call ir_run,$(IR_EARLY_DIR)/run.log,$(call IR_TOP_LEFS,$(IR_EARLY_DIR)),$(IR_EARLY_DIR)/top_loads.def,none,\
 		tdi_slice 0 fakeram_256x64 2.5,$(IR_EARLY_DIR)/bumps.tcl,$(IR_TOP_LIMIT),1.0,$(IR_EARLY_DIR)/loads_equal.tsv)
-	@grep -h '^IR [VD]' $(IR_EARLY_DIR)/run.log
-	$(call verdict,IR,$(IR_EARLY_DIR)/run.log)
+	$(call ir_run,$(IR_EARLY_DIR)/run_router.log,$(call IR_TOP_LEFS,$(IR_EARLY_DIR)),$(IR_EARLY_DIR)/top_loads.def,none,\
+		tdi_slice 0 fakeram_256x64 2.5,$(IR_EARLY_DIR)/bumps.tcl,$(IR_TOP_LIMIT),1.0,$(IR_EARLY_DIR)/loads_equal.tsv,$(drop_engine))
+	@grep -H '^IR [VD]' $(IR_EARLY_DIR)/run.log $(IR_EARLY_DIR)/run_router.log
+	$(call verdict,IR,$(IR_EARLY_DIR)/run.log $(IR_EARLY_DIR)/run_router.log)
 
 # The top's drop with the slice abstract as it is, which puts each slice's current at the middle of each
 # of its M6 supply pins, as sign-off's ir does: fed at the bump points, and fed over the M9 pins. These are
