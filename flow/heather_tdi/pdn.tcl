@@ -14,16 +14,16 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 
-# Two M7 pairs stand in the free two thirds of each 12.288 um group, from 5.6 and 7.6 um past the group's
-# west edge. With one pair the slices' lowest M6 straps, 50 um from the nearest VSS bump, read 2.68% of
-# drop in the early analysis, because each M7 crossing fed 12.3 um of 0.288 um M6 pin. Offsets count from
-# the core edge, so the die-to-core margin is taken off.
-foreach offset {5.6 7.6} {
-    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 3.456 -pitch $group_width \
+# Two M7 pairs of 0.68 um stand in the free two thirds of each 12.288 um group, from 5.4 and 7.4 um past the
+# group's west edge, so the outer strap ends 0.2 um short of the next group's reserved tracks. With one pair
+# of 0.544 um the slices' lowest M6 straps, 50 um from the nearest VSS bump, read 2.68% of drop in the early
+# analysis, because each M7 crossing fed 12.3 um of 0.288 um M6 pin, and two such pairs still left
+# sign-off's VDD drop at 2.29% against 2.25%. Offsets count from the core edge, so the die-to-core margin is
+# taken off.
+foreach offset {5.4 7.4} {
+    add_pdn_stripe -grid top -layer M7 -width 0.68 -spacing 3.32 -pitch $group_width \
         -offset [expr {$offset - $core_x0}]
 }
-# M8 and M9 carry power alone, so each takes two pairs a pitch at close to its 1 um wide-metal spacing. With
-# one pair, the early analysis of the 228.96 um outline (56 VSS bumps) read 1.97% on VSS against 2.25%.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.072 -pitch [expr {$group_width / 2}] \
     -offset [expr {2.0 - $core_x0}]
