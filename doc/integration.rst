@@ -13,15 +13,15 @@ Outline and placement
      - die (um)
      - note
    * - A
-     - 798.72 x 244.08
+     - 749.568 x 228.96 (848 rows)
      - full outline
    * - B
-     - 798.72 x 224.37
-     - the northern 8% of the height given up to the defect-detection block
+     - 749.568 x 210.6 (780 rows)
+     - the northern 18.36 um (8.0% of the height) given up to the defect-detection block
 
-The width is 65 groups of 12.288 um. Every copy of the block must be placed with its west edge on the chip's 12.288 um group grid, counted from the west edge of the die. The block then keeps the chip's M7 reservation: in every group of 192 M7 tracks the first 64 carry chip routes from the sensor interface to the detection pipeline, and no wire of the block lies on them. The block is placed in R0 only.
+Both revisions have their south-west corner at the block's origin. The width is 61 groups of 12.288 um. Every copy of the block must be placed with its west edge on the chip's 12.288 um group grid, counted from the west edge of the die. The block then keeps the chip's M7 reservation: in every group of 192 M7 tracks the first 64 carry chip routes from the sensor interface to the detection pipeline, and no wire of the block lies on them. The block is placed in R0 only.
 
-The four slices sit in a row along the south edge, so the sample pins of slice k lie directly below it on the south edge. The sensor interface abuts the south edge, the timing generator the west edge and the serializer the east edge.
+The four slices sit in a row along the south edge, so the sample pins of slice k lie directly below it on the south edge. Revision B takes its 8% from the top band only, so the slices, the south strip and every south, east and west pin are the same in both revisions. The sensor interface abuts the south edge, the timing generator the west edge and the serializer the east edge.
 
 Pins
 ----
@@ -36,7 +36,7 @@ Pins
      - ``samp<k>_*`` of the four slices, each group under its own slice
      - same place and layer
    * - west
-     - ``line_strobe``, ``clk_core``, ``rst_core_n``, in the band 198 to 222 um from the south edge
+     - ``line_strobe``, ``clk_core``, ``rst_core_n``, in the band 166 to 208 um from the south edge, which lies in both outlines
      - same place and layer
    * - east
      - ``pix_valid``, ``pix_sol``, ``pix_data[95:0]``, ``clk_link``, ``rst_link_n``, in the same band
@@ -45,7 +45,7 @@ Pins
      - ``scan_en``, ``scan_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``, ``status_*``
      - may slide along the new north edge of revision B
 
-The floorplan check compares every south, east and west pin of the two revisions' layouts and fails on any difference.
+All signal pins are on M5 (south and north edges) or M4 (east and west edges). The pin order file (``heather_tdi_pins.txt``) gives each pin's name, direction, edge, layer and rectangle. The floorplan check compares every south, east and west pin of the two revisions' layouts, and the drop-in check compares the delivered abstracts, and both fail on any difference.
 
 Timing budgets
 --------------
@@ -68,19 +68,44 @@ The block meets its port budgets against the mean arrival of its own clock at it
      - 450 ps output delay, 6 fF
      - ``clk_link``
 
-``clk_core`` (740.7 ps) and ``clk_link`` (1.0 ns) are asynchronous. The chip must not time paths between them through the block. Both resets are asynchronous inputs: each is synchronized inside the block on both edges, and the chip only has to hold each one low for at least 24 cycles of both clocks with both clocks running.
+``clk_core`` (740.7 ps) and ``clk_link`` (1.0 ns) are asynchronous. The chip must not time paths between them through the block. The block has two modes, functional and scan shift. In shift both clocks run at 100 MHz, and the delivered SDC of each mode (``heather_tdi_func.sdc``, ``heather_tdi_shift.sdc``) holds ``scan_mode`` and ``scan_en`` by case analysis. The Liberty views are written for the functional mode. Both resets are asynchronous inputs: each is synchronized inside the block on both edges, and the chip only has to hold each one low for at least 24 cycles of both clocks with both clocks running.
 
 Power
 -----
 
-The block's supply is fed on its M9 straps, which run north to south on the 12.288 um group grid between the reserved M7 tracks. M8 straps run east to west. The chip's bumps are 16 um pads at a 50 um pitch over the M9 straps. The drop figures assume VDD pads at (25 + 50 i, 25 + 50 j) um and VSS pads at (50 + 50 i, 50 + 50 j) um from the block's south-west corner; a chip that places them otherwise needs the drop analysis again (``signoff/heather_tdi_bumps_a.toml`` and ``_b.toml`` hold the points, written by ``scripts/bump_sources.py``). The static drop budget is 3% per rail, of which 0.75% is spent inside the slices and 2.25% in the block's own grid.
+The block's supply is fed on its M9 straps, which run north to south, two 2.0 um pairs of VDD and VSS in every 12.288 um group. M8 straps run east to west, two 1.6 um pairs every 5.4 um. M8 and M9 hold nothing else. The chip's bumps are 16 um pads at a 50 um pitch over the M9 straps. The drop figures assume VDD pads at (25 + 50 i, 25 + 50 j) um and VSS pads at (50 + 50 i, 50 + 50 j) um from the block's south-west corner; a chip that places them otherwise needs the drop analysis again (``signoff/heather_tdi_bumps_a.toml`` and ``_b.toml`` hold the points, written by ``scripts/bump_sources.py``). The static drop budget is 3% per rail, of which 0.75% is spent inside the slices and 2.25% in the block's own grid. The chip's own grid and bumps come on top of the 3%.
 
 Scan
 ----
 
-There are 20 chains: four per slice on ``scan_in[15:0]``, three ``clk_core`` chains of the top on ``[18:16]`` and one ``clk_link`` chain on ``[19]``. Scan shift runs both clocks at 100 MHz. The exit sequence back to functional mode is in *Interface of heather-tdi*, section Scan.
+There are 20 chains: four per slice on ``scan_in[15:0]``, three ``clk_core`` chains of the top on ``[18:16]`` and one ``clk_link`` chain on ``[19]``. Scan shift runs both clocks at 100 MHz. To enter test mode, raise ``scan_mode`` with both resets low, then ``scan_en`` to shift. To return to functional mode, lower ``scan_en``, then ``scan_mode``, then hold both resets low for their minimum length (*Interface of heather-tdi*, section Scan). Calibration contents are kept.
 
-Deliverables
-------------
+Hand-off
+--------
 
-For each revision the hand-off is the GDS, the LEF abstract, Liberty timing views at SS, TT and FF (each written in a session of one corner), the final netlist, the parasitics, the SDC of both modes and the pin order. The abstract must be written after the reserved-track obstructions are taken out of the database, and the project's abstract check (``make check-abstract``) holds both revisions' LEF files to open reserved tracks from the south to the north edge. The README states which of these views the current build writes.
+``make handoff`` builds both revisions and collects what is delivered in ``build/handoff``. There is one folder for each revision (``a``, ``b``) and one for the slice (``tdi_slice``), which both revisions share. The top's GDS already contains the four slices. The slice's own views are delivered for flat timing and for a chip flow that merges the GDS itself. The calibration RAM and register file views are the platform's and are not copied. ``MANIFEST`` gives the SHA-256 checksum and size of every file, the commit that built them, and whether the working tree was clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - files
+   * - ``a``, ``b``
+     - ``heather_tdi.gds``, ``heather_tdi.lef``, ``heather_tdi.v``, ``heather_tdi_pins.txt``, Liberty and SPEF at SS, TT and FF (``heather_tdi_<corner>.lib``, ``.spef``), ``heather_tdi_func.sdc``, ``heather_tdi_shift.sdc``
+   * - ``tdi_slice``
+     - the same set for the slice
+   * - ``MANIFEST``
+     - checksum and size of each file, the commit
+
+The pin order file is written from the final DEF, one line a signal pin, sorted by edge (south, east, north, west) and along each edge from its west or south end. The supply straps are given in the abstract only. Each Liberty view is written in a session of its own corner, and the SDC of each mode is written out resolved from the final database without the block's own driving cells. The abstract is written after the reserved-track obstructions are taken out of the database.
+
+Two checks hold the delivered files, and ``make handoff`` runs them on the folder. The drop-in check (``make check-dropin``) reads the technology LEF and both abstracts as delivered, places each in R0 at one chip origin, and fails where:
+
+* the widths or south-west corners differ, or the width is not a whole number of 12.288 um groups;
+* revision B's height is not the floor of 0.92 times revision A's height in 0.27 um rows (780 rows for 848);
+* a south, east or west pin differs between the revisions in name, direction, use, layer or rectangle, or a pin differs from its revision's pin order file;
+* a scan or status pin is not on its revision's own north edge, or any other pin is on it;
+* an M7 shape lies on a reserved track anywhere between the south and north edges;
+* a pin or obstruction lies outside the outline.
+
+The read-back check (``make check-handoff-readback``) reads each top's and the slice's Liberty at SS, TT and FF, abstract and netlist in a clean OpenROAD session and a clean OpenSTA session with the platform's files alone. It fails on any warning while these are read, on an instance without a Liberty view, and on any pin whose name or direction differs between the views.

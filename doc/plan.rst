@@ -362,7 +362,7 @@ The chip routes from the sensor interface to the detection pipeline over the blo
 
 Static IR drop is limited to 3% per rail, split as 0.75% inside the slices and 2.25% in the top's grid, because the drops of the two levels add. The requirements assume 1.5 mW for each 1R1W macro and 2.5 mW for each 256x64 macro. Sign-off takes a macro's power from its Liberty at the workload's activity (1.345 pJ an edge on each of its read and write clocks) and adds any ``power.macro_mw`` on top. We gate each macro clock per access, which gives about 1.9 mW a macro at 32 lanes, and set no ``power.macro_mw``. The macros alone then put about 2.8 W/mm2 on a slice (1.9 mW a macro over 165.6 x 148 um), so the top's M8 and M9 straps are dense and wide: two pairs of 2.0 um M9 straps in every 12.288 um group and two pairs of 1.6 um M8 straps every 5.4 um, at close to the 1 um spacing that wide metal needs on both layers. The chip feeds each rail from 16 um bump pads at a 50 um pitch, modelled as source points along the M9 straps under each pad: VDD pads at (25 + 50 i, 25 + 50 j) um and VSS pads at (50 + 50 i, 50 + 50 j) um from the die's south-west corner, and points 2 um apart on every M9 strap of the pad's rail that passes under it. The same points feed sign-off's drop analysis and our own. The measured workload gives 3.4 to 3.7 mW a register file, not 1.9 (sign-off power run of the slice, revision A), which the drop analyses carry.
 
-Sign-off's analyzer puts a hardened block's whole current at the middle of each of its supply pin rectangles. The slice's M6 supply pins run across the whole slice and are fed from its own M5 straps every 4.32 um, so at the top that model crowds each pin's current onto one point and the drop reads high. Our own analysis at the top therefore cuts the slice's M6 supply pins, in a copy of the abstract that only it reads, into pieces at that strap pitch, and otherwise runs the same analyzer on the same layout, sources and power.
+The drop analyzer joins every rectangle of one instance pin to one node and puts the instance's current there. For a slice at the top that node ties all 102 M6 straps of a rail together at their middles, which is not how the slice draws its current. Our own analysis at the top therefore replaces each slice, in a copy of the top's layout, by one placeholder for each M5-M6 via of its supply straps, copies in the slice's M5 straps and those vias, and gives each placeholder the power of the slice's cells nearest that via, from the slice's sign-off power run. An equal split of the same power runs beside it. Both the analyzer that sign-off uses and the router's own analyzer run on these inputs, and every run must pass its level's share. The worst drops of the two levels are added and held to the 3%.
 
 At 16 lanes the Liberty power falls to about 0.9 mW a macro, below the requirement's figure. Our own drop analysis therefore runs at both levels with at least 1.5 mW for each 1R1W macro and 2.5 mW for each 256x64 macro, and it must pass whatever sign-off's own drop shows. An early drop analysis on the floorplan's grid confirms the split before routing.
 

@@ -4,7 +4,8 @@ Static drop at the top with the bump model
 The top's first whole sign-off run (``heather_tdi-a``, layout of commit ``7262444``) fed each rail over
 its 65 M9 strap pins and read VDD 1.81% and VSS 2.49% (17.4 mV at ``u_slice1``), against the top's share
 of 2.25%. The plan feeds the rails from bumps instead (design review R8). This record covers the bump
-model, the cause of the high figures, the project's own drop analysis and the runs behind each figure.
+model, how the analyzer handles a hardened block's supply pins, the project's own drop analysis and the
+runs behind each figure.
 
 Bump model
 ----------
@@ -17,112 +18,143 @@ points) in revision B. The points stand in ``signoff/heather_tdi_bumps_a.toml`` 
 the top's sign-off configuration includes by revision; ``make check-ir`` fails if they differ from the
 points of the current DEF.
 
-Where the drop comes from
--------------------------
+How the analyzer sees a slice
+-----------------------------
 
-Sign-off's drop analysis (OpenROAD's) joins each supply pin rectangle of a hardened block at its middle
-and puts the block's current there. The slice's M6 supply pins are 0.288 um wide and run the whole
-165.6 um width of the slice, so each slice's 253 mA enters its 38 VSS pins at their middles (and at two
-0.03 um end pieces). In the current table of that run (``ir/VSS.current.csv``) the VSS pin of
-``u_slice1`` at y = 109.7 um carries 3.79 mA over the 2.3 um of M6 between that middle point and the
-first top via, and 1.17 mA over 10 um the other way: about 11.5 mV of the 17.4 mV lies on the slice's own
-pin, within a few microns of the middle. VDD's vias lie 6 um from the middle on both sides, which gives
-the same kind of drop.
+The drop analysis (OpenROAD's, which sign-off's ir uses) gives each supply pin of an instance one node,
+puts the instance's whole current there, and ties that node through a 1 mOhm terminal link to the middle of
+every rectangle of the pin. A slice's 38 M6 pins of a rail therefore become one node, and the grid alone
+decides how the slice's current divides among them. Sign-off's voltage file shows one node for each slice
+pin (``u_slice1,VSS,M1,310.4940,106.0550``), not one for each rectangle.
 
-A slice draws its current along the whole pin, from its own M5 straps every 4.32 um, and the slice's own
-sign-off drop (0.63% VDD, 0.61% VSS) is taken with its M6 pins as ideal sources. No top grid can bring a
-whole pin's current to one point on a 0.288 um wire without this drop; denser M7 straps over the slices
-would only move the vias by a few microns.
+Sign-off's abstract has each pin as one 165.6 um rectangle, so the slice's current enters at the pins'
+middles, and most of the drop lies on the few microns of 0.288 um M6 between a middle and the nearest top
+via. The stand-in of commit ``6f19f30`` cut the pins into 4.32 um pieces but kept one slice instance, so
+its pieces were still tied together through the terminal links and did not take equal shares. That made
+each slice a near-ideal conductor from its south edge to its north edge, and the southern rows drew their
+current through it from the bumps further north.
 
 The project's own analysis
 --------------------------
 
-``flow/scripts/ir_drop.tcl`` runs the same analyzer in OpenROAD on the same DEF, with the platform's
-resistances set per square as sign-off sets them (M8 and M9 at M7's 0.401 ohm a square), the instance
-power of a sign-off power table, and each slice at its own run's power. Its sources are the bump points.
-At the top it reads a copy of the slice abstract whose M6 supply pins are cut at the 4.32 um strap pitch
-(``scripts/split_pins.py``): the metal is the same, and each piece takes an equal share of the current.
-The router's own drop analysis, tried on the same inputs, places a block's current differently again and
-read the top far higher, so the check uses sign-off's analyzer.
+``make check-ir`` runs the same analyzer in OpenROAD (``flow/scripts/ir_drop.tcl``) with the platform's
+resistances set per square as sign-off sets them (M8 and M9 at M7's 0.401 ohm a square), the instance power
+of the top's sign-off run and the bump points as sources. ``scripts/slice_pin_loads.py`` writes a copy of
+the top's DEF for it:
 
-To show that the analysis is sign-off's apart from these two inputs, ``make ir-lumped`` runs it with the
-slice abstract as it is:
+- Each slice instance loses its supply pins, and each of its M6 supply pins is cut at the slice's own M5-M6
+  vias into pieces centred on the vias (4.32 um apart, the M5 strap pitch). The strap ends beyond the end
+  vias become pieces that draw nothing.
+- Every piece is a placeholder instance of a generated master whose one pin is that piece, so each piece
+  has its own node and draws its own current.
+- The slice's 39 M5 straps a rail and its 1,482 M5-M6 vias a rail are copied in from its final DEF, so
+  that the pins are joined as they are in the slice and not through the analyzer's links.
+- Each piece draws the power of the slice's instances that it feeds, from the slice's sign-off power table
+  and final DEF. A cell's current runs along its rails to the nearest M5 strap of each net and up that strap
+  to the nearest M6 strap, so it is given to the via nearest to the cell. A register file's M4 pins cross
+  every strap over it, so its power is spread evenly over the vias under it.
 
-.. list-table::
-   :header-rows: 1
+The same DEF also runs with the slice's power split equally over its vias. Neither split is the worse one
+on both rails (see below), so both must pass the top's share of 2.25%. The slice runs alone, fed over its
+M6 pins, against its share of 0.75%. ``scripts/ir_sum.py`` then adds the top's worst drop and the slice's
+worst drop of each rail and fails the check above 3%. It does so with sign-off's power and again with each
+register file at the required 1.5 mW and each calibration RAM at 2.5 mW.
 
-   * - run (revision A, final DEF of commit ``7e02796``)
-     - slice current
-     - sources
-     - VDD
-     - VSS
-   * - ``make ir-lumped``, ``pins.log``
-     - middle of each pin
-     - the 65 M9 strap pins
-     - 1.806% (12.64 mV)
-     - 2.487% (17.41 mV)
-   * - ``make ir-lumped``, ``bumps.log``
-     - middle of each pin
-     - bump points
-     - 3.752% (26.26 mV)
-     - 4.741% (33.18 mV)
-   * - ``make check-ir``, ``top_signoff.log``
-     - along each pin
-     - bump points
-     - 1.024% (7.17 mV)
-     - 1.569% (10.98 mV)
-   * - ``make check-ir``, ``top_required.log``
-     - along each pin, register files at 1.5 mW
-     - bump points
-     - 0.638% (4.46 mV)
-     - 0.946% (6.62 mV)
+Figures
+-------
 
-The first row gives the figures of sign-off's whole run (12.6 and 17.4 mV). With the current drawn along
-the pins the worst drop moves from the slices to the top's own cells in the southern rows
-(``hold8068``, ``input338``).
-
-The slice is fed over its M6 pins, as in its own sign-off run. ``make check-ir`` gives VDD 0.630% and VSS
-0.606% both with the sign-off power (176.8 mW a slice, register files at 3.4 to 3.7 mW) and with each
-register file at the required 1.5 mW (104.4 mW a slice): the worst drops are at logic cells
-(``macro_clock_column0``, ``_40896_``), which the register files do not feed. The limit is the slices'
-share of 0.75%.
-
-The early analysis of the plan, ``make check-ir-early``, runs on the top's floorplan DEF before any
-standard cell is placed, with each slice at 190 mW and each calibration RAM at 2.5 mW: VDD 1.094% and VSS
-1.645% in revision A. CI runs it on every landing.
-
-``make check-ir-case`` runs the top analysis with every instance's power tripled and must fail.
-
-Sign-off's figures with the bump model
---------------------------------------
-
-The whole runs ``heather_tdi-a`` and ``heather_tdi-b`` (``runs/signoff_runs.rst``) read the drop with the
-bump points as sources. Their ir item stays open in ``signoff/pending`` under two rows that start with
-'tool:', and ``make check-ir`` stands in for it:
+All runs are on the layouts of the first full pass, commit ``7e02796``: top ``heather_tdi/a`` with slice
+``tdi_slice/a`` (power of sign-off runs ``heather_tdi-a`` and ``tdi_slice-a``), and top ``heather_tdi/b``
+with slice ``tdi_slice/b`` (runs ``heather_tdi-b`` and ``tdi_slice-b``), since each top holds its own
+revision's slice.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - run, top's drop VDD / VSS
      - revision A
      - revision B
-   * - sign-off ir, VDD / VSS
-     - 3.71% / 4.44% (26.0 mV at ``u_slice2``, 31.1 mV at ``u_slice1``)
-     - 4.08% / 5.07% (28.5 mV at ``u_slice2``, 35.5 mV at ``u_slice1``)
-   * - ``make check-ir``, top, sign-off power
+   * - sign-off ir, current at the pins' middles
+     - 3.71% / 4.44%
+     - 4.08% / 5.07%
+   * - one slice instance with cut pins (commit ``6f19f30``)
      - 1.02% / 1.57%
      - 1.14% / 1.84%
-   * - ``make check-ir``, top, required macro power
-     - 0.64% / 0.95%
-     - 0.72% / 1.11%
-   * - ``make check-ir``, slice, both powers
+   * - pieces, M6 pins alone (``IR_MESH`` empty), shared by instance
+     - 2.54% / 5.16%
+     - not run
+   * - ``make check-ir``, ``top_equal.log``: pieces with the M5 straps, equal split
+     - 1.88% / 4.68%
+     - 2.10% / 5.22%
+   * - ``make check-ir``, ``top_signoff.log``: pieces with the M5 straps, shared by instance
+     - 2.37% / 4.58%
+     - 2.45% / 5.03%
+   * - ``make check-ir``, ``top_required.log``: as above, required macro power
+     - 1.24% / 2.70%
+     - 1.32% / 3.25%
+   * - ``make check-ir``, slice alone, both powers
      - 0.63% / 0.61%
      - 0.54% / 0.52%
-   * - ``make check-ir-early`` (floorplan, slices at 190 mW)
-     - 1.09% / 1.65%
-     - not run
+   * - ``make check-ir``, sum of the levels, sign-off power
+     - 3.001% / 5.19%
+     - 2.99% / 5.55%
+   * - ``make check-ir``, sum of the levels, required macro power
+     - 1.87% / 3.30%
+     - 1.86% / 3.78%
 
-Sign-off's analysis with bumps reads a little under ``make ir-lumped`` (3.75% / 4.74% in A), which puts
-each point as a 0.2 um square on the strap; both put the slice current at the pins' middles. The check-ir
-figures of revision B come from ``make VARIANT=b check-ir`` on the power table of run ``heather_tdi-b``.
-``make check-ir-case`` (power tripled) failed as it must: VDD 3.07%, VSS 4.71%.
+The check fails on both revisions. These are its lines for revision A::
+
+    sum_signoff: IR SUM VDD: top 2.371 % (share 2.25 %) + slice 0.630 % (share 0.75 %) = 3.001 % (limit 3 %), fail, top over 2.25 %, sum over 3 %
+    sum_signoff: IR SUM VSS: top 4.584 % (share 2.25 %) + slice 0.606 % (share 0.75 %) = 5.190 % (limit 3 %), fail, top over 2.25 %, sum over 3 %
+    top_equal: IR VSS: fail, worst drop 32.77 mV (4.681 %, limit 2.25 %) at u_slice1_VSS_0_0 (228.0120, 6.0320) over 259126 pins
+    top_signoff: IR VDD: fail, worst drop 16.59 mV (2.371 %, limit 2.25 %) at u_slice2_VDD_11_0 (405.6120, 53.9360) over 259126 pins
+
+Where the drop is
+-----------------
+
+Without the terminal links across each slice the top's grid misses its share in two places:
+
+- VSS in the southern rows. The lowest VSS pads stand 50 um from the south edge, and the slices' southern
+  rows and the top's input buffers must reach them through the M9 and M8 straps. In revision A the VSS
+  pieces of ``u_slice1`` read 23 to 32 mV on its four lowest M6 straps (y = 6 to 19 um) and 3 to 5 mV on
+  the highest, and the top's own input buffers read 28.1 mV (``input338``, against 11.0 mV in the stand-in
+  of commit ``6f19f30``). The slice's M5 straps take only part of this: 5.16% without them, 4.58% with them.
+- VDD at the west end of ``u_slice2``. A VDD M7 strap stands 2.3 um west of its west edge, in the channel,
+  so the first strap over its pins is 9.98 um inside. The register-file column at the slice's west edge puts
+  7.0 mW on each of the two westmost via columns (4.5 mW in the equal split), and that current runs along
+  the 0.288 um M6 pins to the strap: 2.37% with the sharing by instance. The slice's east end is 8.1 um
+  from the nearest strap inside, and the equal split's worst VDD drop (1.88%) lies there, as does revision
+  B's (2.45% by instance).
+
+Both are faults of the top's grid under the bump model, not of the analysis. Neither is fixed here.
+
+Other drop runs
+---------------
+
+``make ir-lumped`` runs the analysis with the slice abstract as it is, to show that it is sign-off's apart
+from the inputs. Fed at the bump points it read 3.75% / 4.74% in revision A, and fed over the 65 M9 strap
+pins 1.81% / 2.49%, which are the figures of sign-off's runs (12.6 and 17.4 mV).
+
+``make check-ir-early`` runs on the top's floorplan DEF before any standard cell is placed, with the same
+placeholders, the slices' M5 straps, each slice at 190 mW split equally over its vias and each calibration
+RAM at 2.5 mW. On the floorplan of commit ``7e02796`` it read 2.02% / 5.00% in revision A and fails on
+VSS, at the same two places. With one slice instance and cut pins it had read 1.09% / 1.65%.
+
+Bad inputs
+----------
+
+``make check-ir-case`` must see two failures. The sum of the two small logs in ``tests/cases``
+(``ir_sum_top.log`` and ``ir_sum_slice.log``, VSS 2.30% + 0.72%) must fail over 3%. The levels' shares
+add up to exactly 3%, so the sum can only pass 3% where a level is over its share, and the case has the top
+over its share as well. Then the top analysis of revision A with every instance's power tripled must fail
+its limit. Both were caught: the tripled run read 7.11% / 13.75%, three times the figures above, which
+fail already, so this case no longer tells a passing grid from a failing one.
+
+Not checked
+-----------
+
+- The slice's current enters the top's grid at its M5-M6 vias. The slice's rails and its M1 to M4 vias are
+  not in the top's analysis, and the slice's own run takes its M6 pins as ideal. The sum of the two worst
+  drops, which lie at different places, stands for the drop at a cell and is not a joint analysis.
+- The slice's rail ends on M1 and M2 at its edges, which the abstract lists as pins, are left out.
+- The figures are those of the first full pass. The new outline has not been run.
