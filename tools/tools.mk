@@ -14,7 +14,9 @@ synthesize = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # $(call layout_flow,CONFIG,WORK_HOME,NETLIST,TARGETS)
-layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The targets run one after the other, also under make -j: the flow's own rules do not order its stages,
+# and a later stage started beside an earlier one finds no database to read.
+layout_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(3)) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' PROJECT_DIR=$(CURDIR) $(4)
