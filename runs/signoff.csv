@@ -1,34 +1,34 @@
 name,figure,value
 heather_tdi-a,bench_line_cycles,513
-heather_tdi-a,cell_area_um2,2947.77
+heather_tdi-a,cell_area_um2,2881.68
 heather_tdi-a,core_area_um2,170555
 heather_tdi-a,die_area_um2,171621
 heather_tdi-a,excepted_endpoints,680
 heather_tdi-a,exceptions,16
-heather_tdi-a,hold_slack_ns,0.012748
+heather_tdi-a,hold_slack_ns,0.004247
 heather_tdi-a,line_time_ns,379.979
 heather_tdi-a,max_delays_ns,10.7407
 heather_tdi-a,period_ns,0.7407
-heather_tdi-a,power_mw,738.043
-heather_tdi-a,setup_slack_ns,0.008582
+heather_tdi-a,power_mw,737.399
+heather_tdi-a,setup_slack_ns,0.019785
 heather_tdi-a,synth_cells,12129
 heather_tdi-a,timed_endpoints,20864
-heather_tdi-a,wire_length_um,154334
+heather_tdi-a,wire_length_um,154514
 heather_tdi-b,bench_line_cycles,513
-heather_tdi-b,cell_area_um2,2859.94
+heather_tdi-b,cell_area_um2,2896.35
 heather_tdi-b,core_area_um2,156813
 heather_tdi-b,die_area_um2,157859
 heather_tdi-b,excepted_endpoints,680
 heather_tdi-b,exceptions,16
-heather_tdi-b,hold_slack_ns,0.010126
+heather_tdi-b,hold_slack_ns,0.004525
 heather_tdi-b,line_time_ns,379.979
 heather_tdi-b,max_delays_ns,10.7407
 heather_tdi-b,period_ns,0.7407
-heather_tdi-b,power_mw,737.425
-heather_tdi-b,setup_slack_ns,0.015142
+heather_tdi-b,power_mw,737.62
+heather_tdi-b,setup_slack_ns,0.017478
 heather_tdi-b,synth_cells,12129
 heather_tdi-b,timed_endpoints,20864
-heather_tdi-b,wire_length_um,144684
+heather_tdi-b,wire_length_um,144486
 tdi_slice,bench_line_cycles,513
 tdi_slice,cell_area_um2,7369.53
 tdi_slice,core_area_um2,24318

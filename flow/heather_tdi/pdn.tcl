@@ -14,14 +14,14 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 
-# Two M7 pairs of 0.68 um stand in the free two thirds of each 12.288 um group, from 5.4 and 7.4 um past the
-# group's west edge, so the outer strap ends 0.2 um short of the next group's reserved tracks. With one pair
-# of 0.544 um the slices' lowest M6 straps, 50 um from the nearest VSS bump, read 2.68% of drop in the early
-# analysis, because each M7 crossing fed 12.3 um of 0.288 um M6 pin, and two such pairs still left
-# sign-off's VDD drop at 2.29% against 2.25%. Offsets count from the core edge, so the die-to-core margin is
-# taken off.
+# Two M7 pairs of 0.64 um, the widest that the M7 rules allow, stand in the free two thirds of each 12.288 um
+# group, from 5.4 and 7.4 um past the group's west edge, so the outer strap ends 0.25 um short of the next
+# group's reserved tracks. With one pair of 0.544 um the slices' lowest M6 straps, 50 um from the nearest VSS
+# bump, read 2.68% of drop in the early analysis, because each M7 crossing fed 12.3 um of 0.288 um M6 pin,
+# and two such pairs still left sign-off's VDD drop at 2.29% against 2.25%. Offsets count from the core
+# edge, so the die-to-core margin is taken off.
 foreach offset {5.4 7.4} {
-    add_pdn_stripe -grid top -layer M7 -width 0.68 -spacing 3.32 -pitch $group_width \
+    add_pdn_stripe -grid top -layer M7 -width 0.64 -spacing 3.36 -pitch $group_width \
         -offset [expr {$offset - $core_x0}]
 }
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
