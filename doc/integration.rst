@@ -109,3 +109,12 @@ Two checks hold the delivered files, and ``make handoff`` runs them on the folde
 * a pin or obstruction lies outside the outline.
 
 The read-back check (``make check-handoff-readback``) reads each top's and the slice's Liberty at SS, TT and FF, abstract and netlist in a clean OpenROAD session and a clean OpenSTA session with the platform's files alone. It fails on any warning while these are read, on an instance without a Liberty view, and on any pin whose name or direction differs between the views.
+
+Open items
+----------
+
+The items below stand in ``signoff/pending`` with their figures, and ``runs/`` holds their records.
+
+* The router's own drop analyzer reads the slice alone at 0.756% on VDD against the slice's 0.75% share, at a register file column buffer by the slice's east edge. OpenROAD's analyzer and sign-off's ir read 0.53% on the same layout, and both levels together stay under 3% with either analyzer.
+* Two mutants survive at each level, each an extra macro access that no port can show under the interface's legal inputs (``runs/mutants.rst``).
+* The top's netlist has no equivalence run of its own. Sign-off's RTL check on the placed top passes.

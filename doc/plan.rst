@@ -23,8 +23,10 @@ We take one sample beat per ``clk_core`` cycle and slice. At ``LANES = 32`` a be
      - functional, and scan shift with both clocks at 100 MHz
    * - macros
      - 144 ``fakeregfile_128x64`` (36 a slice), 4 ``fakeram_256x64`` at the top
-   * - cells (plan estimate)
+   * - cells (requirements' estimate)
      - 65,000 a slice, 30,000 at the top, 290,000 in all
+   * - cells (measured, synthesized)
+     - 37,901 a slice at ``LANES = 32``, 12,129 at the top, 163,733 in all
    * - output
      - one 12-bit pixel a cycle from each slice, packed into 96-bit words on ``clk_link``
 
@@ -293,7 +295,7 @@ Utilization is standard-cell area (taps and buffers included, fill and decap not
 
 The first estimate (9,500 um2 of synthesized cells a slice, growing 1.3 times) gave a slice of about 190 x 178 um and a block of 798.72 x 244.08 um. The first full pass came out 40% smaller, and the outline is now derived from its measured figures:
 
-* The slice synthesizes to 37,901 cells at ``LANES = 32`` and routes to 7,400 um2 of standard cells, taps and buffers included. Its 36 macros of 8.36 x 33.6 um take 10,112 um2.
+* The slice synthesizes to 37,901 cells at ``LANES = 32`` and routes to 7,400 um2 of standard cells, taps and buffers included. Its 36 macros of 8.36 x 33.6 um take 10,112 um2. The cell counts in the locked limits (130,000 a slice, 60,000 at the top) are ceilings for sign-off's size check, twice the requirements' estimates, since synthesis settings alone move the count by half; the measured sizes above are the plan's.
 * Nine macro columns with 18 um logic channels, wide enough for taps, make the slice 165.564 um wide (3,066 sites). Four macros stand 134.4 um tall, and the south and north bands take the rest of the height.
 * At 52% the cells need 7,400 / 0.52 = 14,230 um2 beside the macros, so the core is about 24,340 um2, or 147.0 um of core height. We take 548 rows, 147.96 um, of which 146.88 um are core.
 * The slice is therefore 165.564 x 147.96 um (24,497 um2, under the 24,700 um2 goal). The routed slice holds 7,504 um2 of cells, 52.8% of 14,206 um2.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
+Release 1.0 rests on the last four rows, the clean-clone runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops), whose build inputs the release commit keeps. One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +150,75 @@ One row a run that decided something. Setup and hold are worst slack at SS (hold
      - 0
      - 59% (flow)
      - ``signoff_runs.rst``, ``heather_tdi_ir.rst``
+   * - tdi_slice, 548 rows, one trunk a half at the columns' centroid
+     - sign-off, stopped after ir failed (VSS 0.757%)
+     - passed (figure not kept)
+     - -
+     - passed (figure not kept)
+     - 0
+     - 0
+     - 52.8%
+     - ``closure_outline.rst``
+   * - tdi_slice, trunks at the middle height (commit ``6933ccd``)
+     - sign-off, PASS (28 passed)
+     - +20.7
+     - 0
+     - +25.8 / +10.6
+     - 0
+     - 0
+     - 52.8%
+     - ``closure_outline.rst``
+   * - heather_tdi A, 848 rows, two M7 pairs of 0.544 um (commit ``ea6214e``)
+     - sign-off, 29 passed, ir failed (VDD 2.29%)
+     - +8.6
+     - 0
+     - +35.4 / +12.7
+     - 0
+     - 0
+     - 61% (sign-off)
+     - ``closure_outline.rst``
+   * - heather_tdi B, 780 rows, same grid
+     - sign-off, 29 passed, ir failed (VDD 2.29%)
+     - +15.1
+     - 0
+     - +49.7 / +10.1
+     - 0
+     - 0
+     - 66% (sign-off)
+     - ``closure_outline.rst``
+   * - tdi_slice, clean clone of commit ``4aad03c``
+     - sign-off, PASS (28 passed)
+     - +20.7
+     - 0
+     - +25.8 / +10.6
+     - 0
+     - 0
+     - 52.8%
+     - ``signoff_runs.rst``
+   * - heather_tdi A and B, 0.68 um M7 straps (commit ``4aad03c``, clean clone)
+     - sign-off, 28 passed, drc failed (M7.W.2, 244 and 238 markers)
+     - passed
+     - 0
+     - passed
+     - 0
+     - 0
+     - -
+     - ``signoff_runs.rst``
+   * - heather_tdi A, 0.64 um M7 straps (commit ``25ef635``, same clone)
+     - sign-off, PASS (29 passed)
+     - +16.2
+     - 0
+     - +37.7 / +8.9
+     - 0
+     - 0
+     - 61% (sign-off)
+     - ``signoff_runs.rst``, ``closure_outline.rst``
+   * - heather_tdi B, same commit
+     - sign-off, PASS (29 passed)
+     - +17.3
+     - 0
+     - +40.5 / +8.9
+     - 0
+     - 0
+     - 66% (sign-off)
+     - ``signoff_runs.rst``, ``closure_outline.rst``

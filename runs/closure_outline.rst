@@ -26,6 +26,11 @@ the slice utilization, and fails on all sixteen of its faults.
 Slice
 -----
 
+.. image:: tdi_slice_routed.png
+   :width: 400
+
+The routed slice of the release (picture written by ``make final-slice``, ``build/tdi_slice/routed.png``).
+
 Register file clock lead
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -145,10 +150,18 @@ Constraints and structure
   reset pin in the cone of ``u_reset_control.chain_n[0]``. With the "other" entry removed, the crossing
   check passes (0 unlisted crossings, 2 crossings a reset pin) in both revisions.
 
+Sign-off of the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean-clone run of commit ``4aad03c`` failed drc at both tops: the M7 rules allow at most 640 nm of
+width, and the straps were 680 nm (``fail rule/M7.W.2: 244 of 'Max. horizontal width of M7 : 640nm'``).
+At 0.64 um (commit ``25ef635``) both tops pass whole, with the top's drop at 2.12% / 1.84% (A) and 2.12% /
+1.84% (B), setup +16.2 / +17.3 ps and hold at FF +8.9 ps in both (runs/signoff_runs.rst).
+
 Not done or unchecked
 ---------------------
 
 * The slice's clock branch was judged by our own script at the routed stage (``report_arrival`` with the
   extracted FF parasitics), not by a check of sign-off's, which has no figure for it.
-* The M7 change was judged at the floorplan with the earlier run's instance power, before the layouts that
-  carry it were signed off.
+* The M7 changes were judged at the floorplan with an earlier run's instance power; the 0.68 um straps broke
+  a width rule that only sign-off's drc showed, 40 minutes into the run.

@@ -157,4 +157,64 @@ Not checked
   not in the top's analysis, and the slice's own run takes its M6 pins as ideal. The sum of the two worst
   drops, which lie at different places, stands for the drop at a cell and is not a joint analysis.
 - The slice's rail ends on M1 and M2 at its edges, which the abstract lists as pins, are left out.
-- The figures are those of the first full pass. The new outline has not been run.
+- The figures above are those of the first full pass. The new outline's follow below.
+
+On the new outline
+------------------
+
+The new outline has fewer bumps and, after the early runs, a denser grid: two pairs of M8 and M9 straps a
+pitch, and two 0.68 um M7 pairs in each group (runs/closure_outline.rst). The router's own analyzer now
+runs beside OpenROAD's on the sign-off power and in the early analysis, since with one pin a placeholder
+both read the same inputs. ``make check-ir`` in the clean-clone run of the release (layouts of commit
+``25ef635``, power of that run's sign-off), revision A and then revision B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD (A / B)
+     - VSS (A / B)
+     - limit
+   * - top, by instance (OpenROAD)
+     - 1.44% / 1.44%
+     - 1.73% / 1.71%
+     - 2.25%
+   * - top, equal split
+     - 1.11% / 1.11%
+     - 1.76% / 1.74%
+     - 2.25%
+   * - top, required macro power
+     - 0.71% / 0.71%
+     - 1.14% / 1.12%
+     - 2.25%
+   * - top, by instance (router's analyzer)
+     - 1.44% / 1.44%
+     - 1.41% / 1.41%
+     - 2.25%
+   * - slice (OpenROAD, as sign-off)
+     - 0.53%
+     - 0.67%
+     - 0.75%
+   * - slice (router's analyzer)
+     - 0.756% (fails)
+     - 0.747%
+     - 0.75%
+   * - both levels, OpenROAD
+     - 1.97% / 1.97%
+     - 2.40% / 2.38%
+     - 3%
+   * - both levels, router's analyzer
+     - 2.20% / 2.20%
+     - 2.16% / 2.16%
+     - 3%
+
+Sign-off's own ir, which puts each slice's current at the middle of its straps, read 2.12% / 1.84% in both
+revisions on the same layouts.
+
+Every top run passes its share, and every sum passes 3%. The router's analyzer reads the slice's hot spot
+(``macro_clock_column3``, a register file column buffer by the slice's east edge) 43% higher than
+OpenROAD's and sign-off's (5.29 against 3.71 mV on VDD), while their average drops differ by 10%. The
+check therefore fails on the slice run of the router's analyzer, and ``check_ir_slice_router`` in
+``signoff/pending`` lists it. The early analysis of the final floorplans reads 1.18% / 1.84% (OpenROAD)
+and 1.19% / 1.52% (router) in both revisions.
+

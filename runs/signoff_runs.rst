@@ -1,10 +1,69 @@
 Whole sign-off runs
 ===================
 
+Release 1.0, on the outline from the measured size
+--------------------------------------------------
+
+A clean clone of commit ``4aad03c`` ran ``make -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6
+NUM_CORES=8``. ``make all`` built every level of both revisions from committed files, and the slice was
+signed off whole::
+
+   SIGNOFF PASS tdi_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both tops failed one check, drc, on the 0.68 um M7 straps of that commit, every other check passing,
+ir included::
+
+   FAIL  drc          3 of 4 items passed, 2571 s
+           fail rule/M7.W.2: 244 of 'Max. horizontal width of M7 : 640nm' at (644.38, 114.28) in heather_tdi ...
+   SIGNOFF FAIL heather_tdi-a (not signed off): 28 passed; failed: drc; ...
+   SIGNOFF FAIL heather_tdi-b (not signed off): 28 passed; failed: drc; ...
+
+Commit ``25ef635`` narrows the straps to 0.64 um and changes nothing else that the build reads. In the same
+clone, pulled to that commit, ``make all`` rebuilt both tops and their views and left the slice as it was
+(no stage of the slice ran again), and the tops were then signed off whole with ``--record``. The project's
+own checks, their bad-input cases and the hand-off folder ran after them (``/tmp`` script of plain make
+targets: ``check-xcheck check-scan check-flat`` of each revision, ``check-abstract``, ``check-macro-power
+check-ir`` of each revision, ``check-cases``, ``handoff-folder``). The lines below are the runs' own:
+
+::
+
+   heather_tdi-a
+   PASS  slack        36 of 36 items passed: setup/func/SS 0.016151 ns (samp1_data[253] to u_slice1/samp_data[253]),
+                      hold/func/SS 0.037706 ns, hold/func/FF 0.00886 ns (samp3_data[59] to u_slice3/samp_data[59])
+   PASS  ir           2 of 2 items passed: drop/VDD 2.1223 %, drop/VSS 1.8419 % (at most 2.25), 14.9 mV at u_slice0
+   PASS  drc          3 of 3 items passed, 2531 s
+   SIGNOFF PASS heather_tdi-a: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   heather_tdi-b
+   PASS  slack        36 of 36 items passed: setup/func/SS 0.017303 ns (u_slice1/cal_req_valid to
+                      g_channel[1].u_calibration.ram_address[3]), hold/func/SS 0.04048 ns, hold/func/FF 0.008891 ns
+   PASS  ir           2 of 2 items passed: drop/VDD 2.124 %, drop/VSS 1.8407 % (at most 2.25), 14.9 mV at u_slice0
+   PASS  drc          3 of 3 items passed, 2310 s
+   SIGNOFF PASS heather_tdi-b: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   hand-off folder (MANIFEST: commit 25ef635, tree modified: the two top pictures that make all writes
+   into runs/, and runs/signoff.csv renewed by --record)
+   DROPIN PASS
+   READBACK PASS heather_tdi of build/handoff/a in OpenROAD: 1478 pins in 3 Liberty views, 1476 ports ...
+   (six READBACK PASS lines: both tops and the slice, each in OpenROAD and in OpenSTA)
+
+The slice's figures of the first run stand: setup +20.7 ps at SS, hold +25.8 ps at SS and +10.6 ps at FF,
+drop 0.53% / 0.67%. Of the project's own checks, the four-state reset, scan shift, flat timing, reserved M7
+tracks in both abstracts and macro power passed at both revisions. The drop analysis passed every top run
+and every sum of the two levels, and failed one run: the router's analyzer on the slice alone read VDD at
+0.756% against 0.75% (``check_ir_slice_router`` in ``signoff/pending``, runs/heather_tdi_ir.rst). Every
+check's bad-input case was caught: ``make check-cases`` reported eleven cases caught (four-state reset, scan shift, flat timing, reserved M7 tracks, macro power, two of the drop analysis, read-back and three of the drop-in check) and exited 0.
+
+The record check was not applicable in these runs, since ``--record`` renews ``runs/signoff.csv`` instead of
+comparing with it; the file committed after them holds their figures.
+
+First full pass
+---------------
+
 The last whole run of each level, each with ``--record``: the slice on the layouts of commit ``48cecdb``, the top as below. The lines below are the runs' own verdict lines.
 
 Slice
------
+~~~~~
 
 Revision A and revision B both pass every check that applies::
 
@@ -12,7 +71,7 @@ Revision A and revision B both pass every check that applies::
    SIGNOFF PASS tdi_slice-b: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Top
----
+~~~
 
 Both revisions were run whole with ``--record`` on the layouts of commit ``7e02796`` (the sign-off
 configuration of commit ``e4483cc``, which feeds each rail at the plan's bump points). Revision A's final
@@ -47,7 +106,7 @@ The earlier whole run of revision A (commit ``7262444``, grid fed over its M9 pi
 2.49% and failed on ir and on a stale pending row.
 
 From a clean clone
-------------------
+~~~~~~~~~~~~~~~~~~
 
 A clean clone of commit ``69d8bce`` with an empty build folder ran ``make -j3 signoff NUM_CORES=8
 SIGNOFF_CORES=4``: ``make all`` rebuilt every level of both revisions (the final DEFs equal those of the
@@ -66,10 +125,10 @@ four-state, scan, abstract, macro power, flat timing and drop checks). The make 
 error; it cannot pass the design, since a SIGNOFF OPEN run exits 0.
 
 Surviving mutants
------------------
+~~~~~~~~~~~~~~~~~
 
 The mutant bars are met at every level (slice 29 of 30 and 19 of 20, top 29 of 30 and 19 of 20), but each
-run leaves two survivors, which no test of ours catches yet:
+run leaves two survivors. ``runs/mutants.rst`` gives, for each, why no port can show it under the specification's legal inputs and which bench runs of mutated copies confirmed it:
 
 * Slice, survivors 6 and 102: ``rtl/tdi_rf_128x64.sv`` line 20, ``~scan_mode`` stuck in the register
   file's write enable. The file may then be written under ``scan_mode``. Sums are cleared at the exit from
