@@ -39,11 +39,12 @@ SLOW_LIBS = $(foreach vt,LVT RVT SLVT,\
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
-# $(call equivalence,TOP,SOURCES,LEVEL_DIR,CLOCKS,MACRO_LIBS): synth.v of LEVEL_DIR against the RTL
-equivalence = mkdir -p $(3)/equiv && cd $(realpath $(3)) && rm -rf equiv/* && \
+# $(call equivalence_job,TOP,SOURCES,LEVEL_DIR,CLOCKS,MACRO_LIBS,GOLDEN_X,EXTRA_KEYS): synth.v of LEVEL_DIR
+# against the RTL. The reference's findings (x, undriven and the like) go to equiv/findings.txt.
+equivalence_job = mkdir -p $(3)/equiv && cd $(realpath $(3)) && rm -rf equiv/* && \
 	cp synth.v equiv/net.v && cp -r stages equiv/stages && \
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS) $(5)) -I $(CURDIR)/rtl -o equiv/ref.v \
-		$(addprefix $(CURDIR)/,$(2)) > equiv/ref.log 2>&1 && \
+		--findings equiv/findings.txt $(addprefix $(CURDIR)/,$(2)) > equiv/ref.log 2>&1 && \
 	{ echo "input_paths:"; \
 	  echo "  - ['equiv/ref.v', 'equiv/ref.v.boxes']"; \
 	  echo "  - ['equiv/net.v', 'equiv/ref.v.boxes']"; \
@@ -51,14 +52,25 @@ equivalence = mkdir -p $(3)/equiv && cd $(realpath $(3)) && rm -rf equiv/* && \
 	  echo "verilog_design2_top: '$(1)'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS) $(5),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $(6)"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['$(4)']"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(4),'$(clock)'))]"; \
+	  $(foreach key,$(7),echo "$(subst =,: ,$(key))";) \
 	  echo "hints: ['equiv/stages']"; \
 	  echo "threads: $(NUM_CORES)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'equiv/report.json'"; } > equiv.yaml && \
 	$(EQCHECK) --config equiv.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
+
+# $(call equivalence,TOP,SOURCES,LEVEL_DIR,CLOCK,MACRO_LIBS): one clock; the netlist must agree whatever an x
+# of the reference holds.
+equivalence = $(call equivalence_job,$(1),$(2),$(3),$(4),$(5),free,)
+
+# $(call equivalence_clocks,TOP,SOURCES,LEVEL_DIR,CLOCKS,MACRO_LIBS): several clocks. The checker's guard
+# against new pulses on clocks and crossings works on one clock only and is turned off (sign-off's crossings
+# check covers the crossings), and an x of the reference lets any value pass, so the findings of the
+# reference must name only the x that the design's record explains.
+equivalence_clocks = $(call equivalence_job,$(1),$(2),$(3),$(4),$(5),dont_care,control_rule=off)
 comma := ,
 
 # SIMULATION
