@@ -195,6 +195,106 @@ for {set round 0} {$round < 12 && $lead < 45.0} {incr round} {
 if {$lead < 40.0} {
     puts [format "WARNING register file clocks: only %.1f ps ahead of the registers at FF, 40 wanted" $lead]
 }
+# SUPPLY TAPS
+# Each branch buffer draws about 30 uW from one spot. Placed at the end of a row beside a register file's
+# halo, the nearest M2-M5 via of its rails stood 2.5 um away along 18 nm M2 rails, and the slice's worst
+# static drop was there (macro_clock_column3: 0.53% in OpenROAD's analyzer and 0.756% in the router's,
+# against 0.75%; make check-ir on the layouts of commit 4aad03c). Each branch buffer therefore moves to
+# the nearest free place in its own or a nearby row where a VDD and a VSS M5 strap both cross it,
+# and stays there (FIRM).
+proc strap_pairs {} {
+    set block [ord::get_db_block]
+    set centres {}
+    foreach net_name {VDD VSS} {
+        set xs {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia]} continue
+                if {[[$wire getTechLayer] getName] ne "M5"} continue
+                lappend xs [expr {([$wire xMin] + [$wire xMax]) / 2}]
+            }
+        }
+        dict set centres $net_name [lsort -integer -unique $xs]
+    }
+    set pairs {}
+    foreach vdd [dict get $centres VDD] {
+        set best ""
+        foreach vss [dict get $centres VSS] {
+            if {$best eq "" || abs($vss - $vdd) < abs($best - $vdd)} { set best $vss }
+        }
+        if {$best ne "" && abs($best - $vdd) < [ord::microns_to_dbu 1.0]} {
+            lappend pairs [lsort -integer [list $vdd $best]]
+        }
+    }
+    if {[llength $pairs] == 0} { error "no VDD and VSS M5 strap pairs found" }
+    return $pairs
+}
+
+proc place_on_straps {names} {
+    set block [ord::get_db_block]
+    set pairs [strap_pairs]
+    set moving {}
+    foreach name $names { dict set moving [$block findInst $name] 1 }
+    # Occupied spans of each row, by the row's lower edge.
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $moving $inst] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        # Rows stop at the register files' halos, so a macro needs no span of its own.
+        if {[[$inst getMaster] isBlock]} continue
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set rows [$block getRows]
+    foreach name $names {
+        set inst [$block findInst $name]
+        set width [[$inst getMaster] getWidth]
+        lassign [$inst getLocation] x0 y0
+        set centre [expr {$x0 + $width / 2}]
+        set best ""
+        foreach row $rows {
+            set rbox [$row getBBox]
+            set dy [expr {abs([$rbox yMin] - $y0)}]
+            if {$dy > [ord::microns_to_dbu 10.0]} continue
+            set site [[$row getSite] getWidth]
+            foreach pair $pairs {
+                lassign $pair left right
+                set dx [expr {abs(($left + $right) / 2 - $centre)}]
+                if {$dx > [ord::microns_to_dbu 12.0]} continue
+                # Every place where both straps cross the cell, 0.1 um inside its edges.
+                set inside [ord::microns_to_dbu 0.1]
+                set first [expr {[$rbox xMin] + int(ceil(double($right + $inside - $width - [$rbox xMin]) / $site)) * $site}]
+                for {set x $first} {$x <= $left - $inside} {incr x $site} {
+                    # Two sites of room from the row's ends, where a rail has a via on one side only.
+                    if {$x < [$rbox xMin] + 2 * $site || $x + $width > [$rbox xMax] - 2 * $site} continue
+                    set free 1
+                    if {[dict exists $taken [$rbox yMin]]} {
+                        foreach span [dict get $taken [$rbox yMin]] {
+                            lassign $span a b
+                            if {$a < $x + $width && $b > $x} { set free 0; break }
+                        }
+                    }
+                    if {!$free} continue
+                    set cost [expr {abs($x + $width / 2 - $centre) + $dy}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $x [$rbox yMin] [$row getOrient]]
+                    }
+                }
+            }
+        }
+        if {$best eq ""} { error "no free place on an M5 strap pair near $name" }
+        lassign $best cost x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict lappend taken $y [list $x [expr {$x + $width}]]
+        puts [format "supply taps: %s at (%.3f, %.3f) um, %.3f um from its place" $name \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $cost]]
+    }
+}
+
+place_on_straps [concat $trunks $column_buffers]
+estimate_parasitics -placement
+macro_clock_lead fast
 macro_clock_lead slow
 
 # REPAIR
