@@ -4,12 +4,13 @@ CHECK_SEEDS   ?= 1 2 3
 CHECK_TIMEOUT ?= 3600
 CHECK_CELLS   := $(CHECK_DIR)/asap7_cells.v
 
-.PHONY: checks check-cases check-xcheck check-scan check-flat check-abstract check-macro-power \
+.PHONY: checks check-cases check-equiv-findings-case check-xcheck check-scan check-flat check-abstract check-macro-power \
 	check-xcheck-case check-scan-case check-flat-case check-abstract-case check-macro-power-case \
 	check-ir check-ir-case check-ir-early ir-lumped
 
 checks: check-xcheck check-scan check-flat check-abstract check-macro-power check-ir
-check-cases: check-xcheck-case check-scan-case check-flat-case check-abstract-case check-macro-power-case check-ir-case
+check-cases: check-xcheck-case check-scan-case check-flat-case check-abstract-case check-macro-power-case check-ir-case \
+	check-equiv-findings-case
 
 # $(call require,MACRO,CHECK): a check cannot run, and so fails, when make lacks the tool macro it needs
 require = $(if $(value $(1)),@true,@echo "$(2) FAIL: $(1) is not defined (tools/tools.mk)"; exit 1)
@@ -332,3 +333,14 @@ ir-lumped:
 		tdi_slice $$(cat $(IR_LUMPED_DIR)/slice_signoff_mw.txt),pins,$(IR_TOP_LIMIT),1.0)
 	@for log in $(IR_LUMPED_DIR)/bumps.log $(IR_LUMPED_DIR)/pins.log; do echo "$$log:"; \
 	    grep -E '^IR (VDD|VSS)' $$log || { echo "IR lumped: $$log has no result"; exit 1; }; done
+
+# The top's equivalence accepts only the x places that its record explains (TOP_EQUIV_X_PLACES). A
+# reference with one more finding, an undriven net, must fail.
+EQUIV_CASE_LOG := $(CHECK_DIR)/equiv_findings_case.log
+
+check-equiv-findings-case:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) tools/equiv_findings.py tests/cases/equiv_findings_unexplained.txt \
+	    $(addprefix --allow ,$(TOP_EQUIV_X_PLACES)) > $(EQUIV_CASE_LOG) 2>&1; echo "exit $$?" >> $(EQUIV_CASE_LOG)
+	@cat $(EQUIV_CASE_LOG)
+	$(call caught,EQUIV FINDINGS,$(EQUIV_CASE_LOG),FAIL unexplained: undriven)

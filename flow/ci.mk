@@ -6,8 +6,8 @@ CI_CORES ?= 4
 
 # The function checks and the flow run side by side, each group in its own order.
 CI_FUNCTION := lock model-self-test function-top function-slice
-CI_FLOW     := flow-slice equiv-slice early-slice floorplan-slice flow-top early-top floorplan-top \
-	floorplan-case ir-early-top flow-results views-top flow-top-b dropin dropin-case
+CI_FLOW     := flow-slice equiv-slice early-slice floorplan-slice flow-top equiv-top equiv-findings-case early-top \
+	floorplan-top floorplan-case ir-early-top flow-results views-top flow-top-b dropin dropin-case
 
 .PHONY: check $(addprefix ci-,$(CI_FUNCTION) $(CI_FLOW))
 
@@ -34,6 +34,13 @@ ci-flow-top:
 
 ci-equiv-slice:
 	$(MAKE) NUM_CORES=8 equiv-slice
+
+# The top's flow makes its equivalence run as well; this step names it in the summary.
+ci-equiv-top:
+	$(MAKE) VARIANT=a NUM_CORES=8 equiv-top
+
+ci-equiv-findings-case:
+	$(MAKE) check-equiv-findings-case
 
 ci-early-slice:
 	signoff run signoff/tdi_slice.toml --early $(BUILD)/tdi_slice/placed.def -j $(CI_CORES) --out $(CI_DIR)/tdi_slice-early

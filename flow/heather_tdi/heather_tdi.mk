@@ -4,10 +4,10 @@ TOP_CONFIG := flow/heather_tdi/config.mk
 TOP_VIEWS := $(BUILD)/tdi_slice/views
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: top synth-top floorplan-top place-top cts-top route-top final-top check-floorplan-top check-routed-top \
+.PHONY: top synth-top equiv-top floorplan-top place-top cts-top route-top final-top check-floorplan-top check-routed-top \
 	views-top check-floorplan-case clean-top
 
-top: synth-top place-top cts-top route-top final-top check-floorplan-top check-routed-top
+top: synth-top equiv-top place-top cts-top route-top final-top check-floorplan-top check-routed-top
 revision: top views-top
 
 # TOP SOURCES
@@ -50,6 +50,24 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 	rm -rf $(TOP_DIR)/stages
 	SYNTH_MACRO_LIBS='$(TOP_MACRO_LIBS)' SYNTH_MACRO_LEFS='$(TOP_MACRO_LEFS)' SYNTH_BLACKBOXES=tdi_slice \
 		$(call synthesize,heather_tdi,constraints/heather_tdi_func.sdc,$(TOP_DIR),$(TOP_RTL))
+
+# EQUIVALENCE
+# The top's netlist against its RTL, with the slices and calibration RAMs compared at their pins. The top
+# has two clocks, so the proof leaves glitches on clocks and resets to sign-off's crossings and structure
+# checks, and an x of the RTL may take any value. The only x of the RTL are the calibration queue's reads at
+# a head or tail of 3, past its three entries, which no reset or update reaches; every other finding of the
+# reference must be named here (runs/equivalence.rst).
+TOP_EQUIV_X_PLACES := rtl/tdi_calibration.sv:90 rtl/tdi_calibration.sv:97
+
+equiv-top: $(TOP_DIR)/equiv.pass
+
+$(TOP_DIR)/equiv.pass: $(TOP_DIR)/synth.v tools/equiv_findings.py
+	rm -f $@
+	$(call equivalence_clocks,heather_tdi,$(TOP_RTL),$(TOP_DIR),clk_core clk_link,$(abspath $(TOP_MACRO_LIBS)))
+	$(PYTHON) tools/equiv_findings.py $(TOP_DIR)/equiv/findings.txt $(addprefix --allow ,$(TOP_EQUIV_X_PLACES)) \
+		> $(TOP_DIR)/equiv_findings.log
+	cat $(TOP_DIR)/equiv_findings.log
+	touch $@
 
 # FLOORPLAN
 floorplan-top: $(TOP_DIR)/floorplan.def
