@@ -10,7 +10,7 @@ BUILD     := build
 SLICE_DIR := $(BUILD)/tdi_slice
 SLICE_RESULTS := $(SLICE_DIR)/orfs/results/asap7/tdi_slice/base
 
-.PHONY: all revision slice synth-slice equiv-slice floorplan-slice place-slice cts-slice route-slice final-slice views-slice \
+.PHONY: all revision slice synth-slice equiv-slice floorplan-slice place-slice cts-slice route-slice final-slice views-slice lead-slice \
 	check-floorplan-slice clean-slice FORCE
 
 # Every result of both revisions. One slice layout serves both, so it is built once, and each revision
@@ -91,7 +91,7 @@ SLICE_FLOOR := flow/tdi_slice/config.mk flow/tdi_slice/pins.tcl flow/tdi_slice/m
 	flow/tdi_slice/pdn.tcl flow/scripts/scan_swap.tcl
 SLICE_PLACE := flow/tdi_slice/config.mk flow/tdi_slice/scan.tcl flow/scripts/scan_stitch.tcl
 
-slice: synth-slice equiv-slice place-slice cts-slice route-slice final-slice views-slice
+slice: synth-slice equiv-slice place-slice cts-slice route-slice final-slice views-slice lead-slice
 
 # SYNTHESIS
 synth-slice: $(SLICE_DIR)/synth.v $(SLICE_DIR)/synth_slvt.txt
@@ -253,6 +253,15 @@ $(SLICE_VIEWS)/tdi_slice_%.lib: $(SLICE_DIR)/final.def $(SLICE_VIEWS)/tdi_slice_
 $(SLICE_VIEWS)/tdi_slice.lef: $(SLICE_VIEWS)/tdi_slice_SS.lib flow/scripts/abstract_edges.py
 	$(PYTHON) flow/scripts/abstract_edges.py $(SLICE_VIEWS)/tdi_slice_closed.lef $(SLICE_VIEWS)/tdi_slice_shapes.lef $@ \
 		--layers M4 M5 M6 --band 0.6
+
+# REGISTER FILE CLOCK LEAD
+# On the final database with the extracted parasitics of each corner (at least 40 ps at FF wanted).
+lead-slice: $(SLICE_DIR)/clock_lead_FF.txt $(SLICE_DIR)/clock_lead_SS.txt
+	cat $^
+
+$(SLICE_DIR)/clock_lead_%.txt: $(SLICE_VIEWS)/tdi_slice_%.lib flow/tdi_slice/clock_lead.tcl
+	LEAD_CORNER=$* ODB_FILE=$(SLICE_DIR)/final.odb SDC_FILE=$(SLICE_SDC) SPEF_FILE=$(SLICE_DIR)/routed_timing_$*.spef \
+		REPORT_FILE=$@ $(call layout_script,flow/tdi_slice/clock_lead.tcl,$(SLICE_DIR)/clock_lead_$*.log)
 
 clean-slice:
 	rm -rf $(SLICE_DIR)
