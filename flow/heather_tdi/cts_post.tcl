@@ -37,13 +37,57 @@ proc distance {inst x y} {
     expr {abs($inst_x - $x) + abs($inst_y - $y)}
 }
 
+# A clock pin that the net already drives, to see how much later the net's subtree is clocked once a RAM
+# gate hangs on it.
+proc net_sink_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    error "tree net [$net getName] drives no pin"
+}
+
+# A buffer beside a tree net's driver that drives one RAM gate, so that the gate's long wire loads the
+# buffer and not the tree net.
+proc add_tap_buffer {net gate_name} {
+    set block [ord::get_db_block]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set name ram_clock_tap_[regsub -all {[^0-9]} [lindex [split $gate_name .] 0] {}]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] $name]
+    lassign [$driver getLocation] x y
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect $net
+    set output [odb::dbNet_create $block ${name}_output]
+    $output setSigType CLOCK
+    [$tap findITerm Y] connect $output
+    return $tap
+}
+
+proc remove_tap_buffer {tap} {
+    set output [[$tap findITerm Y] getNet]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $output
+}
+
 # CALIBRATION RAM CLOCKS
 # Each RAM's gate hangs on a net of the register tree that leaves the RAM clocked 40 ps ahead of the
 # registers at FF, which the RAM's 50 ps hold time at every corner needs, and no more than needed, since the
-# lead comes off the RAM's read paths. The nets are tried nearest driver first, among those whose driver
-# runs 45 to 110 ps ahead of the registers at FF, so that the gate's wire stays short. In revision
+# lead comes off the RAM's read paths (a lead of 40 to 60 ps is taken). The nets are tried nearest driver
+# first, among those whose driver runs 45 to 200 ps ahead of the registers at FF, so that the gate's wire
+# stays short. In revision
 # B the earlier rule, up the tree path of the nearest register, hung one gate on a trunk net 269 um away,
 # whose slew of 338 ps then delayed a slice's clock by 35 ps. That rule remains the fallback.
+# Each gate is driven by a buffer of its own beside the tree net's driver, and a net is taken only if the
+# registers below it are then no more than 4 ps later at SS. In revision A of commit 4badad3 a gate hung
+# straight on a net 98 um away made that net's subtree later, and four port registers of the decoder below
+# it were clocked up to 57 ps after the mean at SS, against sign-off's 5% of the period (port_skew); hung
+# straight, the nearer nets of that run came 7 to 25 ps later at SS.
+set ::ram_gate_max_delay 4.0
 set registers [lmap pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
     set inst [$block findInst [get_full_name [$pin instance]]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
@@ -65,16 +109,27 @@ foreach name $::ram_clock_gates {
     set tried 0
     foreach candidate [lsort -integer -index 0 [lmap entry $tree_nets {
         lassign $entry net driver arrival
-        if {$registers_fast - $arrival < 45.0 || $registers_fast - $arrival > 110.0} continue
+        if {$registers_fast - $arrival < 45.0 || $registers_fast - $arrival > 200.0} continue
         list [distance $driver $x $y] $net
     }]] {
         if {[incr tried] > 30} break
-        [$gate findITerm CLK] connect [lindex $candidate 1]
+        set net [lindex $candidate 1]
+        set sink [net_sink_pin $net]
+        set before [clock_arrival $sink slow]
+        set tap [add_tap_buffer $net $name]
+        [$gate findITerm CLK] connect [[$tap findITerm Y] getNet]
         estimate_parasitics -placement
-        if {[ram_clock_lead $name fast] >= 40.0} break
+        set slower [expr {[clock_arrival $sink slow] - $before}]
+        set lead [ram_clock_lead $name fast]
+        puts [format "calibration RAM clock: %s from %s, %.1f um away: %.1f ps ahead at FF, the net's subtree %.1f ps later at SS" \
+            $name [$net getName] [ord::dbu_to_microns [lindex $candidate 0]] $lead $slower]
+        if {$lead >= 40.0 && $lead <= 60.0 && $slower <= $::ram_gate_max_delay} break
         [$gate findITerm CLK] disconnect
+        remove_tap_buffer $tap
+        estimate_parasitics -placement
     }
     if {[[$gate findITerm CLK] getNet] eq "NULL"} {
+        puts "WARNING calibration RAM clock: no buffered tap for $name, the gate hangs on the tree path of its nearest register"
         set nearest [lindex [lsort -integer -index 0 [lmap register $registers {
             list [distance $register $x $y] $register
         }]] 0 1]
