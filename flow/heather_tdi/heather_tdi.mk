@@ -159,15 +159,16 @@ $(TOP_DIR)/routed.def: $(TOP_DIR)/grt.def
 		$(call layout_script,flow/scripts/save_def.tcl,$(TOP_DIR)/routed_def.log)
 
 # ECO
-# Hold misses that only the extracted wires show are repaired on the routed database, and the router lays
-# the touched nets again. Without a miss the routed database passes through unchanged.
+# Setup and hold misses that only the extracted wires show are repaired on the routed database, and the
+# router lays the touched nets again. Without a miss the routed database passes through unchanged.
+ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := 5
 
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/routed.def flow/heather_tdi/eco_hold.tcl
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/routed.def flow/heather_tdi/eco.tcl
 	rm -f $@.new
 	ODB_FILE=$(TOP_DIR)/routed.odb SDC_FILE=constraints/heather_tdi_func.sdc SLICE_VIEWS=$(TOP_VIEWS) PROJECT_DIR=$(CURDIR) \
-		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ODB=$@.new ECO_DRC_REPORT=$(TOP_DIR)/eco_drc.rpt ECO_SPEF=$(TOP_DIR)/eco.spef \
-		$(call layout_script,flow/heather_tdi/eco_hold.tcl,$(TOP_DIR)/eco.log)
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ODB=$@.new ECO_DRC_REPORT=$(TOP_DIR)/eco_drc.rpt ECO_SPEF=$(TOP_DIR)/eco.spef \
+		$(call layout_script,flow/heather_tdi/eco.tcl,$(TOP_DIR)/eco.log)
 	grep '^eco:' $(TOP_DIR)/eco.log
 	if [ -f $@.new ]; then mv $@.new $@; else cp $(TOP_DIR)/routed.odb $@; fi
 

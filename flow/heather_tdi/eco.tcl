@@ -36,12 +36,13 @@ set hold_before [sta::worst_slack_cmd min]
 set setup_before [sta::worst_slack_cmd max]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 
-# HOLD REPAIR
-# Only hold is repaired here, and only where the extracted wires show a miss. The margin covers the move
-# from these wires to sign-off's own extraction.
+# SETUP AND HOLD REPAIR
+# Only what the extracted wires show is repaired here: setup first, where a path has less than the setup
+# margin, then hold. The margins cover the move from these wires to sign-off's own extraction.
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set margin $::env(ECO_HOLD_MARGIN)
-if {$hold_before * 1e12 >= $margin} {
-    puts "eco: no hold miss within $margin ps, the database is kept as it is"
+if {$hold_before * 1e12 >= $margin && $setup_before * 1e12 >= $setup_margin} {
+    puts "eco: no setup miss within $setup_margin ps and no hold miss within $margin ps, the database is kept as it is"
     exit 0
 }
 set before {}
@@ -50,7 +51,12 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -setup_margin 20 -verbose
+if {$setup_before * 1e12 < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+}
+if {[sta::worst_slack_cmd min] * 1e12 < $margin} {
+    repair_timing -hold -hold_margin $margin -setup_margin 20 -verbose
+}
 detailed_placement
 check_placement -verbose
 
