@@ -73,9 +73,11 @@ ci-dropin:
 ci-dropin-case:
 	$(MAKE) check-dropin-case
 
+# The top's port registers are held to sign-off's 5% of each clock's period from the mean arrival.
 ci-flow-results: flow-checks-slice flow-checks-top
 	$(PYTHON) scripts/check_flow.py --pending signoff/pending \
-		--level tdi_slice=$(BUILD)/tdi_slice --level heather_tdi-a=$(BUILD)/heather_tdi/a
+		--level tdi_slice=$(BUILD)/tdi_slice --level heather_tdi-a=$(BUILD)/heather_tdi/a \
+		--port-skew heather_tdi-a:clk_core=37.0,clk_link=50.0
 
 # FLOW RESULTS
 # The last database that a level reached is held to its constraints at SS (setup and hold) and FF (hold).

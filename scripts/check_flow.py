@@ -16,6 +16,24 @@ def read_pending(path):
     return keys
 
 
+def port_skew_findings(name, folder, limits):
+    """Port registers against their clock's mean arrival in the routed timing reports, at SS and FF."""
+    findings = []
+    errors = []
+    for corner in ("SS", "FF"):
+        report = folder / f"routed_timing_{corner}.rpt"
+        if not report.exists():
+            errors.append(f"{name}: {report.name} missing")
+            continue
+        found = dict(re.findall(r"^(\S+) port registers: farthest ([-+0-9.]+) ps from the mean", report.read_text(), re.M))
+        for clock, limit in limits.items():
+            if clock not in found:
+                errors.append(f"{name}: no port register line for {clock} in {report.name}")
+            elif abs(float(found[clock])) > limit:
+                findings.append((f"port_skew_{clock}_{corner}", float(found[clock])))
+    return findings, errors
+
+
 def level_findings(name, folder):
     """(item, figure) pairs that fail, and the problems that stop the check itself."""
     findings = []
@@ -74,12 +92,25 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", required=True)
     parser.add_argument("--level", action="append", required=True, help="NAME=FOLDER")
+    parser.add_argument("--port-skew", action="append", default=[],
+                        help="NAME:CLOCK=PS,...: port registers of a routed level within PS of their clock's mean")
     args = parser.parse_args()
+    port_limits = {}
+    for entry in args.port_skew:
+        name, clocks = entry.split(":", 1)
+        port_limits[name] = {clock: float(ps) for clock, ps in (item.split("=") for item in clocks.split(","))}
     pending = read_pending(args.pending)
     failed = False
+    for name in set(port_limits) - {entry.split("=", 1)[0] for entry in args.level}:
+        print(f"ERROR {name}: port skew limits for a level that is not checked")
+        failed = True
     for entry in args.level:
         name, folder = entry.split("=", 1)
         findings, errors = level_findings(name, pathlib.Path(folder))
+        if name in port_limits:
+            more_findings, more_errors = port_skew_findings(name, pathlib.Path(folder), port_limits[name])
+            findings += [(f"flow_{name}_{key}", value) for key, value in more_findings]
+            errors += more_errors
         for error in errors:
             print(f"ERROR {error}")
             failed = True
