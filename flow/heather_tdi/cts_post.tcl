@@ -157,6 +157,60 @@ foreach name $::ram_clock_gates {
 }
 detailed_placement
 
+# SLICE CLOCK ALIGNMENT
+# The tree builder feeds each slice's clock pin early by the slice's insertion delay, but the routed slices'
+# registers still came 39 to 45 ps after the top's own at SS in revision A of commit 69ac04c, against 14 to
+# 18 ps before the RAM gates had buffers of their own (they had slowed the top's registers). Hold into the
+# slices' sample inputs then needed 1,000 buffers, and flat timing, which counts the port budgets from the
+# mean of all registers, missed setup on a sample input by 12.2 ps. The placement estimate reads the slices
+# 25 to 35 ps earlier against the top's registers than the routed tree does, so the buffer that drives each
+# slice's clock pin takes the faster cell that brings the slice's registers nearest to 15 ps ahead of the
+# top's registers in this estimate.
+proc slice_insertion {variable} {
+    foreach file $::env($variable) {
+        if {![string match *tdi_slice_*.lib $file]} continue
+        set input [open $file]
+        set text [read $input]
+        close $input
+        if {[regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\(\"([-0-9.]+)} $text -> delay]} {
+            return $delay
+        }
+    }
+    error "no slice view with a max_clock_tree_path in $variable"
+}
+set ::slice_insertion [dict create slow [slice_insertion SLOW_LIB_FILES] fast [slice_insertion FAST_LIB_FILES]]
+
+proc slice_offset {slice scene} {
+    expr {[clock_arrival $slice/clk_core $scene] + [dict get $::slice_insertion $scene] \
+        - [mean_clock_arrival clk_core $scene]}
+}
+
+set slice_target -15.0
+foreach slice [get_cells -filter "ref_name == tdi_slice" *] {
+    set name [get_full_name $slice]
+    set driver ""
+    foreach iterm [[[[$block findInst $name] findITerm clk_core] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        puts "WARNING slice clock: $name is not driven by a tree buffer, left as it is"
+        continue
+    }
+    set best [list [expr {abs([slice_offset $name slow] - $slice_target)}] [[$driver getMaster] getName]]
+    set first [slice_offset $name slow]
+    foreach master {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} {
+        $driver swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set distance [expr {abs([slice_offset $name slow] - $slice_target)}]
+        if {$distance < [lindex $best 0]} { set best [list $distance $master] }
+    }
+    $driver swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+    puts [format "slice clock: %s driven by %s (%s), registers %+.1f ps from the top's at SS before, %+.1f ps after (%+.1f ps at FF)" \
+        $name [$driver getName] [lindex $best 1] $first [slice_offset $name slow] [slice_offset $name fast]]
+}
+detailed_placement
+
 # SLICE CLOCK PINS
 foreach slice [get_cells -filter "ref_name == tdi_slice" *] {
     set pin [get_full_name [get_pins [get_full_name $slice]/clk_core]]
