@@ -17,6 +17,9 @@ foreach {corner lib_corner} {slow SS fast FF} {
 }
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
+# The layout flow's barred cells stay barred here. Freed, hold repair took the HB delay cells, 52 to 58 ps
+# a stage at SS, and put up to 110 ps on a sample input whose slack only the top's view had.
+set_dont_use $::env(ECO_DONT_USE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -54,8 +57,13 @@ global_route -start_incremental
 if {$setup_before * 1e12 < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -verbose
 }
+# Hold repair leaves each path ECO_HOLD_SETUP_MARGIN of setup in the top's view. Flat timing counts the
+# port budgets from the mean clock arrival of all registers, the slices' included, which lay up to 45 ps
+# after the top's own registers at SS in revision A of commit 69ac04c; a sample input with 18 ps of setup
+# here then had -12.2 ps in flat timing once hold buffers were on it. The slices now lie within 12 ps of
+# the top's registers at SS (cts_post.tcl), and the margin keeps the rest.
 if {[sta::worst_slack_cmd min] * 1e12 < $margin} {
-    repair_timing -hold -hold_margin $margin -setup_margin 20 -verbose
+    repair_timing -hold -hold_margin $margin -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
 }
 detailed_placement
 check_placement -verbose

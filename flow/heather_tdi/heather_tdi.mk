@@ -160,14 +160,24 @@ $(TOP_DIR)/routed.def: $(TOP_DIR)/grt.def
 
 # ECO
 # Setup and hold misses that only the extracted wires show are repaired on the routed database, and the
-# router lays the touched nets again. Without a miss the routed database passes through unchanged.
+# router lays the touched nets again. Without a miss the routed database passes through unchanged. Hold is
+# repaired to 10 ps: sign-off read hold at FF 5 ps below this stage's figure in revision A of commit
+# 69ac04c (11.7 against 6.6 ps).
 ECO_SETUP_MARGIN := 5
-ECO_HOLD_MARGIN := 5
+ECO_HOLD_MARGIN := 10
+ECO_HOLD_SETUP_MARGIN := 30
 
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/routed.def flow/heather_tdi/eco.tcl
+# The stamp holds the settings as well, so that a new margin runs the stage again.
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.def FORCE
+	@{ echo "ECO $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_SETUP_MARGIN) $(LAYOUT_DONT_USE) NUM_CORES=$(NUM_CORES)"; \
+	   sha256sum $(TOP_DIR)/routed.def flow/heather_tdi/eco.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	rm -f $@.new
 	ODB_FILE=$(TOP_DIR)/routed.odb SDC_FILE=constraints/heather_tdi_func.sdc SLICE_VIEWS=$(TOP_VIEWS) PROJECT_DIR=$(CURDIR) \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ODB=$@.new ECO_DRC_REPORT=$(TOP_DIR)/eco_drc.rpt ECO_SPEF=$(TOP_DIR)/eco.spef \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
+		ECO_DONT_USE='$(LAYOUT_DONT_USE)' ECO_ODB=$@.new ECO_DRC_REPORT=$(TOP_DIR)/eco_drc.rpt ECO_SPEF=$(TOP_DIR)/eco.spef \
 		$(call layout_script,flow/heather_tdi/eco.tcl,$(TOP_DIR)/eco.log)
 	grep '^eco:' $(TOP_DIR)/eco.log
 	if [ -f $@.new ]; then mv $@.new $@; else cp $(TOP_DIR)/routed.odb $@; fi
