@@ -115,6 +115,10 @@ Open items
 
 The items below stand in ``signoff/pending`` with their figures, and ``runs/`` holds their records.
 
-* The router's own drop analyzer reads the slice alone at 0.756% on VDD against the slice's 0.75% share, at a register file column buffer by the slice's east edge. OpenROAD's analyzer and sign-off's ir read 0.53% on the same layout, and both levels together stay under 3% with either analyzer.
 * Two mutants survive at each level, each an extra macro access that no port can show under the interface's legal inputs (``runs/mutants.rst``).
-* The top's netlist has no equivalence run of its own. Sign-off's RTL check on the placed top passes.
+
+Weaknesses that stay, though no check fails on them:
+
+* The top's equivalence run lets an x of the RTL take any value and does not look for glitches on clocks and resets (``runs/equivalence.rst``).
+* Hold at FF at the top is 5.4 ps (A) and 5.8 ps (B) in sign-off, on sample inputs into the slice whose registers come latest at FF.
+* The slices' clock alignment at the top aims at a placement-estimate figure with an offset to the routed tree measured on two runs; the routed report of each top gives the offsets.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Release 1.0 rests on the last four rows, the clean-clone runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops), whose build inputs the release commit keeps. One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
+Release 1.1 rests on the last row, one clean-clone run of commit ``0a04306``, whose build inputs the release commit keeps; the three rows before it are the clean-clone runs that led there. Release 1.0 rested on the runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops). One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -221,4 +221,40 @@ Release 1.0 rests on the last four rows, the clean-clone runs of commits ``4aad0
      - 0
      - 0
      - 66% (sign-off)
+     - ``signoff_runs.rst``, ``closure_outline.rst``
+   * - tdi_slice, clean clone of commit ``4badad3`` (branch buffers on the M5 straps)
+     - sign-off, PASS (28 passed)
+     - +17.4
+     - 0
+     - +28.5 / +10.7
+     - 0
+     - 0
+     - 52.9%
+     - ``signoff_runs.rst``, ``heather_tdi_ir.rst``
+   * - heather_tdi A, same run (revision B passed)
+     - sign-off, 28 passed, clocks failed (port skew 56.8 ps)
+     - passed (figure not kept)
+     - 0
+     - passed (figures not kept)
+     - 0
+     - 0
+     - -
+     - ``signoff_runs.rst``, ``closure_outline.rst``
+   * - heather_tdi A and B, clean clone of commit ``69ac04c`` (buffered RAM taps)
+     - sign-off, PASS (29 passed each); flat timing of A failed (setup -12.2 ps)
+     - +18.2 / +31.2
+     - 0
+     - +34.6 / +6.6 (A), +39.4 / +10.5 (B)
+     - 0
+     - 0
+     - 61% / 66% (sign-off)
+     - ``signoff_runs.rst``, ``closure_outline.rst``
+   * - tdi_slice, heather_tdi A and B, clean clone of commit ``0a04306``, one ``make -j3 signoff``
+     - sign-off, PASS at every level (28, 29, 29 passed); every own check passes
+     - +17.4 (slice), +19.7 (A), +34.0 (B)
+     - 0
+     - +28.5 / +10.7 (slice), +44.0 / +5.4 (A), +42.0 / +5.8 (B)
+     - 0
+     - 0
+     - 52.9% (slice), 61% / 66% (sign-off, A / B)
      - ``signoff_runs.rst``, ``closure_outline.rst``

@@ -158,10 +158,89 @@ width, and the straps were 680 nm (``fail rule/M7.W.2: 244 of 'Max. horizontal w
 At 0.64 um (commit ``25ef635``) both tops pass whole, with the top's drop at 2.12% / 1.84% (A) and 2.12% /
 1.84% (B), setup +16.2 / +17.3 ps and hold at FF +8.9 ps in both (runs/signoff_runs.rst).
 
+Release 1.1
+-----------
+
+The last item of this closure was the router's drop analyzer on the slice alone (0.756% on VDD against
+0.75%). Its fix, and what the whole runs that followed showed, changed both levels once more.
+
+Slice
+~~~~~
+
+* The register file clock branch's buffers stood at row ends beside register file halos, far along thin
+  rails from their nearest M2-M5 vias. They now sit where a VDD and a VSS M5 strap cross them (commit
+  ``41739b8``, runs/heather_tdi_ir.rst). The slice's drop fell to 0.40% / 0.42% in sign-off and 0.54% /
+  0.57% in the router's analyzer.
+* ``make lead-slice`` (commit ``fad4597``) measures the register file clock lead on the final database with
+  each corner's extracted parasitics, one session a corner: 47.8 ps at FF (registers' mean 171.0 ps, latest
+  register file clock pin 123.3 ps) and 127.1 ps at SS. It is part of ``make slice``.
+
+Top
+~~~
+
+* The clean-clone run of commit ``4badad3`` failed sign-off's clocks check in revision A:
+  ``port_skew/func/SS/clk_core: 0.056816 ns (at most 0.037035)``, four decoder port registers of channel 0
+  late. The RAM gate of channel 0 hung straight on a tree net 98 um from its driver, and the gate's wire made
+  that net's subtree later. Hung straight, the candidate nets of that run came 7 to 25 ps later at SS. Each
+  RAM gate now has a BUFx8 of its own beside the tree net's driver (commit ``72aac9e``), which moves the
+  subtree by at most 1.6 ps, and a net is taken only with a lead of 40 to 60 ps at FF. The flow's own check
+  of the routed top now holds the port registers to the same 5% of the period (commit ``dc4afbf``); on the
+  routed reports of that run it fails as sign-off did (+56.7 ps at SS).
+* The RAM gates had slowed a large part of the top's tree, and without them the top's registers came about
+  28 ps earlier at SS; the slices, fed at the same pins, were then 39 to 45 ps after the top's registers at
+  SS and 30 to 52 ps at FF. The ECO stage (which now repairs setup as well, commit ``c866709``) found 1,019
+  hold endpoints within its 5 ps margin and inserted 1,183 hold buffers, and on the clean-clone run of commit ``69ac04c`` both tops passed
+  sign-off whole, but our flat timing check of revision A failed: ``FLAT_TIMING FAIL func SS: setup WNS
+  -12.2 TNS -488.6``, on ``samp3_data[37]`` into ``u_slice3`` through two HB2xp67 delay cells (110 ps) that
+  the stage had taken because its script did not bar them. Flat timing counts the port budgets from the mean
+  of all registers, most of them in the slices, where sign-off at the top counts from the top's own.
+* Commit ``c032c23`` aligns the slices: the buffer that drives each slice's clock pin takes the faster cell
+  that brings the slice's registers nearest to 15 ps ahead of the top's registers in the placement estimate,
+  which reads them 25 to 35 ps earlier than the routed tree. Commit ``0a04306`` bars the flow's barred cells
+  in the ECO stage, repairs hold to 10 ps there and keeps 30 ps of setup in the top's view.
+
+The clean-clone run of commit ``0a04306`` (``make -j3 signoff SIGNOFF_FLAGS=--record``, runs/signoff_runs.rst)
+gave, from the flow's own reports of the routed tops and the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - RAM clock lead at FF (tree stage)
+     - 42.8 to 56.7 ps
+     - 42.7 to 52.5 ps
+   * - slices' registers against the top's, routed, SS / FF
+     - +5.3 to +11.8 / +24.1 to +38.4 ps
+     - -2.1 to +8.1 / +17.6 to +29.5 ps
+   * - port registers, farthest from the mean, routed, SS
+     - +8.8 ps
+     - -3.3 ps
+   * - ECO stage, before: setup / hold
+     - +2.9 / -1.4 ps
+     - +38.5 / +2.5 ps
+   * - ECO stage, after: setup / hold (nets routed again)
+     - +6.4 / +10.0 ps (3,419)
+     - +34.9 / +6.4 ps (1,429)
+   * - sign-off: setup SS / hold FF / port skew SS
+     - +19.7 / +5.4 / 14.7 ps
+     - +34.0 / +5.8 / 11.3 ps
+   * - flat timing, func SS setup / FF hold
+     - +4.5 / +11.1 ps
+     - +11.1 / +11.1 ps
+
+In revision B the stage's hold repair stopped at 6.4 ps, short of its 10 ps, where hold buffers would have
+left less than 30 ps of setup. Sign-off's hold at FF, 5.4 and 5.8 ps, sits on sample inputs into
+``u_slice3``, the slice whose registers come latest at FF.
+
 Not done or unchecked
 ---------------------
 
-* The slice's clock branch was judged by our own script at the routed stage (``report_arrival`` with the
-  extracted FF parasitics), not by a check of sign-off's, which has no figure for it.
+* The slice's clock branch is judged by our own script (``make lead-slice``, ``report_arrival`` with each
+  corner's extracted parasitics), not by a check of sign-off's, which has no figure for it. The script
+  reports the figure and does not fail below 40 ps.
+* The slice alignment at the top aims at a figure of the placement estimate, with an offset to the routed
+  tree that was measured on two runs (25 to 35 ps). The routed report of each top gives the slices' offsets.
 * The M7 changes were judged at the floorplan with an earlier run's instance power; the 0.68 um straps broke
   a width rule that only sign-off's drc showed, 40 minutes into the run.

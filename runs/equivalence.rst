@@ -35,4 +35,40 @@ pins. Two settings of the checker say less than the slice's run, and the pass li
 Figures
 -------
 
-FIGURES
+From the clean-clone run of ``make -j3 signoff`` on commit ``0a04306`` (``make all`` runs both targets),
+as the checker's reports give them. Every run ended EQUIVALENT with exit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - outputs
+     - macro pins
+     - registers (RTL / netlist)
+     - compare points
+     - time
+   * - slice
+     - 110
+     - 5,256 (36 register files)
+     - 10,717 / 10,688
+     - 5,582
+     - 4.4 s
+   * - top, revision A
+     - 121
+     - 2,216 (4 slices, 4 RAMs)
+     - 4,238 / 4,237
+     - 2,349
+     - 1.6 s
+   * - top, revision B
+     - 121
+     - 2,216
+     - 4,238 / 4,237
+     - 2,349
+     - 1.8 s
+
+The top's pass line names both settings that it leaves out (an x of the RTL taking any value, and no look
+for glitches on clocks and resets). Its findings check passed in
+both revisions with the two allowed places, and its bad-input case was caught. The register counts differ
+(by 29 in the slice and by one at the top). The checker compares registers free, not one to one, and
+proves the outputs and the macro pins equal; which registers account for the difference was not looked
+into.

@@ -218,3 +218,68 @@ check therefore fails on the slice run of the router's analyzer, and ``check_ir_
 ``signoff/pending`` lists it. The early analysis of the final floorplans reads 1.18% / 1.84% (OpenROAD)
 and 1.19% / 1.52% (router) in both revisions.
 
+
+The slice's hot spot
+--------------------
+
+Both analyzers put the slice's worst drop at ``macro_clock_column3``, one of the register file clock
+branch's nine column buffers, and at the east trunk buffer; the router's read 5.29 mV and OpenROAD's 3.71
+mV on VDD. Each of these buffers draws about 30 uW, and the cells around them are no denser than around
+the other column buffers (1.2 to 1.5 mW within 10 um of each). The difference is the rail: the flow had
+placed both at the end of a row segment beside a register file's halo, where the rails' nearest M2-M5 via
+stood about 2.5 um away along 18 nm M1 and M2 rails, and the voltage fell along those rails. The two
+analyzers differ most on such rail segments; why they differ was not found.
+
+Commit ``41739b8`` moves each branch buffer after the tree is built to the nearest free place in its own
+or a nearby row where both a VDD and a VSS M5 strap cross the cell, at least two sites from the row's
+ends, and fixes it there (``flow/tdi_slice/cts_post.tcl``, section SUPPLY TAPS). The buffers moved by 0 to
+11 um, and the register file clock lead at FF in the tree stage went from 48.6 to 49.7 ps.
+
+``make check-ir`` in the clean-clone run of commit ``0a04306`` (layouts and power of that run's sign-off),
+revision A and then revision B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD (A / B)
+     - VSS (A / B)
+     - limit
+   * - top, by instance (OpenROAD)
+     - 1.44% / 1.44%
+     - 1.73% / 1.71%
+     - 2.25%
+   * - top, equal split
+     - 1.11% / 1.11%
+     - 1.76% / 1.74%
+     - 2.25%
+   * - top, required macro power
+     - 0.71% / 0.71%
+     - 1.14% / 1.12%
+     - 2.25%
+   * - top, by instance (router's analyzer)
+     - 1.44% / 1.44%
+     - 1.41% / 1.41%
+     - 2.25%
+   * - slice (OpenROAD, as sign-off)
+     - 0.40%
+     - 0.42%
+     - 0.75%
+   * - slice (router's analyzer)
+     - 0.54%
+     - 0.57%
+     - 0.75%
+   * - both levels, OpenROAD
+     - 1.84% / 1.83%
+     - 2.15% / 2.13%
+     - 3%
+   * - both levels, router's analyzer
+     - 1.98% / 1.98%
+     - 1.98% / 1.98%
+     - 3%
+
+Every run passes, and ``check_ir_slice_router`` is gone from ``signoff/pending``. The slice's worst drop
+is now at a clock tree buffer (``clkbuf_4_16__f_clk_core``, 2.78 mV in OpenROAD's analyzer and 3.78 mV in
+the router's); the router's analyzer still reads the slice's worst spot about a third higher than OpenROAD's
+(it read 43% higher at the old hot spot), and why the two differ was not found. Sign-off's ir read the slice
+at 0.397% / 0.420% and each top at 2.12% / 1.84%.

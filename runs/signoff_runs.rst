@@ -1,6 +1,66 @@
 Whole sign-off runs
 ===================
 
+Release 1.1, one run of every level on one commit
+-------------------------------------------------
+
+A clean clone of commit ``0a04306``, with an empty build folder, ran ``make -j3 signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=6 NUM_CORES=8`` from 14:43 to 16:17 UTC on 26 December 2026, and it
+exited 0. ``make all`` built every level of both revisions; the slice was signed off once, then each top,
+then the project's own checks of each revision, their bad-input cases and the hand-off folder. The lines
+below are taken from the runs' logs, shortened; the own checks' lines give both revisions together::
+
+   tdi_slice
+   PASS  slack        ... setup/func/SS 0.017378 ns, hold/func/SS 0.028527 ns, hold/func/FF 0.010736 ns
+   PASS  ir           drop/VDD 0.39671 %, drop/VSS 0.41957 % (at most 0.75), 2.94 mV at clkbuf_4_16__f_clk_core
+   SIGNOFF PASS tdi_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   heather_tdi-a
+   PASS  slack        36 of 36 items passed: setup/func/SS 0.019729 ns (u_slice2/cal_req_valid to
+                      g_channel[2].u_calibration.ram_address[3]), hold/func/SS 0.043956 ns,
+                      hold/func/FF 0.005431 ns (samp3_data[34] to u_slice3/samp_data[34])
+   PASS  clocks       16 of 16 items passed: port_skew/func/SS/clk_core 0.014668 ns (at most 0.037035)
+   PASS  ir           drop/VDD 2.122 %, drop/VSS 1.8417 % (at most 2.25), 14.9 mV at u_slice0
+   SIGNOFF PASS heather_tdi-a: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   heather_tdi-b
+   PASS  slack        36 of 36 items passed: setup/func/SS 0.033997 ns (samp1_data[59] to
+                      u_slice1/samp_data[59]), hold/func/SS 0.042021 ns, hold/func/FF 0.00584 ns
+   PASS  clocks       16 of 16 items passed: port_skew/func/SS/clk_core 0.0088173 ns (at most 0.037035)
+   PASS  ir           drop/VDD 2.1237 %, drop/VSS 1.8404 % (at most 2.25), 14.9 mV at u_slice0
+   SIGNOFF PASS heather_tdi-b: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   own checks, each revision
+   XCHECK PASS (rtl and synthesized netlist, power-up and scan exit, three seeds each)
+   SCAN_SHIFT PASS: 20 of 20 chains shift intact, 46667 flops
+   FLAT_TIMING PASS func SS: setup WNS 4.5, hold WNS 28.7 ps (A); setup WNS 11.1, hold WNS 25.3 ps (B)
+   FLAT_TIMING PASS func FF: setup WNS 145.8 / 150.4, hold WNS 11.1 ps (A / B)
+   ABSTRACT_M7 PASS: 0 of 3904 reserved tracks blocked (A and B)
+   MACRO_POWER PASS: fakeregfile_128x64 minimum 3.400 mW (at least 1.5), fakeram_256x64 minimum 3.726 /
+                     3.740 mW (at least 2.5)
+   IR PASS (every run and sum, runs/heather_tdi_ir.rst)
+
+   hand-off folder (MANIFEST: commit 0a04306, tree modified: the two top pictures that make all writes
+   into runs/, and runs/signoff.csv renewed by --record)
+   DROPIN PASS
+   READBACK PASS (six lines: both tops and the slice, each in OpenROAD and in OpenSTA)
+
+``make check-cases`` caught every bad input: four-state reset, scan shift, flat timing, reserved M7 tracks,
+macro power, two of the drop analysis, the equivalence findings, read-back and three of the drop-in check
+(twelve). The top's equivalence (``make equiv-top``, runs/equivalence.rst) passed in both revisions inside
+``make all``. The record check was not applicable, since ``--record`` renews ``runs/signoff.csv``; the file
+committed after the run holds its figures.
+
+Two clean-clone runs came before it on the way to this release:
+
+* Commit ``4badad3``: the slice passed (the same slice layout as above), revision B passed, and revision A
+  failed one check, clocks (``port_skew/func/SS/clk_core: 0.056816 ns (at most 0.037035)``), which led to
+  the RAM clock taps (runs/closure_outline.rst, Release 1.1). Its drop analysis passed every run with the
+  new slice.
+* Commit ``69ac04c``: every sign-off passed (A setup +18.2 ps, hold at FF +6.6 ps; B +31.2 / +10.5 ps), but
+  the project's flat timing check failed revision A (``FLAT_TIMING FAIL func SS: setup WNS -12.2 TNS
+  -488.6``), which led to the slice clock alignment and the ECO stage's settings of commit ``0a04306``.
+
 Release 1.0, on the outline from the measured size
 --------------------------------------------------
 
