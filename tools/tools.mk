@@ -73,6 +73,31 @@ equivalence = $(call equivalence_job,$(1),$(2),$(3),$(4),$(5),free,)
 equivalence_clocks = $(call equivalence_job,$(1),$(2),$(3),$(4),$(5),dont_care,control_rule=off)
 comma := ,
 
+# $(call equivalence_layout,TOP,SOURCES,LEVEL_DIR,CLOCK,MACRO_LIBS,NETLIST,HINTS): a routed netlist with its
+# scan chains against the RTL, with scan_en held at 0. The RTL ties its scan outputs, which the chains
+# drive, so both sides lose them. HINTS is the stages folder of the RTL's own synthesis, whose register
+# names the layout keeps.
+equivalence_layout = mkdir -p $(3)/equiv && cd $(realpath $(3)) && rm -rf equiv/* && \
+	$(PYTHON) $(CURDIR)/tools/drop_ports.py $(realpath $(6)) equiv/net.v scan_out && cp -r $(realpath $(7)) equiv/stages && \
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS) $(5)) -I $(CURDIR)/rtl -o equiv/ref.v --remove-port scan_out \
+		--findings equiv/findings.txt $(addprefix $(CURDIR)/,$(2)) > equiv/ref.log 2>&1 && \
+	{ echo "input_paths:"; \
+	  echo "  - ['equiv/ref.v', 'equiv/ref.v.boxes']"; \
+	  echo "  - ['equiv/net.v', 'equiv/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS) $(5),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['$(4)']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['equiv/stages']"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'equiv/report.json'"; } > equiv.yaml && \
+	$(EQCHECK) --config equiv.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
+
 # SIMULATION
 POPPY       ?= poppy
 SIM_THREADS ?= 1
