@@ -372,3 +372,56 @@ Verification
 ------------
 
 A Python reference model and this plan come before the RTL. The self-checking testbench drives the top with random and directed readout orders and checks every pixel word against the model computed in the bench. Its sustained run prints ``FIGURE line_cycles N`` and gives the activity for power. The directed cases come from the design review and from the model counterexamples in ``tests/cases/``. The project's own scripts cover what sign-off does not measure: the scan shift through every chain, a four-state reset simulation, flat timing of the hierarchy at SS and FF, utilization, channels, SLVT share, pin positions between revisions and the reserved M7 tracks.
+
+ECO after release 1.1: column mask
+----------------------------------
+
+Release 1.2 adds a column mask to release 1.1 as an ECO on its routed slice. Bit 26 of a column's calibration half masks the column, and a sample beat of a masked column gives pixel code 0 (*Interface of heather-tdi*, section Column mask). The top and both of its layouts are unchanged, and the top already passes bits 26 and 58 of the calibration word to each slice's ``cal_rsp_data`` pins, which release 1.1 leaves unread. The RTL, testbench and model changes are patches in ``eco/``, which make applies to a copy of the sources in ``build/eco/src``. ``make`` still builds release 1.1 exactly, and ``make eco`` builds release 1.2 from release 1.1's final slice database.
+
+Logic
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - function
+   * - ``u_merge.cal_word[26]``, ``u_merge.cal_word[58]``
+     - the mask bits of the calibration word, beside the other bits of ``cal_word``
+   * - ``mask_half_select`` (OAI22)
+     - the half select, on the same select nets as the gain and dark offset of bit 0
+   * - ``u_merge.collect_mask`` to ``u_merge.linear_mask``, six registers, and five inverters
+     - the mask beside the beat's valid bit, from the collect stage to the merge's output
+   * - ``u_compander.select_mask`` and one inverter
+     - the mask one stage later, for ``distance_base``
+   * - 20 AND2 on ``select_linear``, 12 AND2 on ``distance_base``
+     - a masked beat loads 0 into both, so its distance, products and pixel are 0 whatever the segment
+   * - ``mask_input26``, ``mask_input58`` and five buffers on each pin
+     - the input buffers and the hold delay of the two pins
+
+The scan flops have only QN, so an inverter between two mask stages keeps every register at the RTL's value, and the AND gates take the inverted mask straight from QN. The pixel register's inputs and the operands of the last add are not gated: they end the long paths of the compander and are 68 bits wide. The cells are named by the ECO script, and the registers take the names that synthesis gives the patched RTL, so that equivalence pairs them by name.
+
+Layout
+~~~~~~
+
+The ECO script (``eco/column_mask.tcl``) runs on release 1.1's final slice database:
+
+* every new cell goes to the mean place of the pins that it connects to, and the filler cells within 3 um in x and 0.6 um in y of it are removed;
+* the legalizer places the new cells with every old cell locked, so no released cell moves;
+* each new register hangs on the leaf clock net of the nearest old register that is no boundary register, whose leaf clocks no boundary register, and whose scan input comes from a register that is none either, and it enters that register's scan chain just ahead of it;
+* only nets with a new or changed pin lose their wires, and the router lays them again, with the leaf clock nets keeping their wires and gaining a branch;
+* the filler cells go back into what is left.
+
+A boundary register takes a north or south input or drives an output (reset and scan controls aside). The top rests on the slice's timing views with little margin (flat setup +4.5 ps at SS in revision A, top hold +5.4 ps at FF), so no view arc may move by more than 2 ps. A new sink on a boundary register's leaf moved its arrival by up to 1.4 ps at SS, and a new scan load on a register that drives ``scan_out[2]`` moved that arc by 6.9 ps, in the first trial of the script. With the boundary rule the largest change of an old arc is under 1 ps at SS.
+
+The new nets leave ``cal_rsp_data[26]`` and ``[58]`` on the pin's own M5 track, and the script fails if a wire of those nets lies in the north edge band off that track. The slice's abstract copies its M4 to M6 shapes within that band, so the ECO slice's LEF must equal release 1.1's.
+
+Timing of the mask pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's calibration registers drive the two mask pins of each slice, and release 1.1 never timed these eight paths. At FF the slices' registers are clocked up to 38.4 ps after the top's registers (``u_slice3`` in revision A, 29.5 ps in revision B, from release 1.1's routed top timing). The ECO's slice constraints (``eco/tdi_slice_eco.sdc``) give the two pins a minimum input delay of -20 ps: the offset less 25 ps of clock-to-output and wire, with the top's 5 ps target and 2 ps to spare. The script adds buffers between each pin's input buffer and its register until the hold slack at FF on placement estimates is at least 8 ps, and the top's hold at FF on the eight paths is read from the top's extracted wires and the ECO slice's view before the slice is closed (``make check-mask-hold``).
+
+Verification
+~~~~~~~~~~~~
+
+The patched testbench checks every pixel against the patched model, with directed cases for the mask. Sign-off runs on the ECO slice and on both revisions' tops, each with its own configuration (``signoff/tdi_slice_eco.toml``, ``signoff/heather_tdi_eco.toml``), the same locked limits, a ``[frozen]`` table from release 1.1's final layout and the ECO's goals. A script compares every arc of the ECO slice's timing views with release 1.1's, and our own checks run on the ECO build of both revisions.

@@ -54,7 +54,7 @@ check-xcheck: $(CHECK_CELLS)
 	$(call require,simulate,XCHECK)
 	$(call require,simulate_gates,XCHECK)
 	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
-	$(PYTHON) scripts/sim_files.py rtl $(XCHECK_DIR)/rtl.f --cells $(CHECK_CELLS) tb/tdi_xcheck_tb.sv
+	$(PYTHON) scripts/sim_files.py rtl $(XCHECK_DIR)/rtl.f --cells $(CHECK_CELLS) $(if $(XCHECK_RTL_DIR),--rtl-dir $(XCHECK_RTL_DIR)) tb/tdi_xcheck_tb.sv
 	$(PYTHON) scripts/sim_files.py gates $(XCHECK_DIR)/gates.f --cells $(CHECK_CELLS) \
 		$(addprefix --netlist ,$(XCHECK_GATES)) tb/tdi_xcheck_tb.sv
 	@for scenario in $(XCHECK_SCENARIOS); do for seed in $(CHECK_SEEDS); do \
