@@ -76,8 +76,9 @@ comma := ,
 # $(call equivalence_layout,TOP,SOURCES,LEVEL_DIR,CLOCK,MACRO_LIBS,NETLIST,HINTS): a routed netlist with its
 # scan chains against the RTL, with scan_en held at 0. The RTL ties its scan outputs, which the chains
 # drive, so both sides lose them. HINTS is the stages folder of the RTL's own synthesis, whose register
-# names the layout keeps.
-equivalence_layout = mkdir -p $(3)/equiv && cd $(realpath $(3)) && rm -rf equiv/* && \
+# names the layout keeps. equivalence_layout_refuted passes only where the checker finds a difference
+# (exit 1), not where it fails to decide.
+equivalence_layout_setup = mkdir -p $(3)/equiv && cd $(realpath $(3)) && rm -rf equiv/* && \
 	$(PYTHON) $(CURDIR)/tools/drop_ports.py $(realpath $(6)) equiv/net.v scan_out && cp -r $(realpath $(7)) equiv/stages && \
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS) $(5)) -I $(CURDIR)/rtl -o equiv/ref.v --remove-port scan_out \
 		--findings equiv/findings.txt $(addprefix $(CURDIR)/,$(2)) > equiv/ref.log 2>&1 && \
@@ -96,7 +97,11 @@ equivalence_layout = mkdir -p $(3)/equiv && cd $(realpath $(3)) && rm -rf equiv/
 	  echo "threads: $(NUM_CORES)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'equiv/report.json'"; } > equiv.yaml && \
+	true
+equivalence_layout = $(call equivalence_layout_setup,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) && \
 	$(EQCHECK) --config equiv.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
+equivalence_layout_refuted = $(call equivalence_layout_setup,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) && \
+	{ $(EQCHECK) --config equiv.yaml > equiv.log 2>&1; test $$? -eq 1; }
 
 # SIMULATION
 POPPY       ?= poppy
