@@ -3,6 +3,8 @@ Interface of heather-tdi
 
 heather-tdi takes four sample streams from the sensor interface, one for each 512-column slice, and returns one stream of companded pixels on the link clock. This note gives what is seen at the ports of ``heather_tdi`` and of its hardened slice ``tdi_slice``, the packet and register formats, the line and reset rules, and the outcome wherever two requests meet on one address or resource. Sizes are for ``LANES = 32`` unless a row says otherwise.
 
+It covers release 1.1 and release 1.2, which adds a column mask to release 1.1 as an ECO. No port, pin or packet format differs between them. Every statement holds for both releases unless it names one.
+
 Clocks and resets
 -----------------
 
@@ -221,7 +223,7 @@ The compander maps the 20-bit linear value to 12 bits over eight segments, each 
    d     = max(lin - X[i], 0)
    pixel = min(B[i] + ((d * M[i]) >> 14), 4095)
 
-The knees should be sorted with X[0] = 0. The rule above still defines the outcome when they are not. The requirement K1 < K2 <= 28,644 is the sequencer's, and the rule defines the outcome for any values.
+The knees should be sorted with X[0] = 0. The rule above still defines the outcome when they are not. The requirement K1 < K2 <= 28,644 is the sequencer's, and the rule defines the outcome for any values. In release 1.2 a masked column gives code 0 in place of this pixel (see `Masked columns`_).
 
 After a core reset each slice takes these defaults:
 
@@ -266,7 +268,28 @@ The packet of a header beat is ``samp<k>_data[79:0]``, so it fits a 16-lane beat
      - CONTROL
      - ``[3:0]`` status clear mask: bit 0 line, bit 1 count, bit 3 FIFO (bit 2 is not used). Taken from slice 0's stream only.
 
-The calibration word holds two columns: column 2p in bits ``[31:0]`` and column 2p+1 in bits ``[63:32]``. In each half, bits ``[15:0]`` are the gain G and bits ``[25:16]`` the dark offset D; bits ``[31:26]`` are stored and not used.
+The calibration word holds two columns: column 2p in bits ``[31:0]`` and column 2p+1 in bits ``[63:32]``. Each half has these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of the half
+     - release 1.1
+     - release 1.2
+   * - ``[15:0]``
+     - gain G
+     - gain G
+   * - ``[25:16]``
+     - dark offset D
+     - dark offset D
+   * - ``[26]``
+     - stored and not used
+     - column mask, see `Masked columns`_
+   * - ``[31:27]``
+     - stored and not used
+     - stored and not used
+
+Every column that is not masked must be written with bit 26 low. Release 1.1 ignores the bit, so software written for it may leave it high, and such a column gives code 0 on release 1.2.
 
 Knee and curve values
 ~~~~~~~~~~~~~~~~~~~~~
@@ -288,6 +311,19 @@ Each slice's calibration is one 256x64 single-port RAM at the top. It is read on
 A sample beat in cycle m reads the word as written in cycles before m. Packets still queued at a core reset are lost. The pixel of a beat uses the calibration word that the beat read.
 
 The queue never holds more than three packets, so no packet is dropped. A packet is appended two cycles after its header beat, and every header beat is itself a free write cycle, so only packets appended after the last free cycle before a run of sample beats have to wait. The packet model checks for every beat order that three places suffice and that two do not. Leftover packets are written in the next free cycles, in queue order.
+
+Masked columns
+~~~~~~~~~~~~~~
+
+This subsection holds for release 1.2 only. Release 1.1 gives the compander's output for every column, whatever bit 26 holds.
+
+A sample beat of a column whose mask bit is set gives pixel code 0 in place of the compander's output, whatever its sums, dark offset, knees and curve. Everything else is as for an unmasked column:
+
+* its samples are still added to its sums, with the same saturation flags;
+* it counts in the beat count and the column check, and the status bits are set as before;
+* its pixel keeps its place in the pixel stream, with the same framing and the same latency of 16 cycles from the beat to the slice's ``pix_*`` ports.
+
+The pixel of a beat uses the mask of the calibration word that the beat read, exactly as it uses the gain and dark offset. A CAL packet therefore masks or unmasks a column under the rules of `Calibration`_, in mid-line as well as at a line boundary. At 16 lanes the mask is taken from the word read by the block-1 beat, which produces the pixel. Because the sums are kept, a column that is unmasked again gives correct pixels from the first beat that reads the new word.
 
 Status clear
 ~~~~~~~~~~~~

@@ -56,7 +56,6 @@ ECO_EDGE_BAND := 0.6
 ECO_SLICE_RESULTS := $(ECO_SLICE_DIR)/orfs/results/asap7/tdi_slice/base
 
 .PHONY: eco-slice final-eco views-eco
-eco: eco-slice final-eco views-eco
 
 eco-slice: $(ECO_SLICE_DIR)/eco.odb
 
@@ -143,7 +142,7 @@ ECO_TOP_HANDOFF := $(ECO_TOP_DIR)/views
 
 .PHONY: eco-top views-eco-top check-mask-hold check-mask-hold-case
 eco-top: $(ECO_TOP_DIR)/final.gds views-eco-top check-mask-hold
-eco-revision: eco-top
+eco-revision: revision eco-top
 
 $(ECO_TOP_DIR)/final.def: $(TOP_DIR)/final.def
 	@mkdir -p $(dir $@)
@@ -231,9 +230,84 @@ check-mask-hold-case:
 # RTL's synthesis, whose register names the ECO's new registers take.
 equiv-eco: $(ECO_SLICE_DIR)/layout_equiv.pass
 
-$(ECO_SLICE_DIR)/layout_equiv.pass: $(ECO_SLICE_DIR)/final.def $(ECO_SLICE_DIR)/synth.v tools/drop_ports.py
+$(ECO_SLICE_DIR)/layout_equiv:
+	mkdir -p $@
+
+$(ECO_SLICE_DIR)/layout_equiv.pass: $(ECO_SLICE_DIR)/final.def $(ECO_SLICE_DIR)/synth.v tools/drop_ports.py \
+		| $(ECO_SLICE_DIR)/layout_equiv
 	rm -f $@
 	$(call equivalence_layout,tdi_slice,$(ECO_SLICE_RTL),$(ECO_SLICE_DIR)/layout_equiv,clk_core,$(SLICE_MACRO_LIB),$(ECO_SLICE_DIR)/final.v,$(ECO_SLICE_DIR)/stages)
 	touch $@
 
 include eco/checks.mk
+
+# The same run against release 1.1's RTL, which has no mask, must find the ECO netlist different.
+EQUIV_ECO_CASE_DIR := $(BUILD)/cases_eco/layout_equiv
+
+$(EQUIV_ECO_CASE_DIR):
+	mkdir -p $@
+
+check-equiv-eco-case: $(ECO_SLICE_DIR)/final.def $(ECO_SLICE_DIR)/synth.v | $(EQUIV_ECO_CASE_DIR)
+	@if $(call equivalence_layout_refuted,tdi_slice,$(SLICE_RTL),$(EQUIV_ECO_CASE_DIR),clk_core,$(SLICE_MACRO_LIB),$(ECO_SLICE_DIR)/final.v,$(ECO_SLICE_DIR)/stages); \
+	    then echo "EQUIV case caught: the ECO netlist differs from release 1.1's RTL"; \
+	    else echo "EQUIV case NOT CAUGHT: no difference found against release 1.1's RTL (see $(EQUIV_ECO_CASE_DIR)/equiv.log)"; exit 1; fi
+
+# THE TOP'S LAYOUT
+# Placement, pins, pin order, outline and wires of each revision's top are release 1.1's: the final DEF,
+# the pin order and the abstract are compared byte for byte. A DEF with one cell moved must fail.
+TOP_FROZEN_FILES = $(TOP_DIR)/final.def:$(ECO_TOP_DIR)/final.def \
+	$(TOP_DIR)/views/heather_tdi_pins.txt:$(ECO_TOP_HANDOFF)/heather_tdi_pins.txt
+
+# $(call top_frozen,OLD:NEW pairs)
+define top_frozen
+	@failed=0; for pair in $(1); do old=$${pair%%:*}; new=$${pair#*:}; \
+	    if [ ! -f $$old ] || [ ! -f $$new ]; then echo "TOPFROZEN FAIL: $$old or $$new is missing"; failed=1; \
+	    elif ! cmp -s <(grep -v '^#' $$old) <(grep -v '^#' $$new); then echo "TOPFROZEN FAIL: $$new differs from $$old"; failed=1; fi; \
+	done; test $$failed -eq 0 && echo "TOPFROZEN PASS: revision $(VARIANT), DEF and pin order as release 1.1"
+endef
+
+.PHONY: check-top-frozen-eco check-top-frozen-eco-case
+check-top-frozen-eco: SHELL := /bin/bash
+check-top-frozen-eco:
+	$(call top_frozen,$(TOP_FROZEN_FILES))
+
+check-top-frozen-eco-case: SHELL := /bin/bash
+check-top-frozen-eco-case:
+	@mkdir -p $(BUILD)/cases_eco
+	awk '!moved && /^ *- u_status/ && /PLACED/ { sub(/\( [0-9]+ /, "( 1 "); moved = 1 } { print }' \
+	    $(TOP_DIR)/final.def > $(BUILD)/cases_eco/top_moved.def
+	@if $(MAKE) --no-print-directory check-top-frozen-eco TOP_FROZEN_FILES=$(TOP_DIR)/final.def:$(BUILD)/cases_eco/top_moved.def; \
+	    then echo "TOPFROZEN case NOT CAUGHT"; exit 1; else echo "TOPFROZEN case caught"; fi
+
+# RELEASE 1.2
+# make eco builds release 1.1 as it stands and the ECO on top of it, for both revisions.
+.PHONY: eco eco-revision check-cases-eco signoff-eco-slice $(addprefix signoff-eco-,$(REVISIONS)) signoff-eco-cases \
+	signoff-eco-handoff
+
+eco: slice eco-src synth-eco eco-slice final-eco views-eco equiv-eco
+	$(foreach revision,$(REVISIONS),$(MAKE) VARIANT=$(revision) eco-revision &&) true
+
+check-cases-eco: check-equiv-eco-case check-mask-hold-case check-top-frozen-eco-case
+
+# Sign-off of release 1.2 follows release 1.1's at each level: the ECO slice once, then each revision's
+# top on the ECO slice's views with the project's own checks of the ECO build.
+signoff: $(addprefix signoff-eco-,$(REVISIONS)) signoff-eco-cases signoff-eco-handoff
+
+signoff-eco-slice: signoff-slice eco
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/tdi_slice_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tdi_slice_eco; \
+	    echo $$? > $(BUILD)/signoff/tdi_slice_eco.exit
+
+$(addprefix signoff-eco-,$(REVISIONS)): signoff-eco-%: signoff-eco-slice signoff-%
+	@failed=0; \
+	test "$$(cat $(BUILD)/signoff/tdi_slice_eco.exit)" = 0 || failed=1; \
+	signoff run signoff/heather_tdi_eco.toml -D variant=$* $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/heather_tdi_eco-$* || failed=1; \
+	$(MAKE) VARIANT=$* checks-eco check-mask-hold check-top-frozen-eco compare-views-eco check-abstracts-eco || failed=1; \
+	test $$failed -eq 0
+
+signoff-eco-cases: signoff-eco-a
+	$(MAKE) check-cases-eco
+
+signoff-eco-handoff: eco
+	$(MAKE) handoff-eco

@@ -11,11 +11,12 @@ synth = "build/heather_tdi/$variant/synth.v"
 def = "build/eco/heather_tdi/$variant/final.def"
 gds = "build/eco/heather_tdi/$variant/final.gds"
 
-# The top's netlist, placement and wires are release 1.1's.
+# The top's netlist, placement and wires are release 1.1's, so its final DEF is release 1.1's DEF, which
+# sign-off refuses as a start ("the final layout itself"). The netlist items start from release 1.1's
+# netlist here, and make check-top-frozen-eco holds placement, pins, pin order, outline and wires.
 [frozen]
-start = "build/heather_tdi/$variant/final.def"
-keep = ["netlist", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+start = "build/heather_tdi/$variant/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the ECO changes only the slice, and the top is signed off again on the slice's new views"
 
 [[mode]]
@@ -25,6 +26,21 @@ sdc = ["constraints/heather_tdi_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/heather_tdi_shift.sdc"]
+
+# The bench takes at most twelve runs, so the second random seed of release 1.1's list and the 16-lane
+# build run as benches of their own. The 16-lane build takes the block-1 beat's word for its pixel.
+[[extra_bench]]
+top = "heather_tdi_tb"
+files = ["build/eco/src/tb/tdi_bench_pkg.sv", "build/eco/src/tb/heather_tdi_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=random +seed=2"]
+
+[[extra_bench]]
+top = "heather_tdi_tb"
+files = ["build/eco/src/tb/tdi_bench_pkg.sv", "build/eco/src/tb/heather_tdi_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["TDI_LANES=16"]
+plusargs = ["+test=mask", "+test=workload", "+test=calibration"]
 
 [[macro]]
 name = "tdi_slice"
