@@ -280,11 +280,11 @@ check-top-frozen-eco-case:
 	    then echo "TOPFROZEN case NOT CAUGHT"; exit 1; else echo "TOPFROZEN case caught"; fi
 
 # RELEASE 1.2
-# make eco builds release 1.1 as it stands and the ECO on top of it, for both revisions.
+# make eco builds release 1.1 as it stands, both revisions first, and the ECO on top of it.
 .PHONY: eco eco-revision check-cases-eco signoff-eco-slice $(addprefix signoff-eco-,$(REVISIONS)) signoff-eco-cases \
 	signoff-eco-handoff
 
-eco: slice eco-src synth-eco eco-slice final-eco views-eco equiv-eco
+eco: all eco-src synth-eco eco-slice final-eco views-eco equiv-eco
 	$(foreach revision,$(REVISIONS),$(MAKE) VARIANT=$(revision) eco-revision &&) true
 
 check-cases-eco: check-equiv-eco-case check-mask-hold-case check-top-frozen-eco-case
