@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing across levels and corners, clocks, power and the design's own hazards. Every fault below was shown with a failing case and fixed in the plan. Rows R1 to R21 come from the first round, S1 to S4 from a second reading, and O1 to O4 from a reading of the outline that the plan derives from the first full pass.
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing across levels and corners, clocks, power and the design's own hazards. Every fault below was shown with a failing case and fixed in the plan. Rows R1 to R21 come from the first round, S1 to S4 from a second reading, and O1 to O4 from a reading of the outline that the plan derives from the first full pass. Rows E1 to E5, in their own table at the end, come from a reading of the column-mask ECO after release 1.1.
 
 Bench runs are named by their ``+test`` value, model runs by their ``make model`` name, and cases by their file in ``tests/cases/``. A check marked planned is not built yet.
 
@@ -159,3 +159,44 @@ Bench runs are named by their ``+test`` value, model runs by their ``make model`
      - minor
      - The plan gives 61 groups for the 3.3:1 ratio. The early drop analysis runs again on the new floorplan of both revisions before routing. It read 1.97% on VSS in revision A with one pair of M8 and M9 straps a pitch, so both layers now take two pairs.
      - make check-ir-early on both revisions' floorplans (0.66% on VSS with the new grid). Own drop analysis and sign-off's ir on the routed top.
+
+Column mask ECO
+---------------
+
+The plan of the ECO (*Plan of heather-tdi*, section ECO after release 1.1: column mask) was read against release 1.1's layout and timing before the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``cal_rsp_data[26]`` and ``[58]`` are unread in release 1.1, so no flow ever timed the eight paths from the top's calibration registers into them. At FF the slices' registers are clocked 24 to 38 ps after the top's (17.6 to 29.5 ps in revision B), and a slice padded only against its own minimum input delay of 0 could leave these paths short of hold at the top, where no buffer can go.
+     - serious
+     - The ECO's slice constraints give the two pins a minimum input delay of -20 ps, derived from the offset, and the slice's own hold buffers (five a pin) count in the cell budget. The top's hold at FF on the eight paths is read before the slice is closed.
+     - make check-mask-hold in both revisions (at least 5 ps; it fails on release 1.1's slice view, which times none of the paths), and sign-off's slack check of both ECO tops.
+   * - E2
+     - The top rests on the slice's boundary with less margin than the slice's own slack: flat setup +4.5 ps at SS in revision A, top hold +5.4 ps at FF. New leaf loads or a rerouted net near a boundary register can move a view arc by several ps and pass every slice target.
+     - serious
+     - Every old arc of the ECO slice's SS, TT and FF views and its insertion delay stay within 2 ps of release 1.1's. New registers take no leaf clock net of a boundary register, and no scan chain opens next to one.
+     - make compare-views-eco (scripts/compare_views.py, which fails on the nine faults of its case, make check-compare-views-case), flat timing of both revisions on the ECO build, and sign-off of both ECO tops.
+   * - E3
+     - Gating the operands of the last add takes 68 gates, over the 64-cell budget, on D inputs at the end of the slope product path, and the pixel register's inputs end the long product add.
+     - serious
+     - The mask clears the inputs of the plain copies ``select_linear`` (20 bits) and ``distance_base`` (12 bits), so the distance, the products and the pixel are 0 whatever the knee.
+     - Bench mask (masked pixels in all eight segments, with saturated long and short sums, at K1 and K2), the model's self-test, equivalence of the ECO netlist with the patched RTL, and sign-off's cells_added goal.
+   * - E4
+     - Release 1.1's chains all have an even length, so none inverts through the QN-only scan flops. An odd number of new registers makes a slice chain odd, against the polarity and length that a release 1.1 test program expects.
+     - minor
+     - The integration notes give every chain's length and whether it inverts after the ECO.
+     - Scan shift check on the ECO netlists of both revisions and the chain table (make chains-eco, which fails on its case, make check-chain-table-case).
+   * - E5
+     - The slice's abstract copies its M4 to M6 shapes within the north edge band. Pins 26 and 58 had no internal wire in release 1.1, so a via that the ECO route drops at their access points would change the LEF and could meet a top wire in the flat GDS.
+     - minor
+     - The new nets leave the pins on the pin's own M5 track, and the ECO script fails if a wire of those nets lies in the band off that track.
+     - make check-abstracts-eco (the ECO slice's LEF and both tops' LEFs equal release 1.1's; it fails on its case, make check-abstracts-eco-case), and sign-off's DRC of both ECO tops.
+

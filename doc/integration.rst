@@ -80,6 +80,49 @@ Scan
 
 There are 20 chains: four per slice on ``scan_in[15:0]``, three ``clk_core`` chains of the top on ``[18:16]`` and one ``clk_link`` chain on ``[19]``. Scan shift runs both clocks at 100 MHz. To enter test mode, raise ``scan_mode`` with both resets low, then ``scan_en`` to shift. To return to functional mode, lower ``scan_en``, then ``scan_mode``, then hold both resets low for their minimum length (*Interface of heather-tdi*, section Scan). Calibration contents are kept.
 
+Every scan flop has only an inverted output, so a chain of odd length inverts: the value shifted out is the complement of the value shifted in. Release 1.2 adds nine registers to each slice's chains (two to chain 1, four to chain 2 and three to chain 3), which makes each slice's chain 3 odd. A test program written for release 1.1 must take the lengths and polarities below (both revisions alike).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - release 1.1 length, inverts
+     - release 1.2 length, inverts
+   * - ``[0]``, ``[4]``, ``[8]``, ``[12]`` (slice chain 0)
+     - ``clk_core``
+     - 2,654, no
+     - 2,654, no
+   * - ``[1]``, ``[5]``, ``[9]``, ``[13]`` (slice chain 1)
+     - ``clk_core``
+     - 2,654, no
+     - 2,656, no
+   * - ``[2]``, ``[6]``, ``[10]``, ``[14]`` (slice chain 2)
+     - ``clk_core``
+     - 2,654, no
+     - 2,658, no
+   * - ``[3]``, ``[7]``, ``[11]``, ``[15]`` (slice chain 3)
+     - ``clk_core``
+     - 2,654, no
+     - 2,657, yes
+   * - ``[16]``
+     - ``clk_core``
+     - 1,364, no
+     - 1,364, no
+   * - ``[17]``, ``[18]``
+     - ``clk_core``
+     - 1,365, yes
+     - 1,365, yes
+   * - ``[19]``
+     - ``clk_link``
+     - 109, yes
+     - 109, yes
+
+Calibration in release 1.2
+--------------------------
+
+Release 1.2 reads bit 26 of each calibration half as the column's mask bit, and a masked column's pixels are code 0 (*Interface of heather-tdi*, section Masked columns). Release 1.1 ignores the bit, so software written for it may leave any value there. With release 1.2, every column that is not masked must be written with bit 26 low. Bits 31 to 27 stay stored and unused in both releases.
+
 Hand-off
 --------
 

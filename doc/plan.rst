@@ -412,7 +412,7 @@ The ECO script (``eco/column_mask.tcl``) runs on release 1.1's final slice datab
 * only nets with a new or changed pin lose their wires, and the router lays them again, with the leaf clock nets keeping their wires and gaining a branch;
 * the filler cells go back into what is left.
 
-A boundary register takes a north or south input or drives an output (reset and scan controls aside). The top rests on the slice's timing views with little margin (flat setup +4.5 ps at SS in revision A, top hold +5.4 ps at FF), so no view arc may move by more than 2 ps. A new sink on a boundary register's leaf moved its arrival by up to 1.4 ps at SS, and a new scan load on a register that drives ``scan_out[2]`` moved that arc by 6.9 ps, in the first trial of the script. With the boundary rule the largest change of an old arc is under 1 ps at SS.
+A boundary register takes a north or south input or drives an output (reset and scan controls aside). The top rests on the slice's timing views with little margin (flat setup +4.5 ps at SS in revision A, top hold +5.4 ps at FF), so no view arc may move by more than 2 ps. A new sink on a boundary register's leaf moved its arrival by up to 1.4 ps at SS, and a new scan load on a register that drives ``scan_out[2]`` moved that arc by 6.9 ps, in the first trial of the script. With the boundary rule the largest change of an old arc is 1.65 ps (setup of ``cal_rsp_data[32]`` at SS), from the coupling of the new wires.
 
 The new nets leave ``cal_rsp_data[26]`` and ``[58]`` on the pin's own M5 track, and the script fails if a wire of those nets lies in the north edge band off that track. The slice's abstract copies its M4 to M6 shapes within that band, so the ECO slice's LEF must equal release 1.1's.
 

@@ -224,3 +224,40 @@ define newline
 
 
 endef
+
+# 16-LANE BENCH
+# The patched bench at 16 lanes, where the pixel takes the block-1 beat's word. Sign-off builds its bench
+# at the package's 32 lanes, so these runs are the simulator's. Release 1.1's RTL under the same bench
+# must fail the mask test.
+BENCH16_DIR = $(ECO_CHECK_DIR)/bench16
+BENCH16_TESTS := mask workload calibration orders
+BENCH16_BENCH = $(ECO_SRC)/tb/tdi_bench_pkg.sv $(ECO_SRC)/tb/heather_tdi_tb.sv
+
+.PHONY: check-bench16-eco check-bench16-eco-case
+check-bench16-eco: eco-src $(CHECK_CELLS)
+	$(call require,simulate,BENCH16)
+	@rm -rf $(BENCH16_DIR) && mkdir -p $(BENCH16_DIR)
+	$(PYTHON) scripts/sim_files.py rtl $(BENCH16_DIR)/files.f --cells $(CHECK_CELLS) --rtl-dir $(ECO_SRC)/rtl $(BENCH16_BENCH)
+	sed -i '1i +define+TDI_LANES=16' $(BENCH16_DIR)/files.f
+	@for test in $(BENCH16_TESTS); do log=$(BENCH16_DIR)/$$test.log; \
+	    timeout $(CHECK_TIMEOUT) $(call simulate,$(BENCH16_DIR)/files.f,heather_tdi_tb,1,$$log,+test=$$test); \
+	    echo "exit $$?" >> $$log; \
+	    if grep -q 'lanes 16' $$log && grep -qx 'BENCH PASS' $$log; then echo "BENCH16 PASS: $$test"; \
+	    else echo "BENCH16 FAIL: $$test, see $$log"; fi >> $$log; \
+	done
+	$(call verdict,BENCH16,$(BENCH16_DIR)/*.log)
+
+check-bench16-eco-case: eco-src $(CHECK_CELLS)
+	$(call require,simulate,BENCH16)
+	@rm -rf $(ECO_CASE_DIR)/bench16 && mkdir -p $(ECO_CASE_DIR)/bench16
+	$(PYTHON) scripts/sim_files.py rtl $(ECO_CASE_DIR)/bench16/files.f --cells $(CHECK_CELLS) $(BENCH16_BENCH)
+	sed -i '1i +define+TDI_LANES=16' $(ECO_CASE_DIR)/bench16/files.f
+	@log=$(ECO_CASE_DIR)/bench16/mask.log; \
+	    timeout $(CHECK_TIMEOUT) $(call simulate,$(ECO_CASE_DIR)/bench16/files.f,heather_tdi_tb,1,$$log,+test=mask); \
+	    echo "exit $$?" >> $$log; \
+	    if grep -q 'lanes 16' $$log && grep -qx 'BENCH PASS' $$log; then echo "BENCH16 PASS: mask"; \
+	    else echo "BENCH16 FAIL: mask, see $$log"; fi >> $$log
+	@grep -q 'lanes 16' $(ECO_CASE_DIR)/bench16/mask.log && grep -qx 'BENCH FAIL' $(ECO_CASE_DIR)/bench16/mask.log \
+	    && grep -q 'word mismatch' $(ECO_CASE_DIR)/bench16/mask.log \
+	    && echo "BENCH16 case caught: release 1.1's RTL fails the 16-lane mask test" \
+	    || { echo "BENCH16 case NOT CAUGHT: see $(ECO_CASE_DIR)/bench16/mask.log"; exit 1; }

@@ -284,10 +284,10 @@ check-top-frozen-eco-case:
 .PHONY: eco eco-revision check-cases-eco signoff-eco-slice $(addprefix signoff-eco-,$(REVISIONS)) signoff-eco-cases \
 	signoff-eco-handoff
 
-eco: all eco-src synth-eco eco-slice final-eco views-eco equiv-eco
+eco: all eco-src synth-eco eco-slice final-eco views-eco equiv-eco runs/tdi_slice_eco_cells.png
 	$(foreach revision,$(REVISIONS),$(MAKE) VARIANT=$(revision) eco-revision &&) true
 
-check-cases-eco: check-equiv-eco-case check-mask-hold-case check-top-frozen-eco-case
+check-cases-eco: check-equiv-eco-case check-mask-hold-case check-top-frozen-eco-case check-bench16-eco check-bench16-eco-case
 
 # Sign-off of release 1.2 follows release 1.1's at each level: the ECO slice once, then each revision's
 # top on the ECO slice's views with the project's own checks of the ECO build.
@@ -311,3 +311,9 @@ signoff-eco-cases: signoff-eco-a
 
 signoff-eco-handoff: eco
 	$(MAKE) handoff-eco
+
+# PICTURE
+# The picture needs the viewer's selection, which OpenROAD has only with its window, drawn off screen.
+runs/tdi_slice_eco_cells.png: $(ECO_SLICE_DIR)/final.def eco/picture.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash eco/picture.tcl \
+		> $(ECO_SLICE_DIR)/picture.log 2>&1

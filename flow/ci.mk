@@ -9,7 +9,7 @@ CI_FUNCTION := lock model-self-test function-top function-slice
 CI_FLOW     := flow-slice equiv-slice early-slice floorplan-slice flow-top equiv-top equiv-findings-case early-top \
 	floorplan-top floorplan-case ir-early-top flow-results views-top flow-top-b dropin dropin-case \
 	eco-slice equiv-eco eco-top-a eco-top-b eco-views eco-cases
-CI_ECO_FUNCTION := function-eco-slice function-eco-top
+CI_ECO_FUNCTION := function-eco-slice function-eco-top bench16-eco
 
 .PHONY: check $(addprefix ci-,$(CI_FUNCTION) $(CI_FLOW) $(CI_ECO_FUNCTION))
 
@@ -115,6 +115,9 @@ ci-function-eco-top:
 	$(MAKE) eco-src
 	signoff run signoff/heather_tdi_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 		--out $(CI_DIR)/heather_tdi_eco-function
+
+ci-bench16-eco:
+	$(MAKE) check-bench16-eco check-bench16-eco-case
 
 ci-eco-slice:
 	$(MAKE) NUM_CORES=8 eco-src synth-eco eco-slice final-eco views-eco

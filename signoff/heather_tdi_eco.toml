@@ -27,20 +27,14 @@ sdc = ["constraints/heather_tdi_func.sdc"]
 name = "shift"
 sdc = ["constraints/heather_tdi_shift.sdc"]
 
-# The bench takes at most twelve runs, so the second random seed of release 1.1's list and the 16-lane
-# build run as benches of their own. The 16-lane build takes the block-1 beat's word for its pixel.
+# The bench takes at most twelve runs, so the second random seed of release 1.1's list runs as a bench of
+# its own. The 16-lane build runs in make check-bench16-eco, because mutants read the RTL without the
+# bench's defines.
 [[extra_bench]]
 top = "heather_tdi_tb"
 files = ["build/eco/src/tb/tdi_bench_pkg.sv", "build/eco/src/tb/heather_tdi_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=random +seed=2"]
-
-[[extra_bench]]
-top = "heather_tdi_tb"
-files = ["build/eco/src/tb/tdi_bench_pkg.sv", "build/eco/src/tb/heather_tdi_tb.sv"]
-timescale = "1ns/1ps"
-defines = ["TDI_LANES=16"]
-plusargs = ["+test=mask", "+test=workload", "+test=calibration"]
 
 [[macro]]
 name = "tdi_slice"
