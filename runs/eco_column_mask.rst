@@ -31,7 +31,7 @@ Netlist difference
      - 60
      - goal at most 64 (sign-off ``cells_added`` 60, ``cells_removed`` 0, ``cells_moved`` 0, ``cells_resized`` 0)
 
-703 filler and decap cells gave way and the filler went back into what was left. The script removed the wires of 121 nets with a new or changed pin, eight of them leaf clock nets that kept their wires and gained a branch. The router laid nine more nets again that have no changed pin (``_00765_``, ``_00787_``, ``_00788_``, ``_00822_``, ``_00846_``, ``_00853_``, ``_16022_``, ``net4058``, ``net7852``), all in the dense compander area beside the new AND gates, to clear access to the new cells' pins; sign-off counts 131 nets rerouted. Marking every other net do-not-touch during the route changed nothing. This misses the plan's rule that only nets with a changed pin are rerouted, and it stands in ``signoff/pending``. The slice's views stay within 2 ps of release 1.1's (below), so the top does not see these nets.
+703 filler and decap cells gave way and the filler went back into what was left. The script removed the wires of 121 nets with a new or changed pin, eight of them leaf clock nets that kept their wires and gained a branch. The router laid nine more nets again that have no changed pin (``_00765_``, ``_00787_``, ``_00788_``, ``_00822_``, ``_00846_``, ``_00853_``, ``_16022_``, ``net4058``, ``net7852``), all in the dense compander area beside the new AND gates, to clear access to the new cells' pins; sign-off counts 131 nets rerouted. Marking every other net do-not-touch during the route changed nothing. A scratch run of a changed script, outside this release, also moved every new cell from under old M1 and M2 wires (a placement blockage where the cell stood, then legalization again, twelve rounds until none was left); the router then laid three nets without a changed pin again (``_00829_``, ``_00852_``, ``_00853_``), which the new nets' own routes displace. This misses the plan's rule that only nets with a changed pin are rerouted, and it stands in ``signoff/pending``. The slice's views stay within 2 ps of release 1.1's (below), so the top does not see these nets.
 
 The new registers hang on eight leaf clock nets, none of which clocks a boundary register, and each entered its scan chain ahead of the nearest register whose leaf and scan source are not boundary either:
 
@@ -144,4 +144,4 @@ What failed on the way
 * The first ECO netlist gave a cell and a net the same name, which sign-off's netlist reader refused. The script now stops on such a name.
 * Sign-off reads no database of the router, so the ``[frozen]`` start of the slice is release 1.1's final DEF. For the tops, sign-off refuses release 1.1's DEF as the start because the ECO top's DEF is the same file content; their ``[frozen]`` table starts from release 1.1's netlist (ports, netlist, clock tree, logic), and ``make check-top-frozen-eco`` compares the DEF and pin order byte for byte, failing on a copy with one cell moved.
 * Sign-off allows at most twelve bench runs, so the ECO's mask test took the place of the second random seed, which now runs as an extra bench with the 16-lane build (mask, workload and calibration). Sign-off's bench check does not judge extra benches; they run, and pass, in its coverage and mutants checks.
-* The router laid nine nets without a changed pin again (above); this is left open.
+* The router laid nine nets without a changed pin again (above). Holding them by do-not-touch changed nothing, and clearing the new cells of old wires brought it to three in a scratch run; this is left open.

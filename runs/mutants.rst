@@ -110,3 +110,8 @@ For 6 and 102 we also ran sign-off's own mutated slice netlist with the mutant s
      - differs
 
 The comparison covers the bench's own sequences and proves nothing beyond them. The reasons above are what the rows rest on. Sign-off's proof cuts the macros out and sees the extra access at their pins, and it did not set these mutants aside. No bench changed, so we did not rerun the sign-off mutation check. The revision B runs list the same four survivors, since both revisions share the RTL.
+
+Release 1.2
+-----------
+
+Sign-off's mutation check ran on the patched RTL of the column mask ECO at both levels (runs ``eco_mut_slice`` and ``eco_mut_top`` while the bench was written, and the clean-clone run of release 1.2). It meets the same bars, 29 of 30 and 19 of 20, and the survivors are the same four mutants on the same lines, now read from the patched copy in ``build/eco/src/rtl``; the reasons above hold unchanged, since the ECO touches neither the register files nor the calibration path. Sign-off drew no mutant in the new logic at either level. Nine faults were therefore put into the new logic by hand, each in a copy of the patched RTL outside the repository, and run in the simulator with ``+test=mask`` and ``+test=random +seed=1``: the halves swapped, the mask one stage early, one stage late, or taken before the word register, no gate on ``select_linear``, no gate on ``distance_base``, ``select_mask`` stuck at 1, and the mask stuck at 1 or at 0. Both tests caught all nine. These hand-made faults are not kept as a make target.
