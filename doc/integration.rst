@@ -140,6 +140,8 @@ Hand-off
    * - ``MANIFEST``
      - checksum and size of each file, the commit
 
+Release 1.2 is delivered the same way in ``build/handoff_eco`` (``make handoff-eco``), whose ``MANIFEST`` names the release. Its abstracts and pin order files equal release 1.1's, so the chip floorplan takes either release unchanged; the GDS, Liberty, SPEF, netlists and SDC are new.
+
 The pin order file is written from the final DEF, one line a signal pin, sorted by edge (south, east, north, west) and along each edge from its west or south end. The supply straps are given in the abstract only. Each Liberty view is written in a session of its own corner, and the SDC of each mode is written out resolved from the final database without the block's own driving cells. The abstract is written after the reserved-track obstructions are taken out of the database.
 
 Two checks hold the delivered files, and ``make handoff`` runs them on the folder. The drop-in check (``make check-dropin``) reads the technology LEF and both abstracts as delivered, places each in R0 at one chip origin, and fails where:
@@ -159,8 +161,12 @@ Open items
 The items below stand in ``signoff/pending`` with their figures, and ``runs/`` holds their records.
 
 * Two mutants survive at each level, each an extra macro access that no port can show under the interface's legal inputs (``runs/mutants.rst``).
+* Release 1.2: the router laid nine slice nets without a changed pin again beside the ECO's new gates, against the plan's rule that only nets with a changed pin are rerouted. No old arc of the slice's views moves by more than 1.65 ps (``runs/eco_column_mask.rst``).
 
 Weaknesses that stay, though no check fails on them:
+
+* Release 1.2's 16-lane bench runs in the simulator only (``make check-bench16-eco``), since sign-off builds its bench at 32 lanes and its mutants read the RTL without an extra bench's defines. The nine hand-made faults in the mask logic were run outside the repository (``runs/mutants.rst``).
+* Release 1.2's tops are held to release 1.1's placement, pins and wires by our own byte comparison of the DEF and pin order, because sign-off's frozen check refuses a start that equals the final layout.
 
 * The top's equivalence run lets an x of the RTL take any value and does not look for glitches on clocks and resets (``runs/equivalence.rst``).
 * Hold at FF at the top is 5.4 ps (A) and 5.8 ps (B) in sign-off, on sample inputs into the slice whose registers come latest at FF.

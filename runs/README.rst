@@ -1,7 +1,7 @@
 Runs
 ====
 
-Release 1.1 rests on the last row, one clean-clone run of commit ``0a04306``, whose build inputs the release commit keeps; the three rows before it are the clean-clone runs that led there. Release 1.0 rested on the runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops). One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
+Release 1.2 rests on the last row, one clean-clone run of commit ``05c92a8``, which also rebuilt release 1.1 byte for byte. Release 1.1 rests on the row before it, one clean-clone run of commit ``0a04306``; the three rows before that are the clean-clone runs that led there. Release 1.0 rested on the runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops). One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +258,12 @@ Release 1.1 rests on the last row, one clean-clone run of commit ``0a04306``, wh
      - 0
      - 52.9% (slice), 61% / 66% (sign-off, A / B)
      - ``signoff_runs.rst``, ``closure_outline.rst``
+   * - tdi_slice_eco, heather_tdi_eco A and B (release 1.2), clean clone of commit ``05c92a8``, one ``make -j3 signoff`` with release 1.1
+     - sign-off, PASS at every level (29, 30, 30 passed); every own check of the ECO build passes
+     - +17.4 (slice), +19.7 (A), +34.0 (B)
+     - 0
+     - +28.5 / +10.7 (slice), +44.0 / +5.4 (A), +42.0 / +5.8 (B)
+     - 0
+     - 0
+     - 7,373.7 um2 (slice, 60 cells added)
+     - ``signoff_runs.rst``, ``eco_column_mask.rst``

@@ -136,6 +136,11 @@ Hold of the mask paths at the top
 
 Every path holds at least 64.2 ps against the 5 ps target. The top's calibration registers and their wires to the slices take far longer at FF than the 25 ps that the plan's derivation of the -20 ps allows for, so the margin is mostly theirs.
 
+Flat timing
+-----------
+
+The project's flat timing of the ECO build passes in both revisions, with func setup at SS +11.8 ps (A and B) and hold at FF +11.1 ps. In revision A the worst path is now inside the slice (``u_merge.weight_low[18]``); release 1.1's worst, the ``status_line_error`` output at +4.5 ps, is no longer the worst. That output's budget counts from a register near the mean clock arrival, and we have not traced how the nine new registers moved that reference.
+
 What failed on the way
 ----------------------
 

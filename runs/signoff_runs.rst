@@ -1,6 +1,61 @@
 Whole sign-off runs
 ===================
 
+Release 1.2, the column mask ECO, with release 1.1 in the same run
+------------------------------------------------------------------
+
+A clean clone of commit ``05c92a8``, with an empty build folder, ran ``make -j3 signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=5 NUM_CORES=8`` from 20:17 to 23:07 UTC on 26 December 2026, and it
+exited 0. ``make all`` built release 1.1 as before (its final DEFs are byte for byte those of the run of
+``0a04306`` below), and ``make eco`` built release 1.2 on it. The release 1.1 levels gave the same verdicts
+and figures as below. The release 1.2 lines, shortened::
+
+   tdi_slice_eco
+   PASS  slack        33 of 33 items passed: setup/func/SS 0.017378 ns, hold/func/SS 0.028527 ns,
+                      hold/func/FF 0.010736 ns
+   PASS  frozen       6 of 6 items passed: pins, pin_order, outline, placement, clock_tree 0 changes
+                      (the nine new registers excepted); cells_added 60, cells_removed 0, cells_moved 0,
+                      cells_resized 0, nets_rerouted 131
+   PASS  goals        die_area_um2 24497 (at most 24700), cells_added 60 (at most 64)
+   PASS  ir           drop/VDD 0.39671 %, drop/VSS 0.41957 % (at most 0.75)
+   PASS  mutants      29 of 30 and 19 of 20, the survivors of release 1.1 (runs/mutants.rst)
+   SIGNOFF PASS tdi_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   heather_tdi_eco-a
+   PASS  slack        setup/func/SS 0.019706 ns, hold/func/SS 0.043956 ns, hold/func/FF 0.005428 ns
+   PASS  frozen       ports, netlist, clock_tree, logic 0 changes (from release 1.1's netlist)
+   PASS  levels       build/signoff/tdi_slice_eco/report.json says PASS
+   PASS  ir           drop/VDD 2.1224 %, drop/VSS 1.842 % (at most 2.25)
+   SIGNOFF PASS heather_tdi_eco-a: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+   heather_tdi_eco-b
+   PASS  slack        setup/func/SS 0.034014 ns, hold/func/SS 0.042021 ns, hold/func/FF 0.00584 ns
+   PASS  ir           drop/VDD 2.1241 %, drop/VSS 1.8407 % (at most 2.25)
+   SIGNOFF PASS heather_tdi_eco-b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+   own checks of the ECO build, each revision
+   XCHECK PASS (patched RTL and final netlists, power-up and scan exit, three seeds each)
+   SCAN_SHIFT PASS: 20 of 20 chains shift intact, 46703 flops
+   FLAT_TIMING PASS func SS: setup WNS 11.8, hold WNS 28.7 ps (A); setup WNS 11.8, hold WNS 24.7 ps (B)
+   FLAT_TIMING PASS func FF: hold WNS 11.1 ps (A and B)
+   IR PASS (every run and sum; slice 0.540 % / 0.570 % with the router's analyzer)
+   ABSTRACT_M7 PASS: 0 of 3904 reserved tracks blocked (A and B)
+   CHAINS PASS: 20 chains, 7 invert (3, 7, 11, 15, 17, 18, 19)
+   VIEWS PASS: SS TT FF, every old arc within 2 ps (largest 1.650 ps, SS setup)
+   ABSTRACT_ECO PASS (slice, A and B), TOPFROZEN PASS (A and B), MASKHOLD PASS (A and B)
+   CHECKS_ECO PASS: revision a, revision b
+
+   release 1.2 hand-off folder (MANIFEST: release 1.2, commit 05c92a8, tree clean)
+   HANDOFF_ECO PASS: both tops' and the slice's LEF and pin order equal release 1.1's hand-off
+   DROPIN PASS
+   READBACK PASS (six lines: both tops and the slice, each in OpenROAD and in OpenSTA)
+
+The ECO's own bad-input cases were caught: the equivalence of the ECO netlist against release 1.1's RTL,
+the mask hold on release 1.1's slice view, a top DEF with one cell moved, and the 16-lane mask test on
+release 1.1's RTL; with them the view comparison (nine faults), the abstracts and the chain table, which
+run in ``make check-cases``. The 16-lane bench passed (mask, workload, calibration, orders). The ECO netlist
+was proved equivalent to the patched RTL inside ``make eco``.
+
 Release 1.1, one run of every level on one commit
 -------------------------------------------------
 
