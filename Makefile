@@ -266,4 +266,3 @@ $(SLICE_DIR)/clock_lead_%.txt: $(SLICE_VIEWS)/tdi_slice_%.lib flow/tdi_slice/clo
 clean-slice:
 	rm -rf $(SLICE_DIR)
 
-include eco/eco.mk

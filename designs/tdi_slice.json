@@ -53,7 +53,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=mask",
       "+test=orders",
       "+test=knees",
       "+test=calibration",

@@ -8,9 +8,9 @@ CHECK_CELLS   := $(CHECK_DIR)/asap7_cells.v
 	check-xcheck-case check-scan-case check-flat-case check-abstract-case check-macro-power-case \
 	check-ir check-ir-case check-ir-early ir-lumped
 
-checks: check-xcheck check-scan check-flat check-abstract check-macro-power check-ir
-check-cases: check-xcheck-case check-scan-case check-flat-case check-abstract-case check-macro-power-case check-ir-case \
-	check-equiv-findings-case
+checks: check-xcheck check-scan chains check-flat check-abstract check-macro-power check-ir check-bench16
+check-cases: check-xcheck-case check-scan-case check-chain-table-case check-flat-case check-abstract-case check-macro-power-case \
+	check-ir-case check-equiv-findings-case check-bench16-case
 
 # $(call require,MACRO,CHECK): a check cannot run, and so fails, when make lacks the tool macro it needs
 require = $(if $(value $(1)),@true,@echo "$(2) FAIL: $(1) is not defined (tools/tools.mk)"; exit 1)
@@ -54,7 +54,7 @@ check-xcheck: $(CHECK_CELLS)
 	$(call require,simulate,XCHECK)
 	$(call require,simulate_gates,XCHECK)
 	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
-	$(PYTHON) scripts/sim_files.py rtl $(XCHECK_DIR)/rtl.f --cells $(CHECK_CELLS) $(if $(XCHECK_RTL_DIR),--rtl-dir $(XCHECK_RTL_DIR)) tb/tdi_xcheck_tb.sv
+	$(PYTHON) scripts/sim_files.py rtl $(XCHECK_DIR)/rtl.f --cells $(CHECK_CELLS) tb/tdi_xcheck_tb.sv
 	$(PYTHON) scripts/sim_files.py gates $(XCHECK_DIR)/gates.f --cells $(CHECK_CELLS) \
 		$(addprefix --netlist ,$(XCHECK_GATES)) tb/tdi_xcheck_tb.sv
 	@for scenario in $(XCHECK_SCENARIOS); do for seed in $(CHECK_SEEDS); do \
@@ -117,6 +117,72 @@ check-scan-case: $(CHECK_CELLS)
 	    && test "$$(grep -c '^chain.*PASS' $(SCAN_CASE_DIR)/shift.log)" -eq 19 \
 	    || { echo "SCAN case NOT CAUGHT as expected: chain 17 alone must fail"; exit 1; }
 	@echo "SCAN case caught"
+
+# CHAIN TABLE
+# Every chain's length and polarity, from the shift check's trace and run, against the stitching records of
+# the slice and of the top (doc/integration.rst takes its table from here).
+CHAIN_TABLE := $(CHECK_DIR)/chains_$(VARIANT).txt
+
+.PHONY: chains check-chain-table-case
+chains:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/chain_table.py $(SCAN_DIR)/trace.log $(SCAN_DIR)/shift.log \
+	    --slice-chains $(BUILD)/tdi_slice/scan_chains.txt --top-chains $(BUILD)/heather_tdi/$(VARIANT)/scan_chains.txt \
+	    --title "Scan chains of revision $(VARIANT)" --output $(CHAIN_TABLE) \
+	    > $(CHECK_DIR)/chains_$(VARIANT).log 2>&1; echo "exit $$?" >> $(CHECK_DIR)/chains_$(VARIANT).log
+	@grep -vE '^(exit|CHAINS (PASS|FAIL))' $(CHECK_DIR)/chains_$(VARIANT).log
+	$(call verdict,CHAINS,$(CHECK_DIR)/chains_$(VARIANT).log)
+
+# The slice's stitching record gives chain 1 a register more than the netlists carry.
+CHAIN_CASE := tests/cases/chain_table
+CHAIN_CASE_DIR := $(CHECK_DIR)/chain_case
+
+check-chain-table-case:
+	@mkdir -p $(CHAIN_CASE_DIR)
+	@$(PYTHON) scripts/chain_table.py $(CHAIN_CASE)/trace.log $(CHAIN_CASE)/shift.log \
+	    --slice-chains $(CHAIN_CASE)/slice_chains.txt --top-chains $(CHAIN_CASE)/top_chains.txt \
+	    --output $(CHAIN_CASE_DIR)/chains.txt > $(CHAIN_CASE_DIR)/chains.log 2>&1; echo "exit $$?" >> $(CHAIN_CASE_DIR)/chains.log
+	$(call caught,CHAINS,$(CHAIN_CASE_DIR)/chains.log,^FAIL chain 1: 2654 flops traced in the netlists. 2655 in)
+
+# 16-LANE BENCH
+# The bench at 16 lanes, where the pixel takes the block-1 beat's word. Sign-off builds its bench at the
+# package's 32 lanes, and its mutants read the RTL without an extra bench's defines, so these runs are the
+# simulator's. The case takes the column mask out of the compander's select stage, and the mask test must
+# then fail.
+BENCH16_DIR := $(CHECK_DIR)/bench16
+BENCH16_CASE_DIR := $(CHECK_DIR)/bench16_case
+BENCH16_TESTS := mask workload calibration orders
+BENCH16_BENCH := tb/tdi_bench_pkg.sv tb/heather_tdi_tb.sv
+BENCH16_CASE_PATCH := tests/cases/mask_not_selected.patch
+
+# $(call bench16,DIR,RTL_DIR,TESTS)
+define bench16
+	@rm -rf $(1) && mkdir -p $(1)
+	$(PYTHON) scripts/sim_files.py rtl $(1)/files.f --cells $(CHECK_CELLS) --rtl-dir $(2) $(BENCH16_BENCH)
+	sed -i '1i +define+TDI_LANES=16' $(1)/files.f
+	@for test in $(3); do log=$(1)/$$test.log; \
+	    timeout $(CHECK_TIMEOUT) $(call simulate,$(1)/files.f,heather_tdi_tb,1,$$log,+test=$$test); \
+	    echo "exit $$?" >> $$log; \
+	    if grep -q 'lanes 16' $$log && grep -qx 'BENCH PASS' $$log; then echo "BENCH16 PASS: $$test"; \
+	    else echo "BENCH16 FAIL: $$test, see $$log"; fi >> $$log; \
+	done
+endef
+
+.PHONY: check-bench16 check-bench16-case
+check-bench16: $(CHECK_CELLS)
+	$(call require,simulate,BENCH16)
+	$(call bench16,$(BENCH16_DIR),rtl,$(BENCH16_TESTS))
+	$(call verdict,BENCH16,$(BENCH16_DIR)/*.log)
+
+check-bench16-case: $(CHECK_CELLS)
+	$(call require,simulate,BENCH16)
+	@rm -rf $(BENCH16_CASE_DIR)/rtl && mkdir -p $(BENCH16_CASE_DIR) && cp -r rtl $(BENCH16_CASE_DIR)/rtl
+	patch -s -p1 -d $(BENCH16_CASE_DIR) < $(BENCH16_CASE_PATCH)
+	$(call bench16,$(BENCH16_CASE_DIR)/run,$(BENCH16_CASE_DIR)/rtl,mask)
+	@grep -q 'lanes 16' $(BENCH16_CASE_DIR)/run/mask.log && grep -qx 'BENCH FAIL' $(BENCH16_CASE_DIR)/run/mask.log \
+	    && grep -q 'word mismatch' $(BENCH16_CASE_DIR)/run/mask.log \
+	    && echo "BENCH16 case caught: without the mask in the select stage the 16-lane mask test fails" \
+	    || { echo "BENCH16 case NOT CAUGHT: see $(BENCH16_CASE_DIR)/run/mask.log"; exit 1; }
 
 # FLAT TIMING
 # Both levels' final netlists and extracted parasitics, linked as one design, in each mode at SS and FF.

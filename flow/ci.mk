@@ -7,14 +7,13 @@ CI_CORES ?= 4
 # The function checks and the flow run side by side, each group in its own order.
 CI_FUNCTION := lock model-self-test function-top function-slice
 CI_FLOW     := flow-slice equiv-slice early-slice floorplan-slice flow-top equiv-top equiv-findings-case early-top \
-	floorplan-top floorplan-case ir-early-top flow-results views-top flow-top-b dropin dropin-case \
-	eco-slice equiv-eco eco-top-a eco-top-b eco-views eco-cases
-CI_ECO_FUNCTION := function-eco-slice function-eco-top bench16-eco
+	floorplan-top floorplan-case ir-early-top flow-results views-top flow-top-b dropin dropin-case
+CI_SIM := bench16 chain-table-case
 
-.PHONY: check $(addprefix ci-,$(CI_FUNCTION) $(CI_FLOW) $(CI_ECO_FUNCTION))
+.PHONY: check $(addprefix ci-,$(CI_FUNCTION) $(CI_FLOW) $(CI_SIM))
 
 check:
-	scripts/run_checks.sh $(CI_DIR) "$(CI_FUNCTION)" "$(CI_FLOW)" "$(CI_ECO_FUNCTION)"
+	scripts/run_checks.sh $(CI_DIR) "$(CI_FUNCTION)" "$(CI_FLOW)" "$(CI_SIM)"
 
 ci-lock:
 	signoff lock
@@ -102,38 +101,9 @@ flow_checks = test -n "$(call last_stage,$(1))" && \
 	ROUTED=$(if $(filter eco.odb routed.odb,$(notdir $(call last_stage,$(1)))),1,0) \
 	$(call layout_script,flow/scripts/flow_checks.tcl,$(1)/flow_checks_$(3).log)
 
-# RELEASE 1.2
-# The column-mask ECO's function checks run on the patched RTL, and its stage runs on the slice that
-# flow-slice built. make signoff leaves nothing of release 1.2 to CI: its sign-off runs, the drop
-# analysis, flat timing, scan shift and the hand-off folder run there only.
-ci-function-eco-slice:
-	$(MAKE) eco-src
-	signoff run signoff/tdi_slice_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
-		--out $(CI_DIR)/tdi_slice_eco-function
+# The 16-lane bench and its case run in the simulator, beside the other two groups.
+ci-bench16:
+	$(MAKE) check-bench16 check-bench16-case
 
-ci-function-eco-top:
-	$(MAKE) eco-src
-	signoff run signoff/heather_tdi_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
-		--out $(CI_DIR)/heather_tdi_eco-function
-
-ci-bench16-eco:
-	$(MAKE) check-bench16-eco check-bench16-eco-case
-
-ci-eco-slice:
-	$(MAKE) NUM_CORES=8 eco-src synth-eco eco-slice final-eco views-eco
-
-ci-equiv-eco:
-	$(MAKE) NUM_CORES=8 equiv-eco check-equiv-eco-case
-
-ci-eco-top-a:
-	$(MAKE) VARIANT=a NUM_CORES=8 eco-top check-top-frozen-eco
-
-ci-eco-top-b:
-	$(MAKE) VARIANT=b NUM_CORES=8 eco-top check-top-frozen-eco
-
-ci-eco-views:
-	$(MAKE) compare-views-eco check-abstracts-eco
-
-ci-eco-cases:
-	$(MAKE) VARIANT=a check-mask-hold-case check-top-frozen-eco-case check-compare-views-case check-abstracts-eco-case \
-		check-chain-table-case
+ci-chain-table-case:
+	$(MAKE) check-chain-table-case

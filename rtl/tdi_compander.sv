@@ -9,6 +9,7 @@ module tdi_compander
   input  logic                                  linear_pixel,
   input  logic                                  linear_first_pixel,
   input  logic                                  linear_new_line,
+  input  logic                                  linear_mask,
 
   // CURVE OF THE NEWEST LINE
   input  logic [SEGMENTS-1:0][LINEAR_BITS-1:0]  segment_start,
@@ -56,9 +57,13 @@ module tdi_compander
   logic [LINEAR_BITS-1:0] select_start;
   logic [BASE_BITS-1:0]   select_base;
   logic [SLOPE_BITS-1:0]  select_slope;
+  logic                   select_mask;
 
+  // A masked beat enters with a linear value of 0 and later a base of 0, so that its
+  // distance, products and pixel are 0 whatever the segment.
   always_ff @(posedge clk) begin
-    select_linear <= linear;
+    select_linear <= linear_mask ? '0 : linear;
+    select_mask   <= linear_mask;
     select_start  <= line_start[segment];
     select_base   <= line_base[segment];
     select_slope  <= line_slope[segment];
@@ -75,7 +80,7 @@ module tdi_compander
     end else begin
       distance <= '0;
     end
-    distance_base  <= select_base;
+    distance_base  <= select_mask ? '0 : select_base;
     distance_slope <= select_slope;
   end
 

@@ -24,7 +24,8 @@ module tdi_merge
   output logic [LINEAR_BITS-1:0]                linear,
   output logic                                  linear_pixel,
   output logic                                  linear_first_pixel,
-  output logic                                  linear_new_line
+  output logic                                  linear_new_line,
+  output logic                                  linear_mask
 );
 
   localparam int  WEIGHT_BITS = RECIP_BITS;
@@ -33,6 +34,7 @@ module tdi_merge
   localparam int  HIGH_BITS   = RECIP_BITS - SPLIT;
   localparam logic [LINEAR_BITS-1:0] LINEAR_MAX = '1;
   localparam logic [WEIGHT_BITS-1:0] WEIGHT_ONE = WEIGHT_BITS'(1 << 16);
+  localparam int  MASK_BIT    = 16 + DARK_BITS;  // column mask, above the dark offset
 
   // BEAT DELAY TO THE SUM STAGE
   // The line index is taken in the input cycle and the flags one cycle later.
@@ -85,6 +87,24 @@ module tdi_merge
 
   assign cal_half = half ? cal_word[63:32] : cal_word[31:0];
   assign dark     = cal_half[16 +: DARK_BITS];
+
+  // COLUMN MASK
+  // The mask of the word that the beat read travels beside the beat's flags, without a
+  // reset, as the gain and dark offset do.
+  logic                         collect_mask;
+  logic                         offset_mask;
+  logic                         partial_mask;
+  logic                         weight_mask;
+  logic                         blend_mask;
+
+  always_ff @(posedge clk) begin
+    collect_mask <= cal_half[MASK_BIT];
+    offset_mask  <= collect_mask;
+    partial_mask <= offset_mask;
+    weight_mask  <= partial_mask;
+    blend_mask   <= weight_mask;
+    linear_mask  <= blend_mask;
+  end
 
   // COLLECT
   // Each stage that reads a knee keeps its own copy, loaded when the first header beat

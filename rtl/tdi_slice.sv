@@ -188,6 +188,7 @@ module tdi_slice
   logic                   linear_pixel;
   logic                   linear_first_pixel;
   logic                   linear_new_line;
+  logic                   linear_mask;
 
   tdi_merge u_merge (
     .clk                (clk_core),
@@ -205,7 +206,8 @@ module tdi_slice
     .linear             (linear),
     .linear_pixel       (linear_pixel),
     .linear_first_pixel (linear_first_pixel),
-    .linear_new_line    (linear_new_line)
+    .linear_new_line    (linear_new_line),
+    .linear_mask        (linear_mask)
   );
 
   // COMPANDER
@@ -216,6 +218,7 @@ module tdi_slice
     .linear_pixel       (linear_pixel),
     .linear_first_pixel (linear_first_pixel),
     .linear_new_line    (linear_new_line),
+    .linear_mask        (linear_mask),
     .segment_start      (segment_start),
     .segment_base       (segment_base),
     .segment_slope      (segment_slope),

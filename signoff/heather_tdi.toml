@@ -19,6 +19,14 @@ sdc = ["constraints/heather_tdi_func.sdc"]
 name = "shift"
 sdc = ["constraints/heather_tdi_shift.sdc"]
 
+# The bench takes at most twelve runs, so the second random seed runs as a bench of its own. The 16-lane
+# build runs in make check-bench16, because mutants read the RTL without an extra bench's defines.
+[[extra_bench]]
+top = "heather_tdi_tb"
+files = ["tb/tdi_bench_pkg.sv", "tb/heather_tdi_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=random +seed=2"]
+
 [[macro]]
 name = "tdi_slice"
 lef = "build/tdi_slice/views/tdi_slice.lef"

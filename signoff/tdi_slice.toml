@@ -16,6 +16,14 @@ sdc = ["constraints/tdi_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/tdi_slice_shift.sdc"]
 
+# The bench takes at most twelve runs, so the second random seed runs as a bench of its own. The 16-lane
+# build runs in make check-bench16, because mutants read the RTL without an extra bench's defines.
+[[extra_bench]]
+top = "heather_tdi_tb"
+files = ["rtl/tdi_sync.sv", "rtl/tdi_reset_sync.sv", "rtl/tdi_delay_line.sv", "rtl/tdi_ram_256x64.sv", "rtl/tdi_calibration.sv", "rtl/tdi_decoder.sv", "rtl/tdi_line_timing.sv", "rtl/tdi_gather.sv", "rtl/tdi_link_fifo.sv", "rtl/tdi_reset_control.sv", "rtl/tdi_status.sv", "rtl/heather_tdi.sv", "tb/models/fakeram_256x64.v", "tb/tdi_bench_pkg.sv", "tb/heather_tdi_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=random +seed=2"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
@@ -28,10 +36,10 @@ reason = "scan flops are swapped in and stitched in the layout"
 
 [[allow]]
 what = "unread_input"
-names = ["cal_rsp_data[26]", "cal_rsp_data[27]", "cal_rsp_data[28]", "cal_rsp_data[29]", "cal_rsp_data[30]",
-    "cal_rsp_data[31]", "cal_rsp_data[58]", "cal_rsp_data[59]", "cal_rsp_data[60]", "cal_rsp_data[61]",
+names = ["cal_rsp_data[27]", "cal_rsp_data[28]", "cal_rsp_data[29]", "cal_rsp_data[30]",
+    "cal_rsp_data[31]", "cal_rsp_data[59]", "cal_rsp_data[60]", "cal_rsp_data[61]",
     "cal_rsp_data[62]", "cal_rsp_data[63]", "cfg_payload[31]"]
-reason = "the interface stores bits 31 to 26 of each calibration half without using them, and no knee or curve packet has a field in payload bit 31"
+reason = "the interface stores bits 31 to 27 of each calibration half without using them, and no knee or curve packet has a field in payload bit 31"
 
 # PORT BUDGETS
 # The sensor gets 300 ps of the top's sample budget. The top keeps 80 ps for its port buffer, the wire

@@ -4,6 +4,7 @@ package tdi_bench_pkg;
   localparam int LINEAR_MAX = 1048575;
   localparam int PIXEL_MAX  = 4095;
   localparam int SUM_MAX    = 32767;
+  localparam int MASK_BIT   = 26;           // column mask in each calibration half
 
   typedef struct packed {
     logic [14:0] k1;
@@ -86,14 +87,20 @@ package tdi_bench_pkg;
     return int'(blend);
   endfunction
 
-  function automatic logic [11:0] compand(int linear, curve_t curve);
+  function automatic int segment_of(int linear, curve_t curve);
     int segment;
-    longint delta;
-    longint value;
     segment = 0;
     for (int i = 1; i < 8; i++)
       if (longint'(linear) >= longint'(curve.x[i]))
         segment = i;
+    return segment;
+  endfunction
+
+  function automatic logic [11:0] compand(int linear, curve_t curve);
+    int segment;
+    longint delta;
+    longint value;
+    segment = segment_of(linear, curve);
     delta = longint'(linear) - longint'(curve.x[segment]);
     if (delta < 0)
       delta = 0;
@@ -101,6 +108,14 @@ package tdi_bench_pkg;
     if (value > PIXEL_MAX)
       value = PIXEL_MAX;
     return value[11:0];
+  endfunction
+
+  // A masked column gives code 0 whatever its sums, knees and curve.
+  function automatic logic [11:0] pixel(logic [15:0] long_field, logic [15:0] short_field,
+                                        logic [31:0] calibration, knee_set_t knees, curve_t curve);
+    if (calibration[MASK_BIT])
+      return 12'd0;
+    return compand(merge(long_field, short_field, calibration[15:0], calibration[25:16], knees), curve);
   endfunction
 
   // HEADER PACKETS
