@@ -46,8 +46,10 @@ $(addprefix signoff-,$(REVISIONS)): signoff-%: signoff-slice
 	$(MAKE) VARIANT=$* checks || failed=1; \
 	test $$failed -eq 0
 
-# The hand-off folder of both revisions, with its read-back and drop-in checks.
-signoff-handoff: all
+# The hand-off folder of both revisions, with its read-back, drop-in and pin checks and the spare maps. The
+# tops' maps come from their checks.
+signoff-handoff: $(addprefix signoff-,$(REVISIONS))
+	$(MAKE) check-spares-slice
 	$(MAKE) handoff-folder
 
 # The cases read revision A's layout and sign-off runs.
@@ -58,6 +60,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/heather_tdi/heather_tdi.mk
 -include flow/checks.mk
+include flow/spares.mk
 include flow/ci.mk
 include flow/handoff.mk
 
@@ -89,7 +92,8 @@ SLICE_MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 SLICE_MACRO_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 SLICE_FLOOR := flow/tdi_slice/config.mk flow/tdi_slice/pins.tcl flow/tdi_slice/macros.tcl \
 	flow/tdi_slice/pdn.tcl flow/scripts/scan_swap.tcl
-SLICE_PLACE := flow/tdi_slice/config.mk flow/tdi_slice/scan.tcl flow/scripts/scan_stitch.tcl
+SLICE_PLACE := flow/tdi_slice/config.mk flow/tdi_slice/scan.tcl flow/scripts/scan_stitch.tcl flow/tdi_slice/spares.tcl \
+	flow/tdi_slice/spare_plan.tsv flow/scripts/spare_cells.tcl
 
 slice: synth-slice equiv-slice place-slice cts-slice route-slice final-slice views-slice lead-slice
 
@@ -119,6 +123,31 @@ $(SLICE_DIR)/equiv.pass: $(SLICE_DIR)/synth.v
 	$(call equivalence,tdi_slice,$(SLICE_RTL),$(SLICE_DIR),clk_core,$(SLICE_MACRO_LIB))
 	touch $@
 
+# The routed netlist, with its scan chains and spare cells, against the RTL, with scan_en held low
+EQUIV_CASE_DIR := $(BUILD)/checks/equiv_final_case
+.PHONY: equiv-final-slice
+equiv-final-slice: $(SLICE_DIR)/final_equiv/equiv.pass
+
+# The checker's macro resolves the level folder when the recipe starts, so the folders are made first.
+$(SLICE_DIR)/final_equiv $(EQUIV_CASE_DIR)/run:
+	mkdir -p $@
+
+$(SLICE_DIR)/final_equiv/equiv.pass: $(SLICE_DIR)/final.def | $(SLICE_DIR)/final_equiv
+	rm -f $@
+	$(call equivalence_layout,tdi_slice,$(SLICE_RTL),$(SLICE_DIR)/final_equiv,clk_core,$(SLICE_MACRO_LIB),$(SLICE_DIR)/final.v,$(SLICE_DIR)/stages)
+	touch $@
+
+# The same proof against the RTL without the column mask in the compander's select stage must find the
+# difference.
+.PHONY: check-equiv-final-case equiv-final-case-rtl
+equiv-final-case-rtl: | $(EQUIV_CASE_DIR)/run
+	rm -rf $(EQUIV_CASE_DIR)/rtl && cp -r rtl $(EQUIV_CASE_DIR)/rtl
+	patch -s -p1 -d $(EQUIV_CASE_DIR) < tests/cases/mask_not_selected.patch
+
+check-equiv-final-case: $(SLICE_DIR)/final.def equiv-final-case-rtl
+	$(call equivalence_layout_refuted,tdi_slice,$(addprefix $(EQUIV_CASE_DIR)/,$(SLICE_RTL)),$(EQUIV_CASE_DIR)/run,clk_core,$(SLICE_MACRO_LIB),$(SLICE_DIR)/final.v,$(SLICE_DIR)/stages)
+	@echo "EQUIV_FINAL case caught: the routed slice differs from the RTL without the mask in the select stage"
+
 # FLOORPLAN
 floorplan-slice: $(SLICE_DIR)/floorplan.def
 
@@ -146,6 +175,7 @@ $(SLICE_DIR)/placed.def: $(SLICE_DIR)/place.stamp
 	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_DIR)/placed.odb
 	cp $(SLICE_RESULTS)/3_place.sdc $(SLICE_DIR)/placed.sdc
 	cp $(SLICE_RESULTS)/scan_chains.txt $(SLICE_DIR)/scan_chains.txt
+	cp $(SLICE_RESULTS)/spare_points.tsv $(SLICE_DIR)/spare_points.tsv
 	ODB_FILE=$(SLICE_DIR)/placed.odb DEF_FILE=$@ \
 		$(call layout_script,flow/scripts/save_def.tcl,$(SLICE_DIR)/placed_def.log)
 
@@ -196,7 +226,8 @@ $(SLICE_DIR)/routed.def: $(SLICE_DIR)/route.stamp
 # FINAL STAGE
 # Filler cells are placed with the routing. This stage writes the final database, DEF and netlist, and
 # streams the GDS with the register files as empty cells.
-final-slice: $(SLICE_DIR)/final.def $(SLICE_DIR)/final_slvt.txt $(SLICE_DIR)/routed.png
+final-slice: $(SLICE_DIR)/final.def $(SLICE_DIR)/final_slvt.txt $(SLICE_DIR)/routed.png runs/tdi_slice_routed.png \
+	runs/tdi_slice_spares.png
 
 $(SLICE_DIR)/final.stamp: $(SLICE_DIR)/routed.def FORCE
 	$(call stamp,$(SLICE_DIR)/routed.def flow/tdi_slice/config.mk tools/tools.mk)
@@ -215,6 +246,15 @@ $(SLICE_DIR)/final.def: $(SLICE_DIR)/final.stamp
 $(SLICE_DIR)/routed.png: $(SLICE_DIR)/final.def flow/scripts/save_image.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -no_splash -exit flow/scripts/save_image.tcl > $(SLICE_DIR)/routed_image.log 2>&1
+
+runs/tdi_slice_routed.png: $(SLICE_DIR)/routed.png
+	cp $< $@
+
+# The spare cells drawn over the slice. The picture needs the viewer's selection, which OpenROAD has only
+# with its window, drawn off screen.
+runs/tdi_slice_spares.png: $(SLICE_DIR)/final.def flow/scripts/spare_picture.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash flow/scripts/spare_picture.tcl \
+		> $(SLICE_DIR)/spare_picture.log 2>&1
 
 # FLOORPLAN CHECK
 # The last layout that the slice reached is held to its floorplan targets.

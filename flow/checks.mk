@@ -8,9 +8,10 @@ CHECK_CELLS   := $(CHECK_DIR)/asap7_cells.v
 	check-xcheck-case check-scan-case check-flat-case check-abstract-case check-macro-power-case \
 	check-ir check-ir-case check-ir-early ir-lumped
 
-checks: check-xcheck check-scan chains check-flat check-abstract check-macro-power check-ir check-bench16
+checks: check-xcheck check-scan chains check-flat flat-compare check-abstract check-macro-power check-ir check-bench16 check-spares-top
 check-cases: check-xcheck-case check-scan-case check-chain-table-case check-flat-case check-abstract-case check-macro-power-case \
-	check-ir-case check-equiv-findings-case check-bench16-case
+	check-ir-case check-equiv-findings-case check-bench16-case check-spares-case check-equiv-final-case \
+	flat-compare-case
 
 # $(call require,MACRO,CHECK): a check cannot run, and so fails, when make lacks the tool macro it needs
 require = $(if $(value $(1)),@true,@echo "$(2) FAIL: $(1) is not defined (tools/tools.mk)"; exit 1)
@@ -149,7 +150,7 @@ check-chain-table-case:
 # package's 32 lanes, and its mutants read the RTL without an extra bench's defines, so these runs are the
 # simulator's. The case takes the column mask out of the compander's select stage, and the mask test must
 # then fail.
-BENCH16_DIR := $(CHECK_DIR)/bench16
+BENCH16_DIR := $(CHECK_DIR)/bench16/$(VARIANT)
 BENCH16_CASE_DIR := $(CHECK_DIR)/bench16_case
 BENCH16_TESTS := mask workload calibration orders
 BENCH16_BENCH := tb/tdi_bench_pkg.sv tb/heather_tdi_tb.sv
@@ -187,27 +188,38 @@ check-bench16-case: $(CHECK_CELLS)
 # FLAT TIMING
 # Both levels' final netlists and extracted parasitics, linked as one design, in each mode at SS and FF.
 # Every corner runs in a session of its own, as sign-off does. The script puts the corner in for {corner}.
+# Each run names the register that each clock's port budgets count from (REFERENCE lines) and leaves a
+# table of the boundary paths beside its log.
 FLAT_DIR           := $(CHECK_DIR)/flat/$(VARIANT)
 FLAT_TOP_NETLIST   ?= $(BUILD)/heather_tdi/$(VARIANT)/final.v
 FLAT_SLICE_NETLIST ?= $(BUILD)/tdi_slice/final.v
 FLAT_TOP_SPEF      ?= $(BUILD)/heather_tdi/$(VARIANT)/routed_timing_{corner}.spef
 FLAT_SLICE_SPEF    ?= $(BUILD)/tdi_slice/routed_timing_{corner}.spef
+FLAT_SLICE_LIB     ?= $(BUILD)/tdi_slice/views/tdi_slice_{corner}.lib
 FLAT_MODES         := func shift
 FLAT_CORNERS       := SS FF
 
-check-flat check-flat-case: NUM_CORES := $(CHECK_THREADS)
+# $(call flat_runs,KIND,DIR): every mode and corner of one kind, with its log, table and constraints in DIR
+define flat_runs
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    log=$(2)/$$mode-$$corner.log; \
+	    ( FLAT_KIND=$(1) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/heather_tdi_$$mode.sdc \
+	      FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	      FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SLICE_LIB=$(FLAT_SLICE_LIB) \
+	      FLAT_TABLE=$(2)/$$mode-$$corner.tsv \
+	      timeout $(CHECK_TIMEOUT) $(call layout_script,scripts/flat_timing.tcl,$$log) ) > /dev/null; \
+	    echo "exit $$?" >> $$log; \
+	done; done
+endef
+
+.PHONY: flat-compare flat-compare-case
+
+check-flat check-flat-case flat-compare: NUM_CORES := $(CHECK_THREADS)
 
 check-flat:
 	$(call require,layout_script,FLAT_TIMING)
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
-	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	    log=$(FLAT_DIR)/$$mode-$$corner.log; \
-	    ( FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/heather_tdi_$$mode.sdc \
-	      FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-	      FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
-	      timeout $(CHECK_TIMEOUT) $(call layout_script,scripts/flat_timing.tcl,$$log) ) > /dev/null; \
-	    echo "exit $$?" >> $$log; \
-	done; done
+	$(call flat_runs,flat,$(FLAT_DIR))
 	$(call verdict,FLAT_TIMING,$(FLAT_DIR)/*.log)
 
 # The synthesized netlists, without parasitics, under an extra 700 ps of setup uncertainty on clk_core.
@@ -218,10 +230,43 @@ check-flat-case:
 	@rm -rf $(FLAT_CASE_DIR) && mkdir -p $(FLAT_CASE_DIR)
 	@( FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC="constraints/heather_tdi_func.sdc tests/cases/flat_timing_uncertainty.sdc" \
 	   FLAT_TOP_NETLIST=$(BUILD)/heather_tdi/$(VARIANT)/synth.v FLAT_SLICE_NETLIST=$(BUILD)/tdi_slice/synth.v \
-	   FLAT_TOP_SPEF=none FLAT_SLICE_SPEF=none \
+	   FLAT_TOP_SPEF=none FLAT_SLICE_SPEF=none FLAT_TABLE=$(FLAT_CASE_DIR)/run.tsv \
 	   timeout $(CHECK_TIMEOUT) $(call layout_script,scripts/flat_timing.tcl,$(FLAT_CASE_DIR)/run.log) ) > /dev/null; \
 	    echo "exit $$?" >> $(FLAT_CASE_DIR)/run.log
 	$(call caught,FLAT_TIMING,$(FLAT_CASE_DIR)/run.log,setup WNS -[0-9])
+
+# BLOCK AGAINST FLAT
+# The top's own timing (the block kind: the slice's view of the corner in place of its netlist, the top's
+# parasitics alone) beside the flat run, and every boundary path whose slack differs by more than 2 ps
+# between the two. The comparison is a report: it fails only where a table is missing or cut off, and the
+# runs' own verdicts are left to check-flat.
+FLAT_COMPARE_DIR := $(CHECK_DIR)/flat_compare/$(VARIANT)
+FLAT_CASES       := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
+
+flat-compare:
+	$(call require,layout_script,FLAT_TIMING)
+	@rm -rf $(FLAT_COMPARE_DIR) && mkdir -p $(FLAT_COMPARE_DIR)/block $(FLAT_COMPARE_DIR)/flat
+	$(call flat_runs,block,$(FLAT_COMPARE_DIR)/block)
+	$(call flat_runs,flat,$(FLAT_COMPARE_DIR)/flat)
+	@grep -h '^REFERENCE' $(foreach case,$(FLAT_CASES),$(FLAT_COMPARE_DIR)/block/$(case).log $(FLAT_COMPARE_DIR)/flat/$(case).log) || true
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/boundary_compare.py $(FLAT_COMPARE_DIR)/block $(FLAT_COMPARE_DIR)/flat \
+	    $(FLAT_CASES) > $(FLAT_COMPARE_DIR)/compare.log 2>&1; status=$$?; \
+	    grep -E '^(CASE|  reference|  moved|    )' $(FLAT_COMPARE_DIR)/compare.log; tail -1 $(FLAT_COMPARE_DIR)/compare.log; \
+	    echo "listing: $(FLAT_COMPARE_DIR)/compare.log"; exit $$status
+
+# Two tables of a few rows from a flat run: the whole pair must pass and list its moves, and the same flat
+# table cut off in a row must fail.
+FLAT_COMPARE_CASE_DIR := $(CHECK_DIR)/flat_compare_case
+
+flat-compare-case:
+	@rm -rf $(FLAT_COMPARE_CASE_DIR) && mkdir -p $(FLAT_COMPARE_CASE_DIR)
+	$(PYTHON) scripts/boundary_compare.py tests/cases/boundary_compare/block tests/cases/boundary_compare/flat func-SS \
+	    > $(FLAT_COMPARE_CASE_DIR)/whole.log
+	@grep -q 'BOUNDARY PASS func-SS: [1-9]' $(FLAT_COMPARE_CASE_DIR)/whole.log || \
+	    { echo "BOUNDARY case NOT CAUGHT: the whole pair lists no move"; exit 1; }
+	@$(PYTHON) scripts/boundary_compare.py tests/cases/boundary_compare/block tests/cases/boundary_compare/cut func-SS \
+	    > $(FLAT_COMPARE_CASE_DIR)/cut.log 2>&1; echo "exit $$?" >> $(FLAT_COMPARE_CASE_DIR)/cut.log
+	$(call caught,BOUNDARY,$(FLAT_COMPARE_CASE_DIR)/cut.log,cut off)
 
 # RESERVED M7 TRACKS
 # Both revisions' abstracts of the top, against the technology LEF's M7 grid.

@@ -7,7 +7,8 @@ CI_CORES ?= 4
 # The function checks and the flow run side by side, each group in its own order.
 CI_FUNCTION := lock model-self-test function-top function-slice
 CI_FLOW     := flow-slice equiv-slice early-slice floorplan-slice flow-top equiv-top equiv-findings-case early-top \
-	floorplan-top floorplan-case ir-early-top flow-results views-top flow-top-b dropin dropin-case
+	floorplan-top floorplan-case ir-early-top flow-results spares equiv-final views-top flow-top-b spares-b dropin \
+	dropin-case pins
 CI_SIM := bench16 chain-table-case
 
 .PHONY: check $(addprefix ci-,$(CI_FUNCTION) $(CI_FLOW) $(CI_SIM))
@@ -25,7 +26,7 @@ ci-function-top:
 	signoff run signoff/heather_tdi.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/heather_tdi-function
 
 ci-function-slice:
-	signoff run signoff/tdi_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/tdi_slice-function
+	signoff run signoff/tdi_slice.toml --only lock,design,bench,coverage,mutants,faults -j $(CI_CORES) --out $(CI_DIR)/tdi_slice-function
 
 ci-flow-slice:
 	$(MAKE) NUM_CORES=8 slice
@@ -67,6 +68,23 @@ ci-views-top:
 
 ci-flow-top-b:
 	$(MAKE) VARIANT=b NUM_CORES=8 top views-top
+
+# The spare cells of the slice and of each top's final DEF, and the check's three bad inputs
+ci-spares:
+	$(MAKE) check-spares-slice
+	$(MAKE) VARIANT=a check-spares-top
+	$(MAKE) check-spares-case
+
+ci-spares-b:
+	$(MAKE) VARIANT=b check-spares-top
+
+# The routed slice with its chains and spares against the RTL, and the same proof against a bad RTL
+ci-equiv-final:
+	$(MAKE) NUM_CORES=8 equiv-final-slice check-equiv-final-case
+
+# Both tops' pin order files against release 1.2's
+ci-pins:
+	$(MAKE) check-pins-kept check-pins-kept-case
 
 ci-dropin:
 	$(MAKE) check-dropin

@@ -29,36 +29,6 @@ heather_tdi-b,setup_slack_ns,0.033997
 heather_tdi-b,synth_cells,12054
 heather_tdi-b,timed_endpoints,20864
 heather_tdi-b,wire_length_um,144645
-heather_tdi_eco-a,bench_line_cycles,513
-heather_tdi_eco-a,cell_area_um2,2923.33
-heather_tdi_eco-a,core_area_um2,170555
-heather_tdi_eco-a,die_area_um2,171621
-heather_tdi_eco-a,excepted_endpoints,680
-heather_tdi_eco-a,exceptions,16
-heather_tdi_eco-a,hold_slack_ns,0.005428
-heather_tdi_eco-a,line_time_ns,379.979
-heather_tdi_eco-a,max_delays_ns,10.7407
-heather_tdi_eco-a,period_ns,0.7407
-heather_tdi_eco-a,power_mw,738.038
-heather_tdi_eco-a,setup_slack_ns,0.019706
-heather_tdi_eco-a,synth_cells,12054
-heather_tdi_eco-a,timed_endpoints,20880
-heather_tdi_eco-a,wire_length_um,155872
-heather_tdi_eco-b,bench_line_cycles,513
-heather_tdi_eco-b,cell_area_um2,2831.23
-heather_tdi_eco-b,core_area_um2,156813
-heather_tdi_eco-b,die_area_um2,157859
-heather_tdi_eco-b,excepted_endpoints,680
-heather_tdi_eco-b,exceptions,16
-heather_tdi_eco-b,hold_slack_ns,0.005832
-heather_tdi_eco-b,line_time_ns,379.979
-heather_tdi_eco-b,max_delays_ns,10.7407
-heather_tdi_eco-b,period_ns,0.7407
-heather_tdi_eco-b,power_mw,737.513
-heather_tdi_eco-b,setup_slack_ns,0.034014
-heather_tdi_eco-b,synth_cells,12054
-heather_tdi_eco-b,timed_endpoints,20880
-heather_tdi_eco-b,wire_length_um,144645
 tdi_slice,bench_line_cycles,513
 tdi_slice,cell_area_um2,7366.3
 tdi_slice,core_area_um2,24318
@@ -72,16 +42,3 @@ tdi_slice,setup_slack_ns,0.017378
 tdi_slice,synth_cells,37901
 tdi_slice,timed_endpoints,45636
 tdi_slice,wire_length_um,389330
-tdi_slice_eco,bench_line_cycles,513
-tdi_slice_eco,cell_area_um2,7373.66
-tdi_slice_eco,core_area_um2,24318
-tdi_slice_eco,die_area_um2,24496.8
-tdi_slice_eco,excepted_endpoints,0
-tdi_slice_eco,exceptions,4
-tdi_slice_eco,hold_slack_ns,0.010736
-tdi_slice_eco,period_ns,0.7407
-tdi_slice_eco,power_mw,177.228
-tdi_slice_eco,setup_slack_ns,0.017378
-tdi_slice_eco,synth_cells,37576
-tdi_slice_eco,timed_endpoints,45672
-tdi_slice_eco,wire_length_um,389877

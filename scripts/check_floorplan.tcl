@@ -121,11 +121,19 @@ if {$reference ne "" && [info exists reference_height_share]} {
 
 # UTILIZATION
 # Standard cells with taps and buffers, without fill and decap, over the core less the macros in it.
+# Spare cells are counted, and their share is stated.
 set cell_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst $cells {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER" || [string match -nocase *DECAP* [$master getName]] || [string match -nocase *FILL* [$master getName]]} continue
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_count
+    }
 }
 set macro_area 0.0
 foreach inst $macros {
@@ -144,6 +152,7 @@ if {[info exists target_utilization_pct]} {
     verdict [expr {abs($utilization - $target_utilization_pct) <= $utilization_tolerance_pct}] utilization:target \
         "[format %.1f $utilization]%, target $target_utilization_pct% within $utilization_tolerance_pct points"
 }
+puts "NOTE utilization:spares: $spare_count spare cells, [format %.1f $spare_area] um2 counted above, [format %.1f [expr {$utilization - 100.0 * ($cell_area - $spare_area) / $free_area}]] points"
 
 # MACROS
 foreach inst $macros {

@@ -317,17 +317,18 @@ def trace_chain(modules, top, chain, roots):
             return None, f"scan flop {element} ({cell}) has no connected output"
 
 
-def scan_cells(modules, name, counts):
-    """Scan flops under a module, its children's included."""
-    if name not in counts:
+def scan_cells(modules, name, counts, spares=False):
+    """Scan flops under a module, its children's included: the functional ones, or the spare cells."""
+    key = (name, spares)
+    if key not in counts:
         total = 0
-        for cell, _ in modules[name].instances.values():
+        for instance, (cell, _) in modules[name].instances.items():
             if cell in modules:
-                total += scan_cells(modules, cell, counts)
-            elif SCAN_CELL.match(cell):
+                total += scan_cells(modules, cell, counts, spares)
+            elif SCAN_CELL.match(cell) and instance.lstrip("\\").startswith("spare_") == spares:
                 total += 1
-        counts[name] = total
-    return counts[name]
+        counts[key] = total
+    return counts[key]
 
 
 def trace(args):
@@ -365,14 +366,16 @@ def trace(args):
     with open(args.output, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines) + "\n")
 
-    # A scan flop that no chain passes through is never tested.
-    placed = scan_cells(modules, args.top, {})
+    # A scan flop that no chain passes through is never tested. Spare flops stay out of the chains.
+    counts = {}
+    placed = scan_cells(modules, args.top, counts)
+    spares = scan_cells(modules, args.top, counts, spares=True)
     unchained = ""
     if placed != flops:
         unchained = f", {placed - flops} of {placed} scan flops on no traced chain"
     verdict = "FAIL" if broken or unchained else "PASS"
     print(f"SCAN_TRACE {verdict}: {CHAINS - broken} of {CHAINS} chains reach their scan_out, {flops} scan flops"
-          f"{unchained}")
+          f"{unchained}, {spares} spare flops outside the chains")
     return 1 if verdict == "FAIL" else 0
 
 

@@ -103,3 +103,40 @@ load_ff = 4
 [[timing.port]]
 name = "clk_core"
 driver = "BUFx4_ASAP7_75t_R"
+
+# COLUMN MASK FAULTS
+[[fault]]
+patch = "tests/faults/mask_halves_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mask_stage_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mask_stage_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mask_before_word_register.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/select_linear_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/distance_base_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/select_mask_stuck_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mask_stuck_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mask_stuck_low.patch"
+fails = "bench"

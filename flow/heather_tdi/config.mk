@@ -40,6 +40,7 @@ export FOOTPRINT_TCL = $(HEATHER_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(HEATHER_FLOW)/scan_swap.tcl
 export BUFFER_STRIP_HEIGHT = 4.32
 export CHANNEL_LIMIT = 12
+export TOP_BAND_FLOOR = 164.928
 export CAL_RAM_GAP = 10
 # Inside the top band that both revisions share: above its floor (164.9 um) and below revision B's north
 # edge (210.6 um).

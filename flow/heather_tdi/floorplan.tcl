@@ -59,9 +59,12 @@ foreach slice $slices {
 }
 
 # TOP BAND
-set band_y0 [snap_up [expr {$slice_y1 + $channel_limit}]]
-if {$band_y0 - $slice_y1 > $channel_limit} {
-    set band_y0 [snap_down [expr {$slice_y1 + $channel_limit}]]
+# The band's floor stays where release 1.1 put it, so that the band and the pins of both revisions are
+# unchanged while the slice grows north into the channel.
+set band_y0 $::env(TOP_BAND_FLOOR)
+set channel [expr {$band_y0 - $slice_y1}]
+if {$channel <= 0 || $channel > $channel_limit} {
+    error "the channel above the slices is [format %.3f $channel] um, outside 0 to $channel_limit um"
 }
 set rams [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue

@@ -35,7 +35,8 @@ TOP_FAST_LIBS := $(TOP_VIEWS)/tdi_slice_FF.lib
 SLICE_LEF ?= $(TOP_VIEWS)/tdi_slice.lef
 TOP_MACRO_LEFS := $(TOP_PLATFORM)/lef/fakeram_256x64.lef $(SLICE_LEF)
 TOP_FLOOR := $(TOP_CONFIG) flow/heather_tdi/floorplan.tcl flow/heather_tdi/pdn.tcl flow/heather_tdi/scan_swap.tcl
-TOP_PLACE := $(TOP_CONFIG) flow/heather_tdi/scan.tcl flow/scripts/scan_stitch.tcl
+TOP_PLACE := $(TOP_CONFIG) flow/heather_tdi/scan.tcl flow/scripts/scan_stitch.tcl flow/heather_tdi/spares.tcl \
+	flow/heather_tdi/spare_plan.tsv flow/scripts/spare_cells.tcl
 TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(TOP_MACRO_LEFS)
@@ -93,6 +94,7 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/place.stamp
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_DIR)/placed.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_DIR)/placed.sdc
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_DIR)/scan_chains.txt
+	cp $(TOP_RESULTS)/spare_points.tsv $(TOP_DIR)/spare_points.tsv
 	ODB_FILE=$(TOP_DIR)/placed.odb DEF_FILE=$@ \
 		$(call layout_script,flow/scripts/save_def.tcl,$(TOP_DIR)/placed_def.log)
 

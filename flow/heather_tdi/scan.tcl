@@ -11,3 +11,7 @@ set ::scan_chain_end_barred {*.meta$*}
 set ::scan_port_buffer BUFx2_ASAP7_75t_R
 
 source $::env(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+
+# SPARE CELLS
+# After the chains, so that no spare flop joins one
+source $::env(PROJECT_DIR)/flow/heather_tdi/spares.tcl

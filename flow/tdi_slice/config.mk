@@ -21,13 +21,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# The die is 3066 sites of 0.054 um across and 548 rows of 0.27 um high, the same in both revisions.
+# The die is 3066 sites of 0.054 um across and 552 rows of 0.27 um high, the same in both revisions.
+# Release 2.0 adds four rows at the north edge for the column mask and the spare cells.
 SLICE_WIDTH  = 165.564
-SLICE_HEIGHT = 147.960
+SLICE_HEIGHT = 149.040
 
 # The core leaves out two rows at the north and south edges. The vias of the outermost rails stop short
 # of the M5 edge pins there, and cells on those rails saw a static drop of 2%.
-CORE_TOP = 147.420
+CORE_TOP = 148.500
 export DIE_AREA  = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA = 0 0.540 $(SLICE_WIDTH) $(CORE_TOP)
 
