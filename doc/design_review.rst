@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing across levels and corners, clocks, power and the design's own hazards. Every fault below was shown with a failing case and fixed in the plan. Rows R1 to R21 come from the first round, S1 to S4 from a second reading, and O1 to O4 from a reading of the outline that the plan derives from the first full pass. Rows E1 to E5, in their own table at the end, come from a reading of the column-mask ECO after release 1.1.
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing across levels and corners, clocks, power and the design's own hazards. Every fault below was shown with a failing case and fixed in the plan. Rows R1 to R21 come from the first round, S1 to S4 from a second reading, and O1 to O4 from a reading of the outline that the plan derives from the first full pass. Rows E1 to E5, in a table of their own, come from a reading of the column-mask ECO after release 1.1. Rows B1 to B4, in the last table, come from a reading of release 2.0, the base-layer spin with spare cells, and are lettered B because S1 to S4 name the second reading's rows above.
 
 Bench runs are named by their ``+test`` value, model runs by their ``make model`` name, and cases by their file in ``tests/cases/``. A check marked planned is not built yet.
 
@@ -163,7 +163,7 @@ Bench runs are named by their ``+test`` value, model runs by their ``make model`
 Column mask ECO
 ---------------
 
-The plan of the ECO (*Plan of heather-tdi*, section ECO after release 1.1: column mask) was read against release 1.1's layout and timing before the ECO was built.
+The plan of the ECO (*Plan of heather-tdi* at commit ``05c92a8``, section ECO after release 1.1: column mask) was read against release 1.1's layout and timing before the ECO was built. The ECO's own checks named below (the mask hold check, the view and abstract comparisons, the ECO's equivalence and its chain table) run from that commit, which builds release 1.2. Release 2.0 has the mask in its source, and the bench's ``mask`` run and the scan shift check cover it there.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +200,37 @@ The plan of the ECO (*Plan of heather-tdi*, section ECO after release 1.1: colum
      - The new nets leave the pins on the pin's own M5 track, and the ECO script fails if a wire of those nets lies in the band off that track.
      - make check-abstracts-eco (the ECO slice's LEF and both tops' LEFs equal release 1.1's; it fails on its case, make check-abstracts-eco-case), and sign-off's DRC of both ECO tops.
 
+Base-layer spin with spare cells
+--------------------------------
+
+*Plan of heather-tdi*, section Spare cells, with the new sizes of its section Derived sizes, was read with the requirements and the kit's cell views before release 2.0 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The column mask done in metal needs 9 registers and 32 clear gates of the form x AND NOT m beside the compander registers. A group gives 2 registers and at most 4 such outputs, so 8 groups are needed. Twelve groups spread evenly over the 165 um north band put 2 or 3 in that corner, and the rest stand up to 100 um away, about 6.5 kohm and 35 fF a round trip, which costs 100 to 150 ps a bit at SS on paths that had room only because they were short.
+     - serious
+     - The north band gets 16 groups. Eight of them stand in a cluster within about 20 um of the merge and compander registers (16 registers and 32 clear gates), and the other eight spread over the calibration response and header logic.
+     - Spare check on the final DEF (every group at its designed point within 5 um, make check-spares; every spare of release 2.0 stands exactly on its point). The column mask mapped onto the clustered spares as a trial, with its wire lengths (``runs/spare_cells.rst``): it fits in the eight groups, with a median connection of 25 um.
+   * - B2
+     - The channel groups stand at a quarter, a half and three quarters of the 134.4 um macro column, about 2 um from the ``rclk`` and ``wclk`` pins of the nearest register files. A spare flop put on the clock net nearest it would take a register file's gated clock, which runs only on that macro's accesses and 40 to 80 ps early, and a register built from it in a metal-only ECO would lose data and setup.
+     - serious
+     - Spare flops join the root net of their region's functional clock (``clk_core``, or ``clk_link`` beside the link FIFO) before the tree is built, so they land on an ungated register leaf. The spare check fails on a gated or macro clock, and the spare map records each flop's clock net.
+     - The spare check's clock rule and its bad-input case, a spare flop moved onto a register file's gated clock (make check-spares-case). Sign-off timing of both levels.
+   * - B3
+     - The slice has five logic channels (9 x 8.36 um of macro and 5 x 18.06 um of channel across 165.564 um), and twelve channel groups at three heights fill only four of them. A change in the fifth channel's ports or forwarding would reach 26 to 35 um across macro columns on M5 and M6 alone.
+     - minor
+     - Three groups in each of the five channels, fifteen in all. The placement script finds the channels from the macro columns and stops if the channel groups do not number three a channel.
+     - The spare check's group list (15 channel groups, ``ch0a`` to ``ch4c``).
+   * - B4
+     - The plan gave the slice's new utilization as 53.4% and 52.7% without a basis. From the first full pass's 7,400 um2 the figures would be 52.6% and 51.9%, and the floorplan check would be judged against a wrong value.
+     - minor
+     - The basis is release 1.1's routed slice, 7,521 um2 of cells in 14,206 um2 (52.9% at 548 rows). With the mask and 39 groups that gives about 53.5% at 548 rows and about 52.8% at 552 rows.
+     - Floorplan check of the routed slice's utilization with the spares counted (make check-floorplan-slice): 52.2% in release 2.0 (7,507 um2 of 14,385 um2, of which the spares are 71.6 um2 or 0.5 points), below the 52.8% estimate because the other cells came to 7,435 um2, 86 um2 under release 1.1's with the mask included (where the layout saved them was not traced).

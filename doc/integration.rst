@@ -80,48 +80,61 @@ Scan
 
 There are 20 chains: four per slice on ``scan_in[15:0]``, three ``clk_core`` chains of the top on ``[18:16]`` and one ``clk_link`` chain on ``[19]``. Scan shift runs both clocks at 100 MHz. To enter test mode, raise ``scan_mode`` with both resets low, then ``scan_en`` to shift. To return to functional mode, lower ``scan_en``, then ``scan_mode``, then hold both resets low for their minimum length (*Interface of heather-tdi*, section Scan). Calibration contents are kept.
 
-Every scan flop has only an inverted output, so a chain of odd length inverts: the value shifted out is the complement of the value shifted in. Release 1.2 adds nine registers to each slice's chains (two to chain 1, four to chain 2 and three to chain 3), which makes each slice's chain 3 odd. A test program written for release 1.1 must take the lengths and polarities below (both revisions alike).
+Every scan flop has only an inverted output, so a chain of odd length inverts: the value shifted out is the complement of the value shifted in. The column mask's nine registers in each slice are scan registers, so the slice chains are longer than release 1.1's, and a slice chain may have an odd length. Spare flops are on no chain. Test programs take each chain's length and polarity from the release 2.0 column of the table below, which holds for both revisions (scan shift check and chain table, ``make check-scan chains``, of the clean-clone run named in the README; the earlier columns come from the clean-clone runs of commits ``0a04306`` and ``05c92a8``).
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - release 1.1 length, inverts
-     - release 1.2 length, inverts
+     - release 2.0 length, inverts
+     - release 1.1
+     - release 1.2
    * - ``[0]``, ``[4]``, ``[8]``, ``[12]`` (slice chain 0)
      - ``clk_core``
+     - 2,656, no
      - 2,654, no
      - 2,654, no
    * - ``[1]``, ``[5]``, ``[9]``, ``[13]`` (slice chain 1)
      - ``clk_core``
+     - 2,656, no
      - 2,654, no
      - 2,656, no
    * - ``[2]``, ``[6]``, ``[10]``, ``[14]`` (slice chain 2)
      - ``clk_core``
+     - 2,656, no
      - 2,654, no
      - 2,658, no
    * - ``[3]``, ``[7]``, ``[11]``, ``[15]`` (slice chain 3)
      - ``clk_core``
+     - 2,657, yes
      - 2,654, no
      - 2,657, yes
    * - ``[16]``
      - ``clk_core``
      - 1,364, no
      - 1,364, no
+     - 1,364, no
    * - ``[17]``, ``[18]``
      - ``clk_core``
+     - 1,365, yes
      - 1,365, yes
      - 1,365, yes
    * - ``[19]``
      - ``clk_link``
      - 109, yes
      - 109, yes
+     - 109, yes
 
-Calibration in release 1.2
---------------------------
+Calibration
+-----------
 
-Release 1.2 reads bit 26 of each calibration half as the column's mask bit, and a masked column's pixels are code 0 (*Interface of heather-tdi*, section Masked columns). Release 1.1 ignores the bit, so software written for it may leave any value there. With release 1.2, every column that is not masked must be written with bit 26 low. Bits 31 to 27 stay stored and unused in both releases.
+Bit 26 of each calibration half is the column's mask bit, which is bit 26 of the word for column 2p and bit 58 for column 2p+1, and a masked column's pixels are code 0 (*Interface of heather-tdi*, section Masked columns). Every column that is not masked must be written with bit 26 low. Bits 31 to 27 of each half are stored and not used. Releases 1.2 and 2.0 have the mask. Release 1.1 ignores bit 26, so software written for it may leave any value there and must be changed to write the bit low.
+
+Spare cells
+-----------
+
+The block contains spare cells for its own metal-only changes, 39 groups in each slice and 12 at the top (*Plan of heather-tdi*, section Spare cells). They appear in the GDS and the netlists as instances named ``spare_<group>_<cell>``. Every input is tied low within its group, no output has a load, and no spare reaches a port or a scan chain. Their flops hang on leaves of the functional clock trees. A chip flow that removes unloaded cells must keep them. Each level's spare map (``spare_map.tsv``) in the hand-off folder lists every spare with its cell, place and clock net.
 
 Hand-off
 --------
@@ -134,17 +147,17 @@ Hand-off
    * - folder
      - files
    * - ``a``, ``b``
-     - ``heather_tdi.gds``, ``heather_tdi.lef``, ``heather_tdi.v``, ``heather_tdi_pins.txt``, Liberty and SPEF at SS, TT and FF (``heather_tdi_<corner>.lib``, ``.spef``), ``heather_tdi_func.sdc``, ``heather_tdi_shift.sdc``
+     - ``heather_tdi.gds``, ``heather_tdi.lef``, ``heather_tdi.v``, ``heather_tdi_pins.txt``, Liberty and SPEF at SS, TT and FF (``heather_tdi_<corner>.lib``, ``.spef``), ``heather_tdi_func.sdc``, ``heather_tdi_shift.sdc``, the top's spare map ``spare_map.tsv``
    * - ``tdi_slice``
-     - the same set for the slice
+     - the same set for the slice, with the slice's spare map
    * - ``MANIFEST``
      - checksum and size of each file, the commit
 
-Release 1.2 is delivered the same way in ``build/handoff_eco`` (``make handoff-eco``), whose ``MANIFEST`` names the release. Its abstracts and pin order files equal release 1.1's, so the chip floorplan takes either release unchanged; the GDS, Liberty, SPEF, netlists and SDC are new.
+Release 2.0 keeps the tops' outlines and pins, so both revisions' pin order files must equal release 1.2's, and the chip floorplan must take the new abstracts unchanged. The slice is four rows taller than in release 1.2, so its own views differ, and the tops' GDS, Liberty, SPEF, netlists and SDC are new. Release 1.2 was delivered from commit ``05c92a8``.
 
 The pin order file is written from the final DEF, one line a signal pin, sorted by edge (south, east, north, west) and along each edge from its west or south end. The supply straps are given in the abstract only. Each Liberty view is written in a session of its own corner, and the SDC of each mode is written out resolved from the final database without the block's own driving cells. The abstract is written after the reserved-track obstructions are taken out of the database.
 
-Two checks hold the delivered files, and ``make handoff`` runs them on the folder. The drop-in check (``make check-dropin``) reads the technology LEF and both abstracts as delivered, places each in R0 at one chip origin, and fails where:
+Three checks hold the delivered files, and ``make handoff`` runs them on the folder. The pin check (``make check-pins-kept``) compares each revision's delivered pin order file with release 1.2's, kept in ``doc/pins``, line by line, and fails on any difference. The drop-in check (``make check-dropin``) reads the technology LEF and both abstracts as delivered, places each in R0 at one chip origin, and fails where:
 
 * the widths or south-west corners differ, or the width is not a whole number of 12.288 um groups;
 * revision B's height is not the floor of 0.92 times revision A's height in 0.27 um rows (780 rows for 848);
@@ -161,13 +174,12 @@ Open items
 The items below stand in ``signoff/pending`` with their figures, and ``runs/`` holds their records.
 
 * Two mutants survive at each level, each an extra macro access that no port can show under the interface's legal inputs (``runs/mutants.rst``).
-* Release 1.2: the router laid nine slice nets without a changed pin again beside the ECO's new gates, against the plan's rule that only nets with a changed pin are rerouted. No old arc of the slice's views moves by more than 1.65 ps (``runs/eco_column_mask.rst``).
+
+Release 1.2 keeps two open items of its ECO build, which do not apply to release 2.0. The router laid nine slice nets without a changed pin again beside the ECO's new gates, against the rule that only nets with a changed pin are rerouted, and no old arc of the slice's views moved by more than 1.65 ps (``runs/eco_column_mask.rst``). Its tops are held to release 1.1's layout by our own byte comparison of the DEF and pin order, because sign-off's frozen check refuses a start that equals the final layout.
 
 Weaknesses that stay, though no check fails on them:
 
-* Release 1.2's 16-lane bench runs in the simulator only (``make check-bench16-eco``), since sign-off builds its bench at 32 lanes and its mutants read the RTL without an extra bench's defines. The nine hand-made faults in the mask logic were run outside the repository (``runs/mutants.rst``).
-* Release 1.2's tops are held to release 1.1's placement, pins and wires by our own byte comparison of the DEF and pin order, because sign-off's frozen check refuses a start that equals the final layout.
-
+* The 16-lane bench runs in the simulator only (``make check-bench16``), since sign-off builds its bench at 32 lanes and its mutants read the RTL without an extra bench's defines.
 * The top's equivalence run lets an x of the RTL take any value and does not look for glitches on clocks and resets (``runs/equivalence.rst``).
-* Hold at FF at the top is 5.4 ps (A) and 5.8 ps (B) in sign-off, on sample inputs into the slice whose registers come latest at FF.
+* Hold at FF at the top was 5.4 ps (A) and 5.8 ps (B) in sign-off in releases 1.1 and 1.2 (clean-clone run of commit ``0a04306``), on sample inputs into the slice whose registers come latest at FF.
 * The slices' clock alignment at the top aims at a placement-estimate figure with an offset to the routed tree measured on two runs; the routed report of each top gives the offsets.

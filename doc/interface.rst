@@ -3,7 +3,7 @@ Interface of heather-tdi
 
 heather-tdi takes four sample streams from the sensor interface, one for each 512-column slice, and returns one stream of companded pixels on the link clock. This note gives what is seen at the ports of ``heather_tdi`` and of its hardened slice ``tdi_slice``, the packet and register formats, the line and reset rules, and the outcome wherever two requests meet on one address or resource. Sizes are for ``LANES = 32`` unless a row says otherwise.
 
-It covers release 1.1 and release 1.2, which adds a column mask to release 1.1 as an ECO. No port, pin or packet format differs between them. Every statement holds for both releases unless it names one.
+This note describes release 2.0. Releases 1.2 and 2.0 have the column mask (`Masked columns`_), and release 1.1 stores the mask bit without using it. No port or packet format differs between these releases.
 
 Clocks and resets
 -----------------
@@ -202,7 +202,7 @@ Pixels of a line that failed the check are produced as the sums give them. A mis
 Merge and compander
 -------------------
 
-The merge takes the long sum L (flag Lf, sum Ls) of object line t - 31, read back from memory, and its short sum S (flag Sf, sum Ss), completed by the beat's own stage 31, and the column's calibration word (gain G, U8.8, and dark offset D, 10 bits). Knees K1 and K2 are 15-bit, the reciprocal R is U1.16 (17 bits). All quantities are unsigned integers, and every division by a power of two truncates.
+The merge takes the long sum L (flag Lf, sum Ls) of object line t - 31, read back from memory, and its short sum S (flag Sf, sum Ss), completed by the beat's own stage 31, and the column's calibration half (gain G, U8.8, dark offset D, 10 bits, and mask bit m). Knees K1 and K2 are 15-bit, the reciprocal R is U1.16 (17 bits). All quantities are unsigned integers, and every division by a power of two truncates.
 
 .. code-block:: text
 
@@ -222,8 +222,9 @@ The compander maps the 20-bit linear value to 12 bits over eight segments, each 
    i     = largest i in 0..7 with i == 0 or lin >= X[i]
    d     = max(lin - X[i], 0)
    pixel = min(B[i] + ((d * M[i]) >> 14), 4095)
+   if m:    pixel = 0
 
-The knees should be sorted with X[0] = 0. The rule above still defines the outcome when they are not. The requirement K1 < K2 <= 28,644 is the sequencer's, and the rule defines the outcome for any values. In release 1.2 a masked column gives code 0 in place of this pixel (see `Masked columns`_).
+The knees should be sorted with X[0] = 0. The rule above still defines the outcome when they are not. The requirement K1 < K2 <= 28,644 is the sequencer's, and the rule defines the outcome for any values. The last line is the column mask (`Masked columns`_).
 
 After a core reset each slice takes these defaults:
 
@@ -274,22 +275,22 @@ The calibration word holds two columns: column 2p in bits ``[31:0]`` and column 
    :header-rows: 1
 
    * - bits of the half
-     - release 1.1
-     - release 1.2
+     - bits of the word (2p, 2p+1)
+     - field
    * - ``[15:0]``
-     - gain G
+     - ``[15:0]``, ``[47:32]``
      - gain G
    * - ``[25:16]``
-     - dark offset D
+     - ``[25:16]``, ``[57:48]``
      - dark offset D
    * - ``[26]``
-     - stored and not used
-     - column mask, see `Masked columns`_
+     - ``[26]``, ``[58]``
+     - mask bit m, see `Masked columns`_
    * - ``[31:27]``
-     - stored and not used
+     - ``[31:27]``, ``[63:59]``
      - stored and not used
 
-Every column that is not masked must be written with bit 26 low. Release 1.1 ignores the bit, so software written for it may leave it high, and such a column gives code 0 on release 1.2.
+Every column that is not masked must be written with bit 26 low. Release 1.1 ignores the bit, so software written for it may leave it high, and such a column gives code 0 on release 2.0.
 
 Knee and curve values
 ~~~~~~~~~~~~~~~~~~~~~
@@ -315,15 +316,15 @@ The queue never holds more than three packets, so no packet is dropped. A packet
 Masked columns
 ~~~~~~~~~~~~~~
 
-This subsection holds for release 1.2 only. Release 1.1 gives the compander's output for every column, whatever bit 26 holds.
-
-A sample beat of a column whose mask bit is set gives pixel code 0 in place of the compander's output, whatever its sums, dark offset, knees and curve. Everything else is as for an unmasked column:
+A column is masked while its mask bit is set, so that a dead or hot sensor column gives a fixed code. A sample beat that produces a pixel gives code 0 for a masked column, whatever its sums, dark offset, knees and curve. Only bit 26 of the half masks, and bits 31 to 27 have no effect. Everything else is as for an unmasked column:
 
 * its samples are still added to its sums, with the same saturation flags;
-* it counts in the beat count and the column check, and the status bits are set as before;
+* it counts in the beat count and the column check, and it sets the status bits in the same way;
 * its pixel keeps its place in the pixel stream, with the same framing and the same latency of 16 cycles from the beat to the slice's ``pix_*`` ports.
 
-The pixel of a beat uses the mask of the calibration word that the beat read, exactly as it uses the gain and dark offset. A CAL packet therefore masks or unmasks a column under the rules of `Calibration`_, in mid-line as well as at a line boundary. At 16 lanes the mask is taken from the word read by the block-1 beat, which produces the pixel. Because the sums are kept, a column that is unmasked again gives correct pixels from the first beat that reads the new word.
+At the slice's ports a masked pixel is ``pix_data`` = 0 with ``pix_valid`` high and ``pix_sol`` as for any other pixel, and in the pixel stream it is a 12-bit field of 0 in its slice's place. An unmasked column can also give code 0, so the code alone does not show the mask. A beat that gives no pixel (a line with a < 31, a dropped line, a block-0 beat at 16 lanes) gives none when its column is masked.
+
+The pixel of a beat uses the mask of the calibration word that the beat read, exactly as it uses the gain and dark offset. A CAL packet therefore masks or unmasks a column under the rules of `Calibration`_, in mid-line as well as at a line boundary. At 16 lanes the mask is taken from the word read by the block-1 beat, which produces the pixel. At the slice's ports the mask of a beat in port cycle n is ``cal_rsp_data[26]`` for an even column or ``cal_rsp_data[58]`` for an odd one in cycle n + 5, the cycle that answers the beat's request. Because the sums are kept, a column that is unmasked again gives correct pixels from the first beat that reads the new word.
 
 Status clear
 ~~~~~~~~~~~~

@@ -136,6 +136,9 @@ R is the reciprocal of K2 - K1 and comes in by packet with the knees. The sequen
    * - D
      - 10 bits
      - calibration word
+   * - column mask
+     - 1 bit
+     - calibration word, bit 26 of the half
    * - K1, K2
      - 15 bits
      - KNEE packet
@@ -150,6 +153,21 @@ R is the reciprocal of K2 - K1 and comes in by packet with the knees. The sequen
      - CURVE packets
 
 The arithmetic, the packet fields and the defaults after reset are in *Interface of heather-tdi*, sections Merge and compander and Header packets.
+
+Column mask
+~~~~~~~~~~~
+
+The chip's calibration finds sensor columns that are dead or hot, and the defect-detection block flags them on every line. Bit 26 of a column's calibration half masks the column, and a beat of a masked column gives pixel code 0 in place of the compander's output. Sums, flags, the beat count and column check, the status bits, the framing and the latency are those of an unmasked column, so a column that is unmasked again gives correct pixels as soon as its beats read the new word (*Interface of heather-tdi*, section Masked columns). The mask uses bits that the calibration word already carried, so no port, pin or macro is added for it.
+
+The mask follows the calibration word through the merge:
+
+* ``u_merge.cal_word`` registers bits 26 and 58 with the rest of ``cal_rsp_data``, and the half select that picks the gain and dark offset picks the mask bit too;
+* six registers (``collect_mask``, ``offset_mask``, ``partial_mask``, ``weight_mask``, ``blend_mask``, ``linear_mask``) carry it beside the beat's flags to the merge's output, without a reset, as the gain and dark offset have none;
+* in the compander ``linear_mask`` clears the input of ``select_linear`` (20 bits), and ``select_mask`` one stage later clears the input of ``distance_base`` (12 bits).
+
+With the linear value at 0 the distance from the knee is 0 whatever the segment, so both slope products are 0, and with the base at 0 as well the pixel is exactly code 0. These two registers are plain copies with room on their paths. The pixel register's inputs end the long product add, and the operands of the last add are 68 bits wide (``product_base`` and the two 28-bit slope products), so we leave both alone. The mask costs 9 registers and 32 gates of the form x AND NOT m, about 7 um2 in the slice's north band.
+
+The top passes the two bits to ``cal_rsp_data[26]`` and ``[58]`` of each slice, and both levels time these pins like the other calibration pins, so the top repairs their hold at its own level. The testbench's ``mask`` run puts masked columns in every compander segment, with saturated long and short sums and at both knees, and sign-off's fault runs plant nine faults of the mask logic (``tests/faults/``), each of which the bench must catch (``runs/mutants.rst``).
 
 Top level
 ---------
@@ -297,11 +315,20 @@ The first estimate (9,500 um2 of synthesized cells a slice, growing 1.3 times) g
 
 * The slice synthesizes to 37,901 cells at ``LANES = 32`` and routes to 7,400 um2 of standard cells, taps and buffers included. Its 36 macros of 8.36 x 33.6 um take 10,112 um2. The cell counts in the locked limits (130,000 a slice, 60,000 at the top) are ceilings for sign-off's size check, twice the requirements' estimates, since synthesis settings alone move the count by half; the measured sizes above are the plan's.
 * Nine macro columns with 18 um logic channels, wide enough for taps, make the slice 165.564 um wide (3,066 sites). Four macros stand 134.4 um tall, and the south and north bands take the rest of the height.
-* At 52% the cells need 7,400 / 0.52 = 14,230 um2 beside the macros, so the core is about 24,340 um2, or 147.0 um of core height. We take 548 rows, 147.96 um, of which 146.88 um are core.
-* The slice is therefore 165.564 x 147.96 um (24,497 um2, under the 24,700 um2 goal). The routed slice holds 7,504 um2 of cells, 52.8% of 14,206 um2.
+* At 52% the cells need 7,400 / 0.52 = 14,230 um2 beside the macros, so the core is about 24,340 um2, or 147.0 um of core height. Releases 1.0 to 1.2 took 548 rows, 147.96 um, of which 146.88 um are core.
+* That slice is 165.564 x 147.96 um (24,497 um2, under the 24,700 um2 goal). Its routed layout held 7,504 um2 of cells, 52.8% of 14,206 um2, on the layouts of commit ``6933ccd`` (``runs/closure_outline.rst``).
 * The slice row is 4 x 165.564 + 3 x 11.844 = 697.79 um wide, with the channels snapped to the 0.192 um grid that puts the slices' pins on the top's tracks. That needs 57 groups of 12.288 um. We take 61 groups (749.568 um), which leave about 25 um at each end for the line timing and the gather and give the 3.3:1 outline at the height below.
-* From the south edge revision A stacks the input strip (4.99 um to the slice row), the slice row (147.96 um), the 11.98 um channel and a top band of 63.5 um. That makes 848 rows, 228.96 um, and an outline of 749.568 x 228.96 um (3.27:1, 171,620 um2, under the 175,000 um2 goal).
+* From the south edge revision A stacks the input strip (the slice row starts at 4.992 um), the slice row, the channel above it and the top band, whose floor is at 164.928 um and which reaches the core's north edge 63.5 um higher. That makes 848 rows, 228.96 um, and an outline of 749.568 x 228.96 um (3.27:1, 171,620 um2, under the 175,000 um2 goal).
 * The east and west pins stand in the part of the top band that both revisions share, from 166 to 208 um.
+
+Release 2.0 adds the column mask and the spare cells to the slice, so we size it again from release 1.1's routed slice, which holds 7,521 um2 of cells in 14,206 um2 (52.9% at 548 rows, clean-clone run of commit ``0a04306``):
+
+* The mask adds about 7 um2 and the 39 spare groups about 72 um2 (39 x 1.84 um2). That is about 7,600 um2, or 53.5% of the 548-row core, more than the one point over 52% that the floorplan check allows.
+* The slice therefore grows by four rows at its north edge, to 552 rows (552 x 0.27 = 149.04 um). Its core is 147.96 um high, and the core less the macros is 165.564 x 147.96 - 10,112 = 14,385 um2, which puts 7,600 um2 at about 52.8%.
+* The slice is 165.564 x 149.04 um, 24,676 um2, under the 24,700 um2 goal.
+* The top keeps its outline, its band and its pins in both revisions. The band's floor stays at 164.928 um, and the slice row now ends at 4.992 + 149.04 = 154.032 um, so the channel above the slices narrows from 11.976 um to 10.896 um, under the 12 um bound. Revision B's band keeps its 45.1 um.
+
+Measured figures of release 2.0 come from its sign-off run, which the README names.
 
 Both revisions use the one slice layout, which is built and signed off once. It meets revision A's 52% and revision B's 64% bound at the same time.
 
@@ -368,60 +395,127 @@ The drop analyzer joins every rectangle of one instance pin to one node and puts
 
 At 16 lanes the Liberty power falls to about 0.9 mW a macro, below the requirement's figure. Our own drop analysis therefore runs at both levels with at least 1.5 mW for each 1R1W macro and 2.5 mW for each 256x64 macro, and it must pass whatever sign-off's own drop shows. An early drop analysis on the floorplan's grid confirms the split before routing.
 
-Verification
-------------
+Spare cells
+-----------
 
-A Python reference model and this plan come before the RTL. The self-checking testbench drives the top with random and directed readout orders and checks every pixel word against the model computed in the bench. Its sustained run prints ``FIGURE line_cycles N`` and gives the activity for power. The directed cases come from the design review and from the model counterexamples in ``tests/cases/``. The project's own scripts cover what sign-off does not measure: the scan shift through every chain, a four-state reset simulation, flat timing of the hierarchy at SS and FF, utilization, channels, SLVT share, pin positions between revisions and the reserved M7 tracks.
+Release 1.2 carried the column mask as an ECO with new cells in every layer, because the layout had no spare cells. Release 2.0 is a base-layer spin of both levels and both revisions, and it places spare cells so that the next change (release 2.1) can be made in metal alone.
 
-ECO after release 1.1: column mask
-----------------------------------
+Groups
+~~~~~~
 
-Release 1.2 adds a column mask to release 1.1 as an ECO on its routed slice. Bit 26 of a column's calibration half masks the column, and a sample beat of a masked column gives pixel code 0 (*Interface of heather-tdi*, section Column mask). The top and both of its layouts are unchanged, and the top already passes bits 26 and 58 of the calibration word to each slice's ``cal_rsp_data`` pins, which release 1.1 leaves unread. The RTL, testbench and model changes are patches in ``eco/``, which make applies to a copy of the sources in ``build/eco/src``. ``make`` still builds release 1.1 exactly, and ``make eco`` builds release 1.2 from release 1.1's final slice database.
-
-Logic
-~~~~~
+Spares come in groups of a tie-low cell and twelve RVT cells, placed in two abutted rows about 3.6 um wide:
 
 .. list-table::
    :header-rows: 1
 
    * - cells
-     - function
-   * - ``u_merge.cal_word[26]``, ``u_merge.cal_word[58]``
-     - the mask bits of the calibration word, beside the other bits of ``cal_word``
-   * - ``mask_half_select`` (OAI22)
-     - the half select, on the same select nets as the gain and dark offset of bit 0
-   * - ``u_merge.collect_mask`` to ``u_merge.linear_mask``, six registers, and five inverters
-     - the mask beside the beat's valid bit, from the collect stage to the merge's output
-   * - ``u_compander.select_mask`` and one inverter
-     - the mask one stage later, for ``distance_base``
-   * - 20 AND2 on ``select_linear``, 12 AND2 on ``distance_base``
-     - a masked beat loads 0 into both, so its distance, products and pixel are 0 whatever the segment
-   * - ``mask_input26``, ``mask_input58`` and five buffers on each pin
-     - the input buffers and the hold delay of the two pins
+     - count
+     - use in a metal-only change
+   * - ``SDFHx1``
+     - 2
+     - two registers (scan flops, used with SE low)
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``XOR2x1``, ``INVx2``
+     - 2, 2, 1, 1, 1
+     - any function of two inputs, clear gates of the form x AND NOT m among them
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a 2:1 multiplexer with the inverter, or an AND-OR of four inputs
+   * - ``BUFx4``
+     - 1
+     - a hold buffer or a driver for a long new net
+   * - ``TIELOx1``
+     - 1
+     - the low level for every input of the group
 
-The scan flops have only QN, so an inverter between two mask stages keeps every register at the RTL's value, and the AND gates take the inverted mask straight from QN. The pixel register's inputs and the operands of the last add are not gated: they end the long paths of the compander and are 68 bits wide. The cells are named by the ECO script, and the registers take the names that synthesis gives the patched RTL, so that equivalence pairs them by name.
+A group takes 1.84 um2 by the kit's cell sizes. It gives two registers and at most four outputs of the form x AND NOT m, which is the shape of the column mask: a register stage beside the beat and a clear gate on a data bit.
 
-Layout
-~~~~~~
+Counts and places
+~~~~~~~~~~~~~~~~~
 
-The ECO script (``eco/column_mask.tcl``) runs on release 1.1's final slice database:
+The slice gets 39 groups (507 cells, about 72 um2, about 1% of its cell area) and the top gets 12. Each group has a name, a clock and a region in the level's plan (``flow/tdi_slice/spare_plan.tsv``, ``flow/heather_tdi/spare_plan.tsv``).
 
-* every new cell goes to the mean place of the pins that it connects to, and the filler cells within 3 um in x and 0.6 um in y of it are removed;
-* the legalizer places the new cells with every old cell locked, so no released cell moves;
-* each new register hangs on the leaf clock net of the nearest old register that is no boundary register, whose leaf clocks no boundary register, and whose scan input comes from a register that is none either, and it enters that register's scan chain just ahead of it;
-* only nets with a new or changed pin lose their wires, and the router lays them again, with the leaf clock nets keeping their wires and gaining a branch;
-* the filler cells go back into what is left.
+.. list-table::
+   :header-rows: 1
 
-A boundary register takes a north or south input or drives an output (reset and scan controls aside). The top rests on the slice's timing views with little margin (flat setup +4.5 ps at SS in revision A, top hold +5.4 ps at FF), so no view arc may move by more than 2 ps. A new sink on a boundary register's leaf moved its arrival by up to 1.4 ps at SS, and a new scan load on a register that drives ``scan_out[2]`` moved that arc by 6.9 ps, in the first trial of the script. With the boundary rule the largest change of an old arc is 1.65 ps (setup of ``cal_rsp_data[32]`` at SS), from the coupling of the new wires.
+   * - level
+     - region
+     - groups
+     - designed point
+   * - slice
+     - north band, pixel path
+     - 8 (``nc0`` to ``nc7``)
+     - a 4 x 2 grid at -15, -5, 5 and 15 um in x and -4 and 4 um in y around the centroid of the registers ``u_merge.linear*``, ``u_compander.select_*`` and ``u_compander.distance*``
+   * - slice
+     - north band, calibration and headers
+     - 8 (``ns0`` to ``ns7``)
+     - the registers ``u_merge.cal_word*``, ``u_merge.collect_gain*``, ``u_merge.collect_dark*``, ``u_line_control.cal_req_*``, ``u_line_control.hdr_*`` and ``u_knee_config.write_*`` in the north half, split from west to east into eight equal counts, a group at each part's centroid
+   * - slice
+     - south band
+     - 8 (``s0`` to ``s7``)
+     - the registers ``beat_*`` and ``u_steering.*`` split the same way, at each part's x and halfway between the core's south edge and the macros' halo
+   * - slice
+     - logic channels
+     - 15 (``ch0a`` to ``ch4c``)
+     - the middle of each gap of more than 10 um between macro columns, at a quarter, a half and three quarters of the columns' height
+   * - top
+     - decoder channels
+     - 4 (``dec0`` to ``dec3``)
+     - the centroid of each channel's decoder registers
+   * - top
+     - line timing
+     - 2 (``lt0``, ``lt1``)
+     - the quarter of the line timing's registers nearest ``line_strobe``, split from west to east into two
+   * - top
+     - gather
+     - 1 (``gat0``)
+     - the centroid of the quarter of the gather's registers nearest the first ``pix_*`` pin by name
+   * - top
+     - link FIFO, on ``clk_link``
+     - 1 (``fifo0``)
+     - the centroid of the link FIFO's registers clocked by ``clk_link``
+   * - top
+     - calibration RAM pin edges
+     - 4 (``cal0`` to ``cal3``)
+     - 4 um beyond the RAM's edge on the side of its pins, level with the mean of its signal pins
 
-The new nets leave ``cal_rsp_data[26]`` and ``[58]`` on the pin's own M5 track, and the script fails if a wire of those nets lies in the north edge band off that track. The slice's abstract copies its M4 to M6 shapes within that band, so the ECO slice's LEF must equal release 1.1's.
+The counts follow from the changes that the spares must take:
 
-Timing of the mask pins
-~~~~~~~~~~~~~~~~~~~~~~~
+* The column mask needed 9 registers and 32 clear gates beside the compander registers, which takes 8 groups. Twelve groups spread evenly over the 165 um north band would put only 2 or 3 near the compander, and the rest up to 100 um away, about 6.5 kohm and 35 fF a round trip or 100 to 150 ps a bit at SS, on paths that had room only because they were short. The eight clustered groups stand within about 20 um of the merge and compander registers and give 16 registers and 32 clear gates. The other eight of the north band serve the calibration response and header logic.
+* The slice has five logic channels (9 x 8.36 um of macro and 5 x 18.06 um of channel across 165.564 um), which hold the sum ports and forwarding. A change in a channel without spares would reach 26 to 35 um across macro columns on M5 and M6 alone, so each channel gets three groups, fifteen in all.
+* The south band gets eight over the steering and input registers. At the top each unit with logic of its own gets a group or two.
 
-The top's calibration registers drive the two mask pins of each slice, and release 1.1 never timed these eight paths. At FF the slices' registers are clocked up to 38.4 ps after the top's registers (``u_slice3`` in revision A, 29.5 ps in revision B, from release 1.1's routed top timing). The ECO's slice constraints (``eco/tdi_slice_eco.sdc``) give the two pins a minimum input delay of -20 ps: the offset less 25 ps of clock-to-output and wire, with the top's 5 ps target and 2 ps to spare. The script adds buffers between each pin's input buffer and its register until the hold slack at FF on placement estimates is at least 8 ps, and the top's hold at FF on the eight paths is read from the top's extracted wires and the ECO slice's view before the slice is closed (``make check-mask-hold``).
+Designed points
+~~~~~~~~~~~~~~~
+
+The points are found by query on the placed design (``flow/tdi_slice/spares.tcl``, ``flow/heather_tdi/spares.tcl``), so they follow the logic if it moves. The scripts find the macros by their master, the macro columns and channels by their x extents, and the registers by their instance names, and they stop with an error where a region has no register, a group has no point, or the channel groups do not number three a channel. For each group, ``flow/scripts/spare_cells.tcl`` then takes the legal origin nearest the designed point where both rows of the group fit on rows clear of the macros' halos (2 um in the slice, 1 um at the top), the placement blockages and, in the slice, the 0.6 um edge bands that the slice's abstract copies. It searches on growing squares around the point, keeps clear of the taps and of the groups already placed, and keeps two rows more than the edge band. It writes each cell's designed origin to ``spare_points.tsv`` for the spare check. The cells are then held on those sites (FIRM), and legalization moves the other cells around them. In the first build with the groups left free, the legalizer moved two cells of the north groups into the core's last row, inside the edge band, so each spare now stands exactly at its designed point.
+
+The groups are built in the step after global placement that stitches the scan chains. They come after the chains, so that no spare flop joins one, and before the clock tree.
+
+Electrical rules
+~~~~~~~~~~~~~~~~
+
+* Every input of a group, the flops' D, SI and SE included, is tied to the group's own tie-low net (``spare_<group>_low``), and every output is left open.
+* The flops' clock pins join the root net of the group's functional clock (``clk_core``, or ``clk_link`` for ``fifo0``) before the tree is built, so the tree builder balances them as sinks of an ungated register leaf, and a later ECO needs no clock change.
+* A macro's gated clock, or any other gated branch, is never a spare's clock. The channel groups stand about 2 um from the register files' clock pins, and a register built on a gated clock would clock only on that macro's accesses and 40 to 80 ps early.
+* Spares stay out of the scan chains.
+* The gates and the tie nets are set don't-touch, so that repair and resizing leave them alone. The flops are not don't-touch, so the tree builder can connect them to its leaves.
+* Every spare is named ``spare_<group>_<cell>`` (cells ``tie``, ``dff0``, ``dff1``, ``nand0``, ``nand1``, ``nor0``, ``nor1``, ``aoi``, ``oai``, ``and``, ``xor``, ``inv``, ``buf``), so that scripts and sign-off's frozen lists can find them.
+
+Spare check and spare map
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare check (``make check-spares``) reads the final DEF of each level with the level's plan and designed points. It fails where a planned group or cell is missing or has another master, a cell stands more than 5 um from its designed point, a slice spare reaches into an edge band, an input is off its tie net or the tie net reaches anything else, or an output has a load. A flop's clock must reach its planned clock port through buffers and an even number of inverters only, and its leaf net must clock at least one functional register and reach no clock gate, macro or port. ``make check-spares-case`` runs the check on damaged copies of the slice's final DEF (a missing group, a spare flop moved onto a register file's gated clock, a loaded output), and each must fail.
+
+Where the check passes it writes the spare map of the level (``spare_map.tsv``): every spare's name, cell, place, orientation, clock net and designed point with its distance. The map goes into the hand-off folder, and the next metal-only ECO starts from it. A trial maps the column mask onto the clustered groups of the routed slice and reports the wire lengths that it would need (``runs/spare_cells.rst``).
 
 Verification
-~~~~~~~~~~~~
+------------
 
-The patched testbench checks every pixel against the patched model, with directed cases for the mask. Sign-off runs on the ECO slice and on both revisions' tops, each with its own configuration (``signoff/tdi_slice_eco.toml``, ``signoff/heather_tdi_eco.toml``), the same locked limits, a ``[frozen]`` table from release 1.1's final layout and the ECO's goals. A script compares every arc of the ECO slice's timing views with release 1.1's, and our own checks run on the ECO build of both revisions.
+A Python reference model and this plan come before the RTL. The self-checking testbench drives the top with random and directed readout orders and checks every pixel word against the model computed in the bench. Its sustained run prints ``FIGURE line_cycles N`` and gives the activity for power. The directed cases come from the design review and from the model counterexamples in ``tests/cases/``. The project's own scripts cover what sign-off does not measure: the scan shift through every chain, a four-state reset simulation, flat timing of the hierarchy at SS and FF, utilization, channels, SLVT share, pin positions between revisions, the reserved M7 tracks and the spare cells.
+
+Releases
+--------
+
+Release 1.1 is built by commit ``0a04306``. Release 1.2 carried the column mask as an ECO on release 1.1's routed slice, with the RTL, testbench and model changes as patches, 60 new cells in free sites and no released cell moved, and the tops kept release 1.1's layout in both revisions. Its own slice constraints gave ``cal_rsp_data[26]`` and ``[58]`` a minimum input delay of -20 ps, because the frozen top could take no hold buffer on their paths. Commit ``05c92a8`` builds it (``runs/eco_column_mask.rst``). Release 2.0 takes the mask into the source at commit ``3405645``, which moves the RTL freeze there. Its function is release 1.2's, and its ports, pins, outline of the top and targets are release 1.1's. Each earlier release is rebuilt by ``make signoff`` on a clean clone of its own commit.
+
+Release 2.0 is signed off when the slice and both revisions' tops give SIGNOFF PASS with every locked limit, every project check passes in both revisions, the spare check passes at both levels, the slice's utilization with the spares is within one point of 52%, and both tops' pin order files equal release 1.2's with the drop-in check passing on the new abstracts.
