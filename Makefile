@@ -292,7 +292,8 @@ $(SLICE_VIEWS)/tdi_slice_%.lib: $(SLICE_DIR)/final.def $(SLICE_VIEWS)/tdi_slice_
 # 0.6 um at the north and south edges, and the slice's own shapes there stand as they are.
 $(SLICE_VIEWS)/tdi_slice.lef: $(SLICE_VIEWS)/tdi_slice_SS.lib flow/scripts/abstract_edges.py
 	$(PYTHON) flow/scripts/abstract_edges.py $(SLICE_VIEWS)/tdi_slice_closed.lef $(SLICE_VIEWS)/tdi_slice_shapes.lef $@ \
-		--layers M4 M5 M6 --band 0.6
+		--layers M4 M5 M6 --band 0.6 --def $(SLICE_DIR)/final.def --tech-lef $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+		--cut-layers V4 V5
 
 # REGISTER FILE CLOCK LEAD
 # On the final database with the extracted parasitics of each corner (at least 40 ps at FF wanted).
