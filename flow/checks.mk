@@ -121,11 +121,12 @@ check-scan-case: $(CHECK_CELLS)
 
 # CHAIN TABLE
 # Every chain's length and polarity, from the shift check's trace and run, against the stitching records of
-# the slice and of the top (doc/integration.rst takes its table from here).
+# the slice and of the top (doc/integration.rst takes its table from here). Under make -j the table waits
+# for the shift check.
 CHAIN_TABLE := $(CHECK_DIR)/chains_$(VARIANT).txt
 
 .PHONY: chains check-chain-table-case
-chains:
+chains: check-scan
 	@mkdir -p $(CHECK_DIR)
 	@$(PYTHON) scripts/chain_table.py $(SCAN_DIR)/trace.log $(SCAN_DIR)/shift.log \
 	    --slice-chains $(BUILD)/tdi_slice/scan_chains.txt --top-chains $(BUILD)/heather_tdi/$(VARIANT)/scan_chains.txt \
