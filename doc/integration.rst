@@ -181,5 +181,6 @@ Weaknesses that stay, though no check fails on them:
 
 * The 16-lane bench runs in the simulator only (``make check-bench16``), since sign-off builds its bench at 32 lanes and its mutants read the RTL without an extra bench's defines.
 * The top's equivalence run lets an x of the RTL take any value and does not look for glitches on clocks and resets (``runs/equivalence.rst``).
-* Hold at FF at the top was 5.4 ps (A) and 5.8 ps (B) in sign-off in releases 1.1 and 1.2 (clean-clone run of commit ``0a04306``), on sample inputs into the slice whose registers come latest at FF.
+* Hold at FF at the top is +9.6 ps (A) and +4.6 ps (B) in sign-off in release 2.0 (clean-clone run of commit ``796a7f2``), on sample inputs into the slices whose registers come latest at FF; releases 1.1 and 1.2 had +5.4 ps and +5.8 ps.
+* The top's status and scan outputs meet their budgets partly through the common-path credit between the launching register and the register that each budget counts from. A receiver outside the block shares none of the block's clock tree, so it should allow for that credit (``runs/flat_timing.rst``).
 * The slices' clock alignment at the top aims at a placement-estimate figure with an offset to the routed tree measured on two runs; the routed report of each top gives the offsets.

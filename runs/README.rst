@@ -1,7 +1,7 @@
 Runs
 ====
 
-Release 1.2 rests on the last row, one clean-clone run of commit ``05c92a8``, which also rebuilt release 1.1 byte for byte. Release 1.1 rests on the row before it, one clean-clone run of commit ``0a04306``; the three rows before that are the clean-clone runs that led there. Release 1.0 rested on the runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops). One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
+Release 2.0 rests on the last row, one clean-clone run of commit ``796a7f2``; the row before it is the first clean-clone run of release 2.0, which failed one DRC rule in revision B. Release 1.2 rests on the row of commit ``05c92a8``, which also rebuilt release 1.1 byte for byte. Release 1.1 rests on the row before that, one clean-clone run of commit ``0a04306``; the three rows before that are the clean-clone runs that led there. Release 1.0 rested on the runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops). One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +267,21 @@ Release 1.2 rests on the last row, one clean-clone run of commit ``05c92a8``, wh
      - 0
      - 7,373.7 um2 (slice, 60 cells added)
      - ``signoff_runs.rst``, ``eco_column_mask.rst``
+   * - tdi_slice, heather_tdi A and B (release 2.0), clean clone of commit ``8e95017``, one ``make -j3 signoff``
+     - sign-off PASS for the slice (29 passed) and A (29); B failed DRC (one V5 spacing error at a slice pin)
+     - +19.4 (slice), +26.7 (A), +25.7 (B)
+     - 0
+     - +23.4 / +8.3 (slice), FF +9.7 (A), FF +4.6 (B); the tops' SS hold not kept
+     - 0
+     - 0
+     - 52.2% (slice, spares counted)
+     - ``release_2_0.rst``
+   * - tdi_slice, heather_tdi A and B (release 2.0), clean clone of commit ``796a7f2``, one ``make -j3 signoff``
+     - sign-off PASS at every level (29, 29, 29 passed); every own check passes in both revisions and every bad-input case is caught
+     - +19.4 (slice), +26.0 (A), +25.7 (B)
+     - 0
+     - +23.4 / +8.3 (slice), +37.5 / +9.6 (A), +46.1 / +4.6 (B)
+     - 0
+     - 0
+     - 52.2% (slice, spares counted; 7,507 um2 of 14,385 um2)
+     - ``release_2_0.rst``, ``signoff_runs.rst``, ``spare_cells.rst``, ``flat_timing.rst``

@@ -1,7 +1,7 @@
 Column mask ECO (release 1.2)
 =============================
 
-The ECO adds the column mask of *Plan of heather-tdi*, section ECO after release 1.1: column mask, to release 1.1's final slice. ``make eco`` runs ``eco/column_mask.tcl`` on ``build/tdi_slice/final.odb``, finishes the database as release 1.1's final stage does, writes the slice's views and then each revision's top views on them. The tops keep release 1.1's netlist, placement and wires. Figures below come from the clean-clone run of release 1.2 (``runs/signoff_runs.rst``), whose layouts are the same as those of the runs they were first read from.
+Release 2.0 has the mask in its RTL, and the files named here are those of commit ``05c92a8``, which builds release 1.2. The ECO adds the column mask of *Plan of heather-tdi* at that commit, section ECO after release 1.1: column mask, to release 1.1's final slice. ``make eco`` runs ``eco/column_mask.tcl`` on ``build/tdi_slice/final.odb``, finishes the database as release 1.1's final stage does, writes the slice's views and then each revision's top views on them. The tops keep release 1.1's netlist, placement and wires. Figures below come from the clean-clone run of release 1.2 (``runs/signoff_runs.rst``), whose layouts are the same as those of the runs they were first read from.
 
 Netlist difference
 ------------------

@@ -114,4 +114,113 @@ The comparison covers the bench's own sequences and proves nothing beyond them. 
 Release 1.2
 -----------
 
-Sign-off's mutation check ran on the patched RTL of the column mask ECO at both levels (runs ``eco_mut_slice`` and ``eco_mut_top`` while the bench was written, and the clean-clone run of release 1.2). It meets the same bars, 29 of 30 and 19 of 20, and the survivors are the same four mutants on the same lines, now read from the patched copy in ``build/eco/src/rtl``; the reasons above hold unchanged, since the ECO touches neither the register files nor the calibration path. Sign-off drew no mutant in the new logic at either level. Nine faults were therefore put into the new logic by hand, each in a copy of the patched RTL outside the repository, and run in the simulator with ``+test=mask`` and ``+test=random +seed=1``: the halves swapped, the mask one stage early, one stage late, or taken before the word register, no gate on ``select_linear``, no gate on ``distance_base``, ``select_mask`` stuck at 1, and the mask stuck at 1 or at 0. Both tests caught all nine. These hand-made faults are not kept as a make target.
+Release 1.2 carried the column mask as an ECO, with its RTL, bench and model changes kept as patches that make applied to a copy of release 1.1's source. Sign-off's mutation check ran on that patched copy at both levels (runs ``eco_mut_slice`` and ``eco_mut_top`` while the bench was written, and the clean-clone run of release 1.2). It met the same bars, 29 of 30 and 19 of 20, and the survivors were the same four mutants on the same lines. Sign-off drew no mutant in the mask logic at either level. Nine faults were therefore put into that logic by hand, each in a copy of the patched RTL outside the repository, and run in the simulator with ``+test=mask`` and ``+test=random +seed=1``: the halves swapped, the mask one stage early, one stage late, or taken before the word register, no gate on ``select_linear``, no gate on ``distance_base``, ``select_mask`` stuck at 1, and the mask stuck at 1 or at 0. Both tests caught all nine. Release 2.0 keeps these faults in sign-off (below).
+
+Release 2.0
+-----------
+
+The column mask is now part of the source, in ``rtl/tdi_merge.sv`` and ``rtl/tdi_compander.sv``, with its bench and model changes in ``tb/`` and ``model/``. We ran sign-off's function checks at both levels on commit ``3405645``, the RTL freeze of release 2.0::
+
+   signoff run signoff/tdi_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/v2_func_slice
+   signoff run signoff/heather_tdi.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/v2_func_top
+
+The top ran as revision A. Revision B has the same RTL and bench, so its function checks were not run separately. Both runs end in SIGNOFF PARTIAL, as every ``--only`` run does, with lock, design, bench, coverage and mutants passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - tdi_slice (``v2_func_slice``)
+     - heather_tdi (``v2_func_top``)
+   * - bench runs
+     - all pass
+     - 12 of 12, line time 513 cycles
+     - 12 of 12, line time 513 cycles
+   * - extra bench (``+test=random +seed=2``)
+     - passes in coverage and mutants
+     - pass
+     - pass
+   * - line coverage
+     - 90%
+     - 99.5% (368 of 370)
+     - 99.6% (534 of 536)
+   * - branch coverage
+     - 90%
+     - 98.1% (103 of 105)
+     - 98.8% (166 of 168)
+   * - mutants over all modules
+     - 26 of 30
+     - 29 of 30 (one more proved equivalent)
+     - 29 of 30
+   * - mutants in control logic
+     - 14 of 20
+     - 19 of 20
+     - 19 of 20 (one more proved equivalent)
+   * - survivors
+     -
+     - 6 and 102, ``rtl/tdi_rf_128x64.sv:20``
+     - 27, ``rtl/tdi_steering.sv:72``, and 94, ``rtl/tdi_calibration.sv:77``
+
+The lines and branches not reached are the same at both levels: the clamp of the blend at the top of the linear range (``rtl/tdi_merge.sv`` lines 269 and 270) and the beat count held at its top value (``rtl/tdi_line_control.sv`` line 126). The survivors, as the two reports give them::
+
+   note: survivor 6 (all): rtl/tdi_rf_128x64.sv:20: g_port[0].u_port.g_macro[0].u_rf.scan_mode stuck at 0 in '~scan_mode', in the logic of g_port[11].u_port.g_macro[1].u_rf.write_active
+   note: survivor 102 (control): rtl/tdi_rf_128x64.sv:20: '~scan_mode' stuck at 1, in the logic of g_port[1].u_port.g_macro[0].u_rf.write_active
+   note: survivor 27 (all): rtl/tdi_steering.sv:72: u_slice1.u_steering.g_long[2].merge_read[0] stuck at 1
+   note: survivor 94 (control): rtl/tdi_calibration.sv:77: the value after 'if (!reset_n) begin' stuck at 1, in the logic of g_channel[1].u_calibration.ram_enable
+
+The draw is release 1.2's. Each of the 51 mutants listed at each level has the number, place and verdict that it had in ``eco_mut_slice`` and ``eco_mut_top``, and only the paths changed from the patched copy to ``rtl/``. The old four survive again, and the reasons above still hold, because the mask touches neither the register files, the steering nor the calibration RAM's enable. The word read during a core reset (94) now also carries a mask bit, but like the gain and dark offset it reaches only the slice's ``pix_data`` while ``pix_valid`` is low. We did not try to kill these four, and the pending rows stand as they are.
+
+No drawn mutant lies in the mask logic. The draw has 11 mutants in ``tdi_merge`` and ``tdi_compander`` at the slice and 6 at the top, and none of them is on the mask stages (``collect_mask`` to ``linear_mask``, ``select_mask``) or on the gates of ``select_linear`` and ``distance_base``. No survivor therefore asked for a better test, and the bench is unchanged. No drawn mutant covers any of the nine faults below.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Release 1.2's nine hand-made faults are now sign-off faults of the slice. Each is a patch in ``tests/faults/`` for ``patch -p1`` and a ``[[fault]]`` entry in ``signoff/tdi_slice.toml`` that expects the bench check to fail. We ran::
+
+   signoff run signoff/tdi_slice.toml --only faults -j 4 --out build/signoff/v2_faults
+
+on a working tree with the source of commit ``3405645``. Every patch applied without offset or fuzz, the bench of the unpatched copy passed all twelve runs, and all nine faults were caught::
+
+   PASS  faults       9 of 9 items passed, 240 s
+   caught by bench:run/test=workload: BENCH FAIL, after: BENCH ERROR workload cycle 16306 time 12066500 ps: line 0 word mismatch: expected 6f568a5aefef0006f5fef692 mask ffffffffffffffffffffffff, got 6f568a5ae0000006f5fef692 (diff 000000000fef000000000000)
+
+Sign-off names the first run that fails, which was the workload run for every fault. Each fault also failed the other eleven runs, since every test masks some of its generated halves (6%, and 25% in the mask test).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - runs failed
+   * - ``mask_halves_swapped``
+     - ``collect_mask`` takes bit 26 of the other half
+     - 12 of 12
+   * - ``mask_stage_early``
+     - ``linear_mask`` loads from ``weight_mask``
+     - 12 of 12
+   * - ``mask_stage_late``
+     - one more register before ``linear_mask``
+     - 12 of 12
+   * - ``mask_before_word_register``
+     - ``collect_mask`` reads ``cal_rsp_data`` instead of ``cal_word``
+     - 12 of 12
+   * - ``select_linear_ungated``
+     - ``select_linear`` not cleared by the mask
+     - 12 of 12
+   * - ``distance_base_ungated``
+     - ``distance_base`` not cleared by the mask
+     - 12 of 12
+   * - ``select_mask_stuck_high``
+     - ``select_mask`` stuck at 1
+     - 12 of 12
+   * - ``mask_stuck_high``
+     - ``collect_mask`` stuck at 1
+     - 12 of 12
+   * - ``mask_stuck_low``
+     - ``collect_mask`` stuck at 0
+     - 12 of 12
+
+The faults run at 32 lanes. The 16-lane build keeps its own case, ``tests/cases/mask_not_selected.patch``, which is the same change as ``select_linear_ungated``. ``make check-bench16`` passed its four tests on the source and ``make check-bench16-case`` caught the case. We also ran the 16-lane mask test once on each of the nine patched copies, outside the repository, and it failed on all nine. That run is not kept as a target.
+
+Not run here: the function checks of revision B, the gate-level bench (``gatesim``), which needs release 2.0's netlists, and faults at the top level, whose configuration lists none.

@@ -1,6 +1,39 @@
 Whole sign-off runs
 ===================
 
+Release 2.0, base-layer spin with spare cells
+---------------------------------------------
+
+A clean clone of commit ``796a7f2``, with an empty build folder, ran ``make -j3 signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=5 NUM_CORES=8`` from 02:07 to 04:10 UTC on 27 December 2026, and it
+exited 0. Its final DEFs and the slice's abstract are byte for byte those of the development build of
+the same inputs. The main lines, shortened::
+
+   tdi_slice
+   PASS  slack        33 of 33 items passed: setup/func/SS 0.019376 ns, hold/func/SS 0.023408 ns,
+                      hold/func/FF 0.00825 ns
+   PASS  ir           drop/VDD 0.43543 %, drop/VSS 0.43143 % (at most 0.75)
+   PASS  goals        die_area_um2 24676 (at most 24700)
+   PASS  mutants      29 of 30 and 19 of 20, survivors 6 and 102 (runs/mutants.rst)
+   PASS  faults       9 of 9 planted column-mask faults caught by the bench
+   SIGNOFF PASS tdi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+   heather_tdi-a
+   PASS  slack        setup/func/SS 0.025998 ns, hold/func/SS 0.037528 ns, hold/func/FF 0.009643 ns
+   PASS  ir           drop/VDD 2.0707 %, drop/VSS 1.772 % (at most 2.25)
+   PASS  goals        line_time_ns 379.98 (at most 769.2), die_area_um2 1.7162e+05 (at most 1.75e+05)
+   SIGNOFF PASS heather_tdi-a: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+   heather_tdi-b
+   PASS  slack        setup/func/SS 0.025695 ns, hold/func/SS 0.046126 ns, hold/func/FF 0.004637 ns
+   PASS  ir           drop/VDD 2.0726 %, drop/VSS 1.7714 % (at most 2.25)
+   PASS  goals        line_time_ns 379.98 (at most 769.2), die_area_um2 1.5786e+05 (at most 1.75e+05)
+   SIGNOFF PASS heather_tdi-b: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The first clean-clone run, of commit ``8e95017``, gave SIGNOFF PASS for the slice and revision A's top and
+SIGNOFF FAIL for revision B's top on one V5 spacing error at a slice pin; ``runs/release_2_0.rst`` gives
+the cause and the fix, which this run carries.
+
 Release 1.2, the column mask ECO, with release 1.1 in the same run
 ------------------------------------------------------------------
 
