@@ -126,10 +126,33 @@ Every scan flop has only an inverted output, so a chain of odd length inverts: t
      - 109, yes
      - 109, yes
 
+Release 2.1 builds the clip of each slice from four spare flops, which stay out of the chains with their scan enable and scan input tied low. Scan does not test them or the gates between them, and the chains, their lengths and polarity and the test patterns are release 2.0's. The clip is cleared under ``scan_mode``, so these flops hold 0 from the fourth clock in scan mode and every capture is release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - function
+   * - ``u_merge.weight_clip``
+     - saturated short sum, cleared by the mask and by ``scan_mode``
+   * - ``u_merge.blend_clip``
+     - the same, one stage later
+   * - ``u_merge.linear_clip``
+     - the same, one stage later
+   * - ``u_compander.select_clip``
+     - forces the twelve bits of ``distance_base``
+
+Each of them is a spare flop of the north cluster (``spare_nc<n>_dff0`` or ``_dff1``) and keeps its spare name in the netlists and the GDS. The slice's spare map in the hand-off folder marks the spares that release 2.1 uses.
+
 Calibration
 -----------
 
-Bit 26 of each calibration half is the column's mask bit, which is bit 26 of the word for column 2p and bit 58 for column 2p+1, and a masked column's pixels are code 0 (*Interface of heather-tdi*, section Masked columns). Every column that is not masked must be written with bit 26 low. Bits 31 to 27 of each half are stored and not used. Releases 1.2 and 2.0 have the mask. Release 1.1 ignores bit 26, so software written for it may leave any value there and must be changed to write the bit low.
+Bit 26 of each calibration half is the column's mask bit, which is bit 26 of the word for column 2p and bit 58 for column 2p+1, and a masked column's pixels are code 0 (*Interface of heather-tdi*, section Masked columns). Every column that is not masked must be written with bit 26 low. Bits 31 to 27 of each half are stored and not used. Releases 1.2, 2.0 and 2.1 have the mask. Release 1.1 ignores bit 26, so software written for it may leave any value there and must be changed to write the bit low.
+
+Clipped pixels
+--------------
+
+From release 2.1 on, a pixel whose short sum is saturated (a sample of 1023 in one of the stages 28 to 31 of its object line) is code 4095, whatever its long sum, calibration, knees and curve, and a masked column still gives code 0 (*Interface of heather-tdi*, section Clipped pixels). Releases 1.0 to 2.0 do not have this rule: they give such a pixel the compander's code of its linear value, which is 4079 on the default curve where the long sum is saturated or at K2 or above. A curve programmed to reach 4095 makes that code ambiguous on every release, so software that reads 4095 as clipped should keep the curve's codes below it.
 
 Spare cells
 -----------

@@ -3,7 +3,7 @@ Interface of heather-tdi
 
 heather-tdi takes four sample streams from the sensor interface, one for each 512-column slice, and returns one stream of companded pixels on the link clock. This note gives what is seen at the ports of ``heather_tdi`` and of its hardened slice ``tdi_slice``, the packet and register formats, the line and reset rules, and the outcome wherever two requests meet on one address or resource. Sizes are for ``LANES = 32`` unless a row says otherwise.
 
-This note describes release 2.0. Releases 1.2 and 2.0 have the column mask (`Masked columns`_), and release 1.1 stores the mask bit without using it. No port or packet format differs between these releases.
+This note describes release 2.1. Releases 1.2 to 2.1 have the column mask (`Masked columns`_), and release 1.1 stores the mask bit without using it. Release 2.1 gives code 4095 for a pixel whose short sum is saturated (`Clipped pixels`_), where releases before 2.1 give the code of its linear value. No port or packet format differs between these releases.
 
 Clocks and resets
 -----------------
@@ -223,8 +223,9 @@ The compander maps the 20-bit linear value to 12 bits over eight segments, each 
    d     = max(lin - X[i], 0)
    pixel = min(B[i] + ((d * M[i]) >> 14), 4095)
    if m:    pixel = 0
+   elif Sf: pixel = 4095
 
-The knees should be sorted with X[0] = 0. The rule above still defines the outcome when they are not. The requirement K1 < K2 <= 28,644 is the sequencer's, and the rule defines the outcome for any values. The last line is the column mask (`Masked columns`_).
+The knees should be sorted with X[0] = 0. The rule above still defines the outcome when they are not. The requirement K1 < K2 <= 28,644 is the sequencer's, and the rule defines the outcome for any values. The last two lines are the column mask (`Masked columns`_) and the clip (`Clipped pixels`_), in that order of priority.
 
 After a core reset each slice takes these defaults:
 
@@ -290,7 +291,7 @@ The calibration word holds two columns: column 2p in bits ``[31:0]`` and column 
      - ``[31:27]``, ``[63:59]``
      - stored and not used
 
-Every column that is not masked must be written with bit 26 low. Release 1.1 ignores the bit, so software written for it may leave it high, and such a column gives code 0 on release 2.0.
+Every column that is not masked must be written with bit 26 low. Release 1.1 ignores the bit, so software written for it may leave it high, and such a column gives code 0 on later releases.
 
 Knee and curve values
 ~~~~~~~~~~~~~~~~~~~~~
@@ -325,6 +326,15 @@ A column is masked while its mask bit is set, so that a dead or hot sensor colum
 At the slice's ports a masked pixel is ``pix_data`` = 0 with ``pix_valid`` high and ``pix_sol`` as for any other pixel, and in the pixel stream it is a 12-bit field of 0 in its slice's place. An unmasked column can also give code 0, so the code alone does not show the mask. A beat that gives no pixel (a line with a < 31, a dropped line, a block-0 beat at 16 lanes) gives none when its column is masked.
 
 The pixel of a beat uses the mask of the calibration word that the beat read, exactly as it uses the gain and dark offset. A CAL packet therefore masks or unmasks a column under the rules of `Calibration`_, in mid-line as well as at a line boundary. At 16 lanes the mask is taken from the word read by the block-1 beat, which produces the pixel. At the slice's ports the mask of a beat in port cycle n is ``cal_rsp_data[26]`` for an even column or ``cal_rsp_data[58]`` for an odd one in cycle n + 5, the cycle that answers the beat's request. Because the sums are kept, a column that is unmasked again gives correct pixels from the first beat that reads the new word.
+
+Clipped pixels
+~~~~~~~~~~~~~~
+
+A sample beat that produces a pixel gives code 4095 when the short sum of its object line is saturated (Sf = 1), that is when one of the stages 28 to 31 of that object line took a sample of 1023. The code does not depend on the long sum, dark offset, gain, knees or curve, so the defect-detection block can read 4095 as clipped. Without this rule a saturated short sum, with the long sum saturated or at K2 or above, gives the linear value 1,048,575, segment 7 of the default curve and code 3840 + (262,143 x 15 >> 14) = 4079. Below K2 the long sum or the blend sets the code, and a programmed curve can give any code.
+
+A masked column gives code 0 also when its short sum is saturated, because the mask is checked first. Everything else is as for any other pixel: the sums and saturation flags, the status bits, the beat count and column check, the pixel stream's framing and the latency of 16 cycles from the beat to the slice's ``pix_*`` ports. At 16 lanes all four short stages arrive in the block-1 beat, which produces the pixel.
+
+The default curve's highest code is 4079, so with it a code of 4095 always means a clipped pixel. A programmed curve whose codes reach 4095 gives that code to unclipped pixels as well.
 
 Status clear
 ~~~~~~~~~~~~
@@ -372,7 +382,10 @@ Scan
 
 * the internal resets come straight from the reset pins, so that shifting never resets a chain flop;
 * every macro's read and write enables are held off, so shifting cannot write a macro;
-* clock gates of registers follow ``scan_en``.
+* clock gates of registers follow ``scan_en``;
+* the clip is held off, so a pixel that leaves the slice once ``scan_mode`` has been high for 16 cycles takes no code 4095 from the clip rule (`Clipped pixels`_).
+
+The clip's four registers in each slice are not scan flops and load on every clock, shift included. Holding the clip off keeps them at 0 from the fourth clock under ``scan_mode``, so every capture sees the segment base that the test patterns expect. Scan does not test the clip logic.
 
 To return to functional mode, lower ``scan_en``, then ``scan_mode``, then hold both resets low for their minimum length. Calibration contents are kept.
 
