@@ -14,9 +14,14 @@ SLICE_RESULTS := $(SLICE_DIR)/orfs/results/asap7/tdi_slice/base
 	check-floorplan-slice clean-slice FORCE
 
 # Every result of both revisions. One slice layout serves both, so it is built once, and each revision
-# adds its top's targets to revision.
+# adds its top's targets to revision. Release 2.1 is an ECO on release 2.0's layout (eco/eco.mk), so make
+# builds release 2.0 first.
 REVISIONS := a b
-all: slice
+all: release-2.0
+	$(MAKE) eco
+
+.PHONY: release-2.0
+release-2.0: slice
 	$(foreach revision,$(REVISIONS),$(MAKE) VARIANT=$(revision) revision &&) true
 
 revision: slice
@@ -30,10 +35,12 @@ SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv from these runs.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-slice signoff-cases signoff-handoff $(addprefix signoff-,$(REVISIONS))
-signoff: $(addprefix signoff-,$(REVISIONS)) signoff-cases signoff-handoff
+# make signoff signs off release 2.1 (eco/eco.mk); make signoff-2.0 signs off release 2.0 as it was.
+.PHONY: signoff signoff-2.0 signoff-slice signoff-cases signoff-handoff $(addprefix signoff-,$(REVISIONS))
+signoff: $(addprefix signoff-eco-,$(REVISIONS)) signoff-eco-cases signoff-eco-handoff
+signoff-2.0: $(addprefix signoff-,$(REVISIONS)) signoff-cases signoff-handoff
 
-signoff-slice: all
+signoff-slice: release-2.0
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/tdi_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tdi_slice; \
 	    echo $$? > $(BUILD)/signoff/tdi_slice.exit
@@ -63,6 +70,7 @@ include tools/tools.mk
 include flow/spares.mk
 include flow/ci.mk
 include flow/handoff.mk
+include flow/hold_trace.mk
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage is
@@ -307,3 +315,5 @@ $(SLICE_DIR)/clock_lead_%.txt: $(SLICE_VIEWS)/tdi_slice_%.lib flow/tdi_slice/clo
 clean-slice:
 	rm -rf $(SLICE_DIR)
 
+# RELEASE 2.1
+include eco/eco.mk
