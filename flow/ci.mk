@@ -5,11 +5,11 @@ CI_DIR   := $(BUILD)/ci
 CI_CORES ?= 4
 
 # The function checks and the flow run side by side, each group in its own order.
-CI_FUNCTION := lock model-self-test function-top function-slice
+CI_FUNCTION := lock model-self-test function-top function-slice function-slice-eco
 CI_FLOW     := flow-slice equiv-slice early-slice floorplan-slice flow-top equiv-top equiv-findings-case early-top \
-	floorplan-top floorplan-case ir-early-top flow-results spares equiv-final views-top flow-top-b spares-b dropin \
-	dropin-case pins
-CI_SIM := bench16 chain-table-case
+	floorplan-top floorplan-case ir-early-top flow-results spares equiv-final eco-start eco-stage eco-equiv eco-spares \
+	eco-wiring views-top flow-top-b spares-b dropin dropin-case pins
+CI_SIM := bench16 chain-table-case bench16-eco
 
 .PHONY: check $(addprefix ci-,$(CI_FUNCTION) $(CI_FLOW) $(CI_SIM))
 
@@ -27,6 +27,12 @@ ci-function-top:
 
 ci-function-slice:
 	signoff run signoff/tdi_slice.toml --only lock,design,bench,coverage,mutants,faults -j $(CI_CORES) --out $(CI_DIR)/tdi_slice-function
+
+# The patched RTL of release 2.1 under the patched bench, with mutants, coverage and the planted faults
+ci-function-slice-eco:
+	$(MAKE) eco-src
+	signoff run signoff/tdi_slice_eco.toml --only lock,design,bench,coverage,mutants,faults -j $(CI_CORES) \
+		--out $(CI_DIR)/tdi_slice_eco-function
 
 ci-flow-slice:
 	$(MAKE) NUM_CORES=8 slice
@@ -82,6 +88,25 @@ ci-spares-b:
 ci-equiv-final:
 	$(MAKE) NUM_CORES=8 equiv-final-slice check-equiv-final-case
 
+# RELEASE 2.1
+# The ECO's start against release 2.0's hand-off, the stage itself with the new paths' hold, the routed ECO
+# slice's equivalence, the spare check of the ECO build and the comparison of every net's wiring, each with
+# its bad inputs.
+ci-eco-start:
+	$(MAKE) eco-start-check eco-start-check-case
+
+ci-eco-stage:
+	$(MAKE) NUM_CORES=8 final-eco views-eco check-clip-hold check-clip-hold-case
+
+ci-eco-equiv:
+	$(MAKE) NUM_CORES=8 equiv-eco check-equiv-eco-case
+
+ci-eco-spares:
+	$(MAKE) check-spares-eco-slice check-spares-eco-case
+
+ci-eco-wiring:
+	$(MAKE) check-wiring-eco check-wiring-eco-case
+
 # Both tops' pin order files against release 1.2's
 ci-pins:
 	$(MAKE) check-pins-kept check-pins-kept-case
@@ -125,3 +150,6 @@ ci-bench16:
 
 ci-chain-table-case:
 	$(MAKE) check-chain-table-case
+
+ci-bench16-eco:
+	$(MAKE) check-bench16-eco check-bench16-eco-case

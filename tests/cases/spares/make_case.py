@@ -8,6 +8,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import check_spares  # noqa: E402
 
 CASES = ("missing_group", "gated_clock", "loaded_output")
+ECO_CASES = ("named_input_tied", "unlisted_load")
 
 
 def distance(design, first, second):
@@ -77,6 +78,44 @@ def loaded_output(design, group):
     else:
         damage["add"][net] = [load]
     return damage
+
+
+# DAMAGE TO A METAL-ONLY ECO
+def named_input_tied(design, used):
+    """One named input of a used spare goes back onto its group's tie net. The first input in the list whose
+    net keeps a load without it is taken, so that its driver still passes."""
+    for name, row in used.items():
+        if name not in design.components:
+            continue
+        group = name.split("_")[1]
+        tie_net = design.pin_net.get((f"spare_{group}_tie", check_spares.TIE_PIN))
+        for pin, net in row["inputs"].items():
+            connection = (name, pin)
+            if tie_net is None or design.pin_net.get(connection) != net:
+                continue
+            if len([member for member in design.nets[net] if member != connection]) < 2:
+                continue
+            return {"components": set(), "connections": {connection}, "nets": set(),
+                    "add": {tie_net: [connection]}, "new": {}, "subject": name,
+                    "note": f"{name} {pin} from {net} back to the tie net {tie_net}"}
+    raise SystemExit("make_case: no named input of the ECO list keeps a load on its net without it")
+
+
+def unlisted_load(design, used):
+    """The list loses the first used spare whose output has a load."""
+    for name, row in used.items():
+        pin, net = row["output"]
+        if design.pin_net.get((name, pin)) == net and len(design.nets[net]) > 1:
+            return name
+    raise SystemExit("make_case: no spare of the ECO list drives a load")
+
+
+def write_list(source, target, dropped):
+    with open(source, encoding="utf-8") as read, open(target + ".new", "w", encoding="utf-8") as write:
+        for line in read:
+            if dropped is None or line.split("\t", 1)[0] != dropped:
+                write.write(line)
+    os.replace(target + ".new", target)
 
 
 # REWRITE
@@ -171,16 +210,32 @@ def main():
     parser = argparse.ArgumentParser(description="a damaged copy of a final DEF with spare cells")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the slice")
     parser.add_argument("--plan", required=True, help="spare plan of the level")
-    parser.add_argument("--case", required=True, choices=CASES)
+    parser.add_argument("--case", required=True, choices=CASES + ECO_CASES)
     parser.add_argument("--macro", default="fakeregfile_128x64", help="macro master behind the gated clock")
-    parser.add_argument("--out", required=True, help="damaged DEF to write")
+    parser.add_argument("--out", help="damaged DEF to write")
+    parser.add_argument("--eco-list", help="list of the spares that the ECO uses, for the ECO's cases")
+    parser.add_argument("--out-list", help="copy of the ECO list to write, for the ECO's cases")
     args = parser.parse_args()
 
+    eco = args.case in ECO_CASES
+    if eco and not (args.eco_list and args.out_list):
+        raise SystemExit(f"make_case: case {args.case} needs --eco-list and --out-list")
+    if not args.out and args.case != "unlisted_load":
+        raise SystemExit(f"make_case: case {args.case} needs --out")
     try:
         plan = check_spares.read_plan(args.plan)
         design = check_spares.read_def(args.def_file)
+        used = check_spares.read_eco_list(args.eco_list) if eco else None
     except check_spares.CheckError as error:
         raise SystemExit(f"make_case: {error}")
+
+    # The list loses a row and the DEF stays as it is
+    if args.case == "unlisted_load":
+        dropped = unlisted_load(design, used)
+        write_list(args.eco_list, args.out_list, dropped)
+        print(f"case {args.case}: {dropped} ({used[dropped]['function']}) left out of the list, the DEF unchanged")
+        print(f"damaged: {dropped}")
+        return 0
 
     # The first group of the plan takes the damage
     group = plan[0][0]
@@ -188,8 +243,11 @@ def main():
         damage = missing_group(design, group)
     elif args.case == "gated_clock":
         damage = gated_clock(design, group, args.macro)
-    else:
+    elif args.case == "loaded_output":
         damage = loaded_output(design, group)
+    else:
+        damage = named_input_tied(design, used)
+        write_list(args.eco_list, args.out_list, None)
 
     edits = write_case(args.def_file, args.out, design, damage)
     rewritten = {design.pin_net[connection] for connection in damage["connections"]} - damage["nets"]
