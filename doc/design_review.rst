@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing across levels and corners, clocks, power and the design's own hazards. Every fault below was shown with a failing case and fixed in the plan. Rows R1 to R21 come from the first round, S1 to S4 from a second reading, and O1 to O4 from a reading of the outline that the plan derives from the first full pass. Rows E1 to E5, in a table of their own, come from a reading of the column-mask ECO after release 1.1. Rows B1 to B4, in the last table, come from a reading of release 2.0, the base-layer spin with spare cells, and are lettered B because S1 to S4 name the second reading's rows above.
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing across levels and corners, clocks, power and the design's own hazards. Every fault below was shown with a failing case and fixed in the plan. Rows R1 to R21 come from the first round, S1 to S4 from a second reading, and O1 to O4 from a reading of the outline that the plan derives from the first full pass. Rows E1 to E5, in a table of their own, come from a reading of the column-mask ECO after release 1.1. Rows B1 to B4 come from a reading of release 2.0, the base-layer spin with spare cells, and are lettered B because S1 to S4 name the second reading's rows above. Rows C1 to C6, in the last table, come from a reading of release 2.1, the metal-only ECO for clipped pixels.
 
 Bench runs are named by their ``+test`` value, model runs by their ``make model`` name, and cases by their file in ``tests/cases/``. A check marked planned is not built yet.
 
@@ -234,3 +234,48 @@ Base-layer spin with spare cells
      - minor
      - The basis is release 1.1's routed slice, 7,521 um2 of cells in 14,206 um2 (52.9% at 548 rows). With the mask and 39 groups that gives about 53.5% at 548 rows and about 52.8% at 552 rows.
      - Floorplan check of the routed slice's utilization with the spares counted (make check-floorplan-slice): 52.2% in release 2.0 (7,507 um2 of 14,385 um2, of which the spares are 71.6 um2 or 0.5 points), below the 52.8% estimate because the other cells came to 7,435 um2, 86 um2 under release 1.1's with the mask included (where the layout saved them was not traced).
+
+Metal-only ECO for clipped pixels
+---------------------------------
+
+*Plan of heather-tdi*, section Release 2.1: clipped pixels, was read with release 2.0's netlist, spare map and test scheme before the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The clip registers are spare flops with SE tied low, so they load D on every shift clock. At capture the last one holds the entry term of four clocks earlier, which the pattern bits in ``partial_short_flag`` and ``partial_mask`` set, and ``distance_base`` captures 4095 where release 2.0's response expects the selected base. New patterns would not help, because non-scan flops are X to test generation.
+     - serious
+     - ``scan_mode`` clears the clip at its entry with the mask, so the four registers hold 0 from the fourth clock in scan mode and every capture is release 2.0's. The interface and integration notes say that scan does not test the clip logic.
+     - make check-clip-scan-eco: the scan shift simulation of the ECO netlists with the clip registers' state checked at 0 from the fourth clock under ``scan_mode``, and its case (a netlist whose first clip register ignores ``scan_mode``). The chain table of the ECO build against release 2.0's (make chains-eco). Sign-off fault ``clip_in_scan_mode``.
+   * - C2
+     - The ECO starts from a rebuilt release 2.0 database, and ``[frozen]`` compares the result with that rebuild. A rebuild that differs from the handed-over slice by one placed buffer passes every check, and the metal is drawn for a base that was never made.
+     - serious
+     - The ECO stage first compares its start with release 2.0's hand-off, committed as ``eco/release_2_0_handoff.txt``, and stops on any difference.
+     - make eco-start-check and its cases (a cell moved by one site, one M2 shape moved, a missing GDS), each seen to fail.
+   * - C3
+     - The new paths' hold at FF was only to be reported. A chain hop between spare flops on different leaves, closed at +3 ps in the slice alone, can read negative in the flat run or with the frozen top's offsets, and no cell can be added then.
+     - serious
+     - Every new path has at least +5 ps of hold at FF in the slice's own timing. The four clip registers share one clock leaf, and any delay goes on the clip net before its fanout, from the cluster's spares.
+     - make check-clip-hold (every path through an ECO cell, setup at SS and hold at SS and FF) and its case. Flat timing of both revisions with the clip paths reported (make check-flat-eco). Slice sign-off slack.
+   * - C4
+     - Every changed net was to be routed afresh on V1 to M4. The QN net of ``partial_short_flag``, the true ``select_mask`` net and a ``scan_mode`` net already have M5 and M6 segments (``upper_shapes.tsv``), and destroying and rerouting them removes shapes on frozen layers.
+     - serious
+     - A net that gains a load keeps its whole wire and gets a branch from a segment of its own on M2 to M4. A net that loses a pin loses only what served that pin. The shapes above M4 on every touched net are listed first.
+     - Sign-off ``[frozen]`` layers on the ECO slice. make check-wiring-eco, the comparison of every net's wiring with release 2.0's, and its cases.
+   * - C5
+     - The spare check was to fail where a used spare is still tied, but the clip flops keep SE and SI tied by design, and a gate used with one input on the tie net does the same, so the check would fail on a correct ECO.
+     - minor
+     - The ECO list names the inputs that each used spare uses. Only those must be connected, and every other input stays on its tie net.
+     - make check-spares-eco and its cases (a named input still tied, an unlisted spare with a load).
+   * - C6
+     - The plan counted one cell a bit for x OR c. No cell of a group makes that from a true x alone, so where synthesis built the mask's clear as AND2(b, NOT m) each bit takes two cells and uses up the inverters that hold repair needs.
+     - minor
+     - The gate count is set from the drivers of the twelve ``distance_base`` D pins in release 2.0's netlist. They are NOR2(NOT b, m), so one AOI22 or OAI22 a bit forms (b AND NOT m) OR c from the same nets, and 21 spares serve the whole ECO.
+     - The ECO's list of used spares and the spare map's count left in each group (make check-spares-eco).

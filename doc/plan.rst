@@ -508,6 +508,95 @@ The spare check (``make check-spares``) reads the final DEF of each level with t
 
 Where the check passes it writes the spare map of the level (``spare_map.tsv``): every spare's name, cell, place, orientation, clock net and designed point with its distance. The map goes into the hand-off folder, and the next metal-only ECO starts from it. A trial maps the column mask onto the clustered groups of the routed slice and reports the wire lengths that it would need (``runs/spare_cells.rst``).
 
+Release 2.1: clipped pixels
+---------------------------
+
+A saturated pixel must read 4095, the code that the defect-detection block takes for clipped (`Clipped pixels` in the interface note). Release 2.1 makes that change in metal alone on release 2.0's routed slice, with the clustered spares. The tops keep release 2.0's layout.
+
+Logic
+~~~~~
+
+The short sum's saturation flag already stands in the merge's partial stage (``partial_short_flag``) beside the mask (``partial_mask``). The clip enters there, cleared by the mask and by ``scan_mode``, and travels in four plain registers beside the mask's own stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - next state
+   * - ``u_merge.weight_clip``
+     - ``partial_short_flag & ~partial_mask & ~scan_mode``
+   * - ``u_merge.blend_clip``
+     - ``weight_clip``
+   * - ``u_merge.linear_clip``
+     - ``blend_clip``
+   * - ``u_compander.select_clip``
+     - ``linear_clip``
+
+At the distance stage the clip sets every bit of ``distance_base`` behind the mask's clear, ``(select_mask ? 0 : select_base) | {12{select_clip}}``. A base of 4095 makes the last add reach the limit whatever the distance and slope, so ``select_linear`` and the pixel register are not touched. The mask has its priority from the clear at the entry alone, so a clipped and masked column gives 0. The RTL, bench and model changes are patches in ``eco/``, applied to a copy by ``make eco-src``, and release 2.0's sources stay as they are.
+
+In release 2.0's netlist each ``distance_base`` D input is a NOR2 of the base bit's complement (QN of ``select_base``) and the true mask, which an inverter makes from ``select_mask``'s QN. The new value ``(b & ~m) | c`` comes from one spare cell a bit, taken from the same nets: an AOI22 (``A1 = ~b``, ``A2 = ~c``, ``B1 = m``, ``B2 = ~c``) or an OAI22 (``A1 = ~b``, ``A2 = m``, ``B1 = B2 = ~c``). The old NOR2 stays in place without a load. The spare flops have QN only, so an inverter between stages keeps each register's state equal to the RTL's, and ``~c`` is the last register's own QN. The entry is a NOR2 of ``~partial_short_flag`` (the register's QN) with a ``scan_mode`` net, and an AND2 with ``~partial_mask``. The clip net drives 24 gate inputs over about 40 um, so a spare BUFx4 next to the last register drives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cells
+   * - four clip registers
+     - 4 ``SDFHx1`` (SE and SI stay tied low)
+   * - entry
+     - 1 ``NOR2x1``, 1 ``AND2x2``
+   * - inversions between registers
+     - 2 ``INVx2``, 1 ``NAND2x1`` with both inputs joined
+   * - clip net driver
+     - 1 ``BUFx4``
+   * - twelve base bits
+     - 7 ``OAI22x1``, 5 ``AOI22x1``
+
+That is 21 spares of groups ``nc0`` to ``nc7``. Six inverters and seven buffers of the cluster stay free.
+
+Choices of the mapping
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mapping script (``eco/clip_map.tcl``) finds every target by query and stops where the netlist does not have the structure above.
+
+* The four registers come from two groups whose four flops share one clock leaf, so that no hop of the chain sees skew between leaves. Groups ``nc2``/``nc3`` and ``nc6``/``nc7`` qualify. In each pair one flop's tie reached its SI through the D pin's M2, so freeing D would cut SI off; ``nc6``/``nc7`` stands nearer the merge and compander registers and is taken.
+* ``scan_mode`` reaches the entry from a net of the deepest level of its buffer tree. The port's hold arc in the slice's views is set by its shortest path to a register, and from the second level the new path was the shortest, which moved the arc by 9 ps.
+* Each base bit takes the nearest free AOI22 or OAI22 to its ``distance_base`` register.
+
+Metal only
+~~~~~~~~~~
+
+The stage (``make eco-slice``) starts from release 2.0's final DEF once the start check has passed, and it leaves every net that it does not touch byte for byte in the DEF text:
+
+* A net that gains loads keeps its whole wire. Its branch starts from the old wire's M2 to M4 segment nearest the new pins, which is the branch's only pin in the routing session, trimmed by 0.1 um at each end so that the new via keeps clear of the old ones. Where the branch meets the old wire inside a segment, that segment is split there, because readers join a net's paths only at their end points.
+* An old ``distance_base`` D net keeps only the NOR2's output pin, so its whole wire, which served that pin alone, is removed. It had no shape above M4.
+* The ties of the seven groups that give up inputs are removed and routed again whole on V1 to M4. Cutting their chains at the freed inputs left pieces under the minimum area and inputs with no access, because the tie's M2 ran over them. No tie had a shape above M4.
+* The router moves neighbours when it may, so the routing session (``eco/clip_route.tcl``) reads the patched DEF and makes every held net special, with its shapes as special wires, and routes only the branches, the new nets and the ties on M2 to M4.
+* Every net from an input port to the first registers, from the last registers to an output port, and of the clock tree gets a keep-out two tracks wide beside its shapes on M2 to M4. The first routing put 1.2 fF of coupling on the net ahead of the ``pix_data[4]`` output buffer and moved its clock-to-output by 9 ps, and one track of keep-out still left 3 ps.
+* The shapes above M4 on every touched net are listed first (``upper_shapes.tsv``), and none of them changes.
+
+The stage then checks the spliced DEF for opens, dead ends, loops and design rule violations, and the flow's final step writes the database, netlist and GDS. Nothing enters the 0.6 um edge bands, so the slice's abstract equals release 2.0's.
+
+Start check
+~~~~~~~~~~~
+
+The stage rebuilds its start rather than keeping it, so ``make eco-start-check`` first compares the rebuilt slice with release 2.0's hand-off, recorded in ``eco/release_2_0_handoff.txt`` from the clean-clone run of commit ``796a7f2``: the DEF, netlist and database by checksum, and the GDS layer by layer, because its time stamps differ from build to build. Any difference stops the ECO.
+
+Equivalence
+~~~~~~~~~~~
+
+Sign-off's equiv compares the routed ECO slice with release 2.0's synthesized netlist into which ``eco/synth_patch.py`` patches the clip gate for gate as the layout has it. The patched RTL synthesized anew forms the compander's multipliers otherwise, and equiv left their registers undecided against it. ``make equiv-synth-eco`` proves the patched netlist equal to the patched RTL, and sign-off's rtl check and ``make equiv-eco`` compare the routed slice with the patched RTL directly.
+
+Tops
+~~~~
+
+Both revisions' tops keep release 2.0's netlist, placement and wires. Their GDS is merged again with the ECO slice's, their views are written again on the ECO slice's views, and their abstracts and pin order files must equal release 2.0's.
+
+Targets
+~~~~~~~
+
+Release 2.1 is signed off when the ECO slice and both revisions' ECO tops give SIGNOFF PASS, the slice's ``[frozen]`` table holds base layers, placement, clock tree, pins, pin order, outline, ports and the layers M1, V4, M5, V5 and M6, no net without a changed pin is rerouted, every old arc of the slice's views stays within 2 ps, every new path has at least +5 ps of hold at FF in the slice's own timing, and every project check passes on the ECO build of both revisions.
+
 Verification
 ------------
 
@@ -518,4 +607,4 @@ Releases
 
 Release 1.1 is built by commit ``0a04306``. Release 1.2 carried the column mask as an ECO on release 1.1's routed slice, with the RTL, testbench and model changes as patches, 60 new cells in free sites and no released cell moved, and the tops kept release 1.1's layout in both revisions. Its own slice constraints gave ``cal_rsp_data[26]`` and ``[58]`` a minimum input delay of -20 ps, because the frozen top could take no hold buffer on their paths. Commit ``05c92a8`` builds it (``runs/eco_column_mask.rst``). Release 2.0 takes the mask into the source at commit ``3405645``, which moves the RTL freeze there. Its function is release 1.2's, and its ports, pins, outline of the top and targets are release 1.1's. Each earlier release is rebuilt by ``make signoff`` on a clean clone of its own commit.
 
-Release 2.0 is signed off when the slice and both revisions' tops give SIGNOFF PASS with every locked limit, every project check passes in both revisions, the spare check passes at both levels, the slice's utilization with the spares is within one point of 52%, and both tops' pin order files equal release 1.2's with the drop-in check passing on the new abstracts.
+Release 2.0 is signed off when the slice and both revisions' tops give SIGNOFF PASS with every locked limit, every project check passes in both revisions, the spare check passes at both levels, the slice's utilization with the spares is within one point of 52%, and both tops' pin order files equal release 1.2's with the drop-in check passing on the new abstracts. Release 2.0's RTL and layout scripts are kept as they are, ``make release-2.0`` builds it and ``make signoff-2.0`` signs it off; ``make`` and ``make signoff`` go on to release 2.1 (`Release 2.1: clipped pixels`_).

@@ -28,6 +28,44 @@ $(ECO_SLICE_DIR)/synth.v: $(ECO_SLICE_DIR)/synth.stamp
 	SYNTH_MACRO_LIBS='$(SLICE_MACRO_LIB)' SYNTH_MACRO_LEFS='$(SLICE_MACRO_LEF)' \
 		$(call synthesize,tdi_slice,$(SLICE_SDC),$(ECO_SLICE_DIR),$(ECO_SLICE_RTL))
 
+# GATE-LEVEL PATCH OF RELEASE 2.0'S SYNTHESIS
+# Release 2.0's synthesized netlist with the clip patched in as the layout has it, which sign-off's equiv
+# compares with the routed ECO slice. It is proved equal to the patched RTL here, with release 2.0's
+# synthesis as hints, and release 2.0's RTL must find it different.
+ECO_SYNTH_PATCH_DIR := $(ECO_SLICE_DIR)/synth_patch
+
+.PHONY: equiv-synth-eco check-equiv-synth-eco-case
+$(ECO_SLICE_DIR)/synth_patched.v: $(SLICE_DIR)/synth.v eco/synth_patch.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) eco/synth_patch.py $< $@
+
+equiv-synth-eco: $(ECO_SYNTH_PATCH_DIR)/equiv.pass
+
+# The checker's folder is resolved when the recipe starts, so the netlist and hints are put in place first.
+$(ECO_SYNTH_PATCH_DIR)/synth.v: $(ECO_SLICE_DIR)/synth_patched.v
+	rm -rf $(ECO_SYNTH_PATCH_DIR) && mkdir -p $(ECO_SYNTH_PATCH_DIR)
+	cp -r $(SLICE_DIR)/stages $(ECO_SYNTH_PATCH_DIR)/stages
+	cp $< $@
+
+$(ECO_SYNTH_PATCH_DIR)/equiv.pass: $(ECO_SYNTH_PATCH_DIR)/synth.v $(ECO_SRC)/patched
+	rm -f $@
+	$(call equivalence,tdi_slice,$(ECO_SLICE_RTL),$(ECO_SYNTH_PATCH_DIR),clk_core,$(SLICE_MACRO_LIB))
+	touch $@
+
+SYNTH_PATCH_CASE_DIR := $(ECO_CASE_DIR)/synth_patch
+
+$(SYNTH_PATCH_CASE_DIR)/synth.v: $(ECO_SLICE_DIR)/synth_patched.v
+	rm -rf $(SYNTH_PATCH_CASE_DIR) && mkdir -p $(SYNTH_PATCH_CASE_DIR)
+	cp -r $(SLICE_DIR)/stages $(SYNTH_PATCH_CASE_DIR)/stages
+	cp $< $@
+
+check-equiv-synth-eco-case: $(SYNTH_PATCH_CASE_DIR)/synth.v
+	@if ( $(call equivalence,tdi_slice,$(SLICE_RTL),$(SYNTH_PATCH_CASE_DIR),clk_core,$(SLICE_MACRO_LIB)) ) > /dev/null 2>&1; \
+	    then echo "EQUIV case NOT CAUGHT: the patched netlist equals release 2.0's RTL"; exit 1; fi
+	@grep -qE '"verdict": *"NOT-EQUIVALENT"' $(SYNTH_PATCH_CASE_DIR)/equiv/report.json \
+	    && echo "EQUIV case caught: the patched netlist differs from release 2.0's RTL" \
+	    || { echo "EQUIV case NOT CAUGHT: no difference found (see $(SYNTH_PATCH_CASE_DIR)/equiv.log)"; exit 1; }
+
 # ECO STAGE
 # Four steps on release 2.0's final DEF, once the start check has passed:
 #   map:    the clip logic on spare cells, found by query, and the connection plan
@@ -36,7 +74,11 @@ $(ECO_SLICE_DIR)/synth.v: $(ECO_SLICE_DIR)/synth.stamp
 #   splice: the new wiring added to the patched DEF
 eco-slice: $(ECO_SLICE_DIR)/eco.def
 
-$(ECO_STAGE_DIR)/eco.stamp: $(ECO_START_PASS) FORCE
+# The spare map is written by release 2.0's spare check.
+$(SLICE_DIR)/spare_map.tsv: $(SLICE_DIR)/final.def
+	$(MAKE) check-spares-slice
+
+$(ECO_STAGE_DIR)/eco.stamp: $(ECO_START_PASS) $(SLICE_DIR)/spare_map.tsv FORCE
 	@mkdir -p $(dir $@)
 	@{ echo "NUM_CORES=$(NUM_CORES)"; sha256sum $(SLICE_DIR)/final.def $(SLICE_DIR)/spare_map.tsv eco/clip_map.tcl \
 	   eco/clip_route.tcl eco/patch_def.py tools/tools.mk; } > $@.new
@@ -318,13 +360,13 @@ runs/tdi_slice_eco.png: $(ECO_SLICE_DIR)/final.def eco/picture.tcl
 .PHONY: eco check-cases-eco-layout signoff-eco-slice $(addprefix signoff-eco-,$(REVISIONS)) signoff-eco-cases \
 	signoff-eco-handoff
 
-eco: eco-src synth-eco eco-slice final-eco views-eco clip-paths equiv-eco runs/tdi_slice_eco.png
+eco: eco-src synth-eco eco-slice final-eco views-eco clip-paths equiv-eco equiv-synth-eco runs/tdi_slice_eco.png
 	$(MAKE) eco-tops
 
-check-cases-eco-layout: check-equiv-eco-case check-clip-hold-case check-top-frozen-eco-case eco-start-check-case \
+check-cases-eco-layout: check-equiv-eco-case check-equiv-synth-eco-case check-clip-hold-case check-top-frozen-eco-case eco-start-check-case \
 	check-wiring-eco-case check-eco-layout-case
 
-signoff-eco-slice: eco
+signoff-eco-slice: all
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/tdi_slice_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tdi_slice_eco; \
 	    echo $$? > $(BUILD)/signoff/tdi_slice_eco.exit
@@ -337,9 +379,16 @@ $(addprefix signoff-eco-,$(REVISIONS)): signoff-eco-%: signoff-eco-slice
 	$(MAKE) VARIANT=$* checks-eco check-top-frozen-eco compare-views-eco check-abstracts-eco || failed=1; \
 	test $$failed -eq 0
 
+# The cases of the ECO's own checks, and those of release 2.0's checks that run on the ECO build, whose drop
+# analysis case reads the ECO's sign-off power.
+RELEASE_CHECK_CASES := check-xcheck-case check-scan-case check-chain-table-case check-abstract-case \
+	check-macro-power-case check-ir-case check-spares-case hold-buffers-case
+
 signoff-eco-cases: signoff-eco-a
-	$(MAKE) check-cases-eco check-cases-eco-layout
-	$(MAKE) check-clip-hold check-wiring-eco
+	$(MAKE) check-cases-eco check-cases-eco-layout check-bench16-eco-case
+	$(MAKE) VARIANT=a IR_SLICE_RUN=$(BUILD)/signoff/tdi_slice_eco IR_TOP_RUN=$(BUILD)/signoff/heather_tdi_eco-a \
+		$(RELEASE_CHECK_CASES)
+	$(MAKE) check-clip-hold check-wiring-eco check-bench16-eco
 
 signoff-eco-handoff: $(addprefix signoff-eco-,$(REVISIONS))
 	$(MAKE) handoff-eco

@@ -99,7 +99,7 @@ ci-eco-stage:
 	$(MAKE) NUM_CORES=8 final-eco views-eco check-clip-hold check-clip-hold-case
 
 ci-eco-equiv:
-	$(MAKE) NUM_CORES=8 equiv-eco check-equiv-eco-case
+	$(MAKE) NUM_CORES=8 equiv-eco check-equiv-eco-case equiv-synth-eco check-equiv-synth-eco-case
 
 ci-eco-spares:
 	$(MAKE) check-spares-eco-slice check-spares-eco-case

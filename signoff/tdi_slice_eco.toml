@@ -4,7 +4,11 @@ name = "tdi_slice_eco"
 design = "designs/tdi_slice_eco.json"
 
 [files]
-synth = "build/eco/tdi_slice/synth.v"
+# Release 2.0's synthesized netlist with the clip patched in, gate for gate as the layout has it
+# (eco/synth_patch.py). The patched RTL synthesized anew forms the compander's multipliers otherwise, and
+# equiv left 172 of their registers undecided against it; make equiv-synth-eco proves this netlist equal to
+# the patched RTL.
+synth = "build/eco/tdi_slice/synth_patched.v"
 def = "build/eco/tdi_slice/final.def"
 gds = "build/eco/tdi_slice/final.gds"
 
