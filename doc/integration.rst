@@ -142,7 +142,7 @@ Release 2.1 builds the clip of each slice from four spare flops, which stay out 
    * - ``u_compander.select_clip``
      - forces the twelve bits of ``distance_base``
 
-Each of them is a spare flop of the north cluster (``spare_nc<n>_dff0`` or ``_dff1``) and keeps its spare name in the netlists and the GDS. The slice's spare map in the hand-off folder marks the spares that release 2.1 uses.
+They are the spare flops ``spare_nc6_dff0``, ``spare_nc6_dff1``, ``spare_nc7_dff0`` and ``spare_nc7_dff1`` of the north cluster, in that order, and keep their spare names in the netlists and the GDS. The slice's spare map in the hand-off folder marks the spares that release 2.1 uses.
 
 Calibration
 -----------

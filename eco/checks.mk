@@ -414,8 +414,13 @@ define same_table
 	grep -q '^CHAINS_RELEASE PASS' $(1); echo "exit $$?" >> $(1)
 endef
 
+# Release 2.0's own table comes from its scan check of release 2.0's netlists, which make signoff of release
+# 2.1 does not otherwise run.
+$(RELEASE_CHAIN_TABLE):
+	$(MAKE) --no-print-directory VARIANT=$(VARIANT) chains
+
 chains-eco: SHELL := /bin/bash
-chains-eco:
+chains-eco: $(RELEASE_CHAIN_TABLE)
 	@mkdir -p $(ECO_CHECK_DIR)
 	@$(PYTHON) scripts/chain_table.py $(ECO_SCAN_DIR)/trace.log $(ECO_SCAN_DIR)/shift.log \
 	    --slice-chains $(RELEASE_SLICE_DIR)/scan_chains.txt --top-chains $(RELEASE_TOP_DIR)/$(VARIANT)/scan_chains.txt \
@@ -428,7 +433,7 @@ chains-eco:
 
 # Release 2.0's table with one chain a flop longer must differ.
 check-chains-eco-case: SHELL := /bin/bash
-check-chains-eco-case:
+check-chains-eco-case: $(RELEASE_CHAIN_TABLE)
 	@mkdir -p $(ECO_CASE_DIR)/chains
 	sed '/^3 /s/ 2657 / 2658 /' $(RELEASE_CHAIN_TABLE) > $(ECO_CASE_DIR)/chains/longer.txt
 	$(call same_table,$(ECO_CASE_DIR)/chains/longer.log,$(RELEASE_CHAIN_TABLE),$(ECO_CASE_DIR)/chains/longer.txt)
