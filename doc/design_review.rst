@@ -277,5 +277,5 @@ Metal-only ECO for clipped pixels
    * - C6
      - The plan counted one cell a bit for x OR c. No cell of a group makes that from a true x alone, so where synthesis built the mask's clear as AND2(b, NOT m) each bit takes two cells and uses up the inverters that hold repair needs.
      - minor
-     - The gate count is set from the drivers of the twelve ``distance_base`` D pins in release 2.0's netlist. They are NOR2(NOT b, m), so one AOI22 or OAI22 a bit forms (b AND NOT m) OR c from the same nets, and 21 spares serve the whole ECO.
+     - The gate count is set from the drivers of the twelve ``distance_base`` D pins in release 2.0's netlist. They are NOR2(NOT b, m), so one AOI22 or OAI22 a bit forms (b AND NOT m) OR c from the same nets, and 22 spares serve the whole ECO.
      - The ECO's list of used spares and the spare map's count left in each group (make check-spares-eco).

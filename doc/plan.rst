@@ -552,7 +552,7 @@ In release 2.0's netlist each ``distance_base`` D input is a NOR2 of the base bi
    * - twelve base bits
      - 7 ``OAI22x1``, 5 ``AOI22x1``
 
-That is 21 spares of groups ``nc0`` to ``nc7``. Six inverters and seven buffers of the cluster stay free.
+That is 22 spares of groups ``nc0`` to ``nc7``. Six inverters and seven buffers of the cluster stay free.
 
 Choices of the mapping
 ~~~~~~~~~~~~~~~~~~~~~~
