@@ -1,7 +1,7 @@
 Runs
 ====
 
-Release 2.0 rests on the last row, one clean-clone run of commit ``796a7f2``; the row before it is the first clean-clone run of release 2.0, which failed one DRC rule in revision B. Release 1.2 rests on the row of commit ``05c92a8``, which also rebuilt release 1.1 byte for byte. Release 1.1 rests on the row before that, one clean-clone run of commit ``0a04306``; the three rows before that are the clean-clone runs that led there. Release 1.0 rested on the runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops). One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
+Release 2.1 rests on the last row, one clean-clone run of commit ``09395e2``; the row before it is the first clean-clone run of release 2.1, which stopped in revision B's own checks. Release 2.0 rests on the row of commit ``796a7f2``; the row before that is the first clean-clone run of release 2.0, which failed one DRC rule in revision B. Release 1.2 rests on the row of commit ``05c92a8``, which also rebuilt release 1.1 byte for byte. Release 1.1 rests on the row before that, one clean-clone run of commit ``0a04306``; the three rows before that are the clean-clone runs that led there. Release 1.0 rested on the runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops). One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +285,22 @@ Release 2.0 rests on the last row, one clean-clone run of commit ``796a7f2``; th
      - 0
      - 52.2% (slice, spares counted; 7,507 um2 of 14,385 um2)
      - ``release_2_0.rst``, ``signoff_runs.rst``, ``spare_cells.rst``, ``flat_timing.rst``
+   * - tdi_slice_eco, heather_tdi_eco A and B (release 2.1), clean clone of commit ``c5a7a7e``, fast-forwarded to ``cfccbb0`` (the pending list only) before its sign-off runs, one ``make -j3 signoff``
+     - sign-off OPEN at every level (29 passed each; the slice's frozen M1 row, the tops' levels row); revision B's own checks stopped on the missing release 2.0 chain table, and the run was stopped
+     - +19.4 (slice), +26.0 (A), +25.6 (B)
+     - 0
+     - +22.8 / +8.2 (slice), +37.5 / +9.6 (A), +46.1 / +4.6 (B)
+     - 0
+     - 0
+     - 7,351.9 um2 (slice, 22 spares used, 0 cells added)
+     - ``eco_clip.rst``
+   * - tdi_slice_eco, heather_tdi_eco A and B (release 2.1), clean clone of commit ``09395e2``, one ``make -j3 signoff``
+     - sign-off OPEN at every level (29 passed each; the slice's frozen M1 row, whose reason starts with 'tool:', and the tops' levels row); every own check of the ECO build passes in both revisions, every bad-input case is caught, and the release 2.1 hand-off's checks pass
+     - +19.4 (slice), +26.0 (A), +25.6 (B)
+     - 0
+     - +22.8 / +8.2 (slice), +37.5 / +9.6 (A), +46.1 / +4.6 (B)
+     - 0
+     - 0
+     - 7,351.9 um2 (slice, 22 spares used, 0 cells added)
+     - ``eco_clip.rst``, ``signoff_runs.rst``
+

@@ -29,6 +29,36 @@ heather_tdi-b,setup_slack_ns,0.025695
 heather_tdi-b,synth_cells,11974
 heather_tdi-b,timed_endpoints,20880
 heather_tdi-b,wire_length_um,144731
+heather_tdi_eco-a,bench_line_cycles,513
+heather_tdi_eco-a,cell_area_um2,2983.93
+heather_tdi_eco-a,core_area_um2,170555
+heather_tdi_eco-a,die_area_um2,171621
+heather_tdi_eco-a,excepted_endpoints,680
+heather_tdi_eco-a,exceptions,16
+heather_tdi_eco-a,hold_slack_ns,0.009641
+heather_tdi_eco-a,line_time_ns,379.979
+heather_tdi_eco-a,max_delays_ns,10.7407
+heather_tdi_eco-a,period_ns,0.7407
+heather_tdi_eco-a,power_mw,738.064
+heather_tdi_eco-a,setup_slack_ns,0.026005
+heather_tdi_eco-a,synth_cells,11974
+heather_tdi_eco-a,timed_endpoints,20880
+heather_tdi_eco-a,wire_length_um,155091
+heather_tdi_eco-b,bench_line_cycles,513
+heather_tdi_eco-b,cell_area_um2,3028.21
+heather_tdi_eco-b,core_area_um2,156813
+heather_tdi_eco-b,die_area_um2,157859
+heather_tdi_eco-b,excepted_endpoints,680
+heather_tdi_eco-b,exceptions,16
+heather_tdi_eco-b,hold_slack_ns,0.004631
+heather_tdi_eco-b,line_time_ns,379.979
+heather_tdi_eco-b,max_delays_ns,10.7407
+heather_tdi_eco-b,period_ns,0.7407
+heather_tdi_eco-b,power_mw,738.035
+heather_tdi_eco-b,setup_slack_ns,0.025585
+heather_tdi_eco-b,synth_cells,11974
+heather_tdi_eco-b,timed_endpoints,20880
+heather_tdi_eco-b,wire_length_um,144731
 tdi_slice,bench_line_cycles,513
 tdi_slice,cell_area_um2,7351.91
 tdi_slice,core_area_um2,24496.8
@@ -42,3 +72,16 @@ tdi_slice,setup_slack_ns,0.019376
 tdi_slice,synth_cells,37576
 tdi_slice,timed_endpoints,45672
 tdi_slice,wire_length_um,389504
+tdi_slice_eco,bench_line_cycles,513
+tdi_slice_eco,cell_area_um2,7351.91
+tdi_slice_eco,core_area_um2,24496.8
+tdi_slice_eco,die_area_um2,24675.7
+tdi_slice_eco,excepted_endpoints,0
+tdi_slice_eco,exceptions,4
+tdi_slice_eco,hold_slack_ns,0.008242
+tdi_slice_eco,period_ns,0.7407
+tdi_slice_eco,power_mw,177.192
+tdi_slice_eco,setup_slack_ns,0.019375
+tdi_slice_eco,synth_cells,37598
+tdi_slice_eco,timed_endpoints,45679
+tdi_slice_eco,wire_length_um,390540

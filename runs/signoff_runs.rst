@@ -1,6 +1,42 @@
 Whole sign-off runs
 ===================
 
+Release 2.1, the clip ECO on release 2.0's slice
+-------------------------------------------------
+
+A clean clone of commit ``09395e2``, with an empty build folder, ran ``make -j3 signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=5 NUM_CORES=8`` from 09:26 to 11:16 UTC on 27 December 2026, and it
+exited 0. It rebuilt release 2.0 byte for byte (the start check passed against the record of commit
+``796a7f2``), and its ECO DEF and final DEF are those of the development build. The main lines, shortened::
+
+   tdi_slice_eco
+   OPEN  frozen       11 of 12 items passed: base_layers, placement, clock_tree, pins, pin_order,
+                      outline, ports 0 changes; layer/M1 53 changes, VIA12 new or removed on spare pins
+   PASS  slack        setup/func/SS 0.019375 ns, hold/func/SS 0.022784 ns, hold/func/FF 0.008242 ns
+   PASS  equiv        against release 2.0's synthesis with the clip patched in
+   PASS  mutants      29 of 30 and 19 of 20, survivors 6 and 102 (release 2.0's)
+   PASS  faults       15 of 15 planted faults caught (eight in eco/faults, seven of release 2.0's mask faults)
+   PASS  ir           drop/VDD 0.43543 %, drop/VSS 0.43143 % (at most 0.75)
+   SIGNOFF OPEN tdi_slice_eco: 29 passed; open: frozen
+
+   heather_tdi_eco-a
+   PASS  slack        setup/func/SS 0.026005 ns, hold/func/SS 0.037528 ns, hold/func/FF 0.009641 ns
+   PASS  frozen       ports, netlist, clock_tree, logic 0 changes against release 2.0's netlist
+   OPEN  levels       tdi_slice build/signoff/tdi_slice_eco/report.json says OPEN
+   SIGNOFF OPEN heather_tdi_eco-a: 29 passed; open: levels
+
+   heather_tdi_eco-b
+   PASS  slack        setup/func/SS 0.025585 ns, hold/func/SS 0.046126 ns, hold/func/FF 0.004631 ns
+   OPEN  levels       tdi_slice build/signoff/tdi_slice_eco/report.json says OPEN
+   SIGNOFF OPEN heather_tdi_eco-b: 29 passed; open: levels
+
+The first clean-clone run of release 2.1 (commit ``c5a7a7e``, fast-forwarded to ``cfccbb0`` with the
+pending list only before its sign-off runs) gave the same sign-off verdicts and figures, and stopped in
+revision B's own checks, which compared the ECO's chain table with a release 2.0 table that no target had
+made; the table now comes from release 2.0's own scan check (commit ``09395e2``). The second, of commit
+``09395e2``, stopped during the tops' sign-off when the machine's disk filled; nothing of the design was
+changed before the run above.
+
 Release 2.0, base-layer spin with spare cells
 ---------------------------------------------
 

@@ -1,0 +1,216 @@
+Release 2.1: the clip ECO on release 2.0's slice
+================================================
+
+Release 2.1 makes a pixel with a saturated short sum read 4095, in metal alone on release 2.0's routed slice, with 22 of its spare cells. The tops keep release 2.0's layout. The figures below are from one clean-clone ``make -j3 signoff`` of commit ``09395e2`` (09:26 to 11:16 UTC on 27 December 2026, exit 0), whose ECO DEF and final DEF are byte for byte those of the development build that the trials below used; the trials' own figures are marked as such.
+
+Spares used
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - place (um)
+     - function
+     - inputs that it uses
+   * - ``spare_nc6_nor0``
+     - NOR2x1
+     - 75.708, 130.950
+     - clip entry, short flag and not ``scan_mode``
+     - A = QN of ``partial_short_flag``, B = ``net576`` (``scan_mode`` tree, fifth level)
+   * - ``spare_nc6_and``
+     - AND2x2
+     - 76.572, 130.950
+     - clip entry, and not mask
+     - A = the NOR2, B = QN of ``partial_mask``
+   * - ``spare_nc6_dff0``
+     - SDFHx1
+     - 74.034, 130.950
+     - ``u_merge.weight_clip``
+     - D
+   * - ``spare_nc6_inv``
+     - INVx2
+     - 76.896, 130.950
+     - inversion to ``blend_clip``
+     - A
+   * - ``spare_nc6_dff1``
+     - SDFHx1
+     - 74.034, 131.220
+     - ``u_merge.blend_clip``
+     - D
+   * - ``spare_nc7_inv``
+     - INVx2
+     - 77.166, 130.410
+     - inversion to ``linear_clip``
+     - A
+   * - ``spare_nc7_dff0``
+     - SDFHx1
+     - 74.304, 130.410
+     - ``u_merge.linear_clip``
+     - D
+   * - ``spare_nc7_nand0``
+     - NAND2x1
+     - 75.654, 130.410
+     - inversion to ``select_clip``
+     - A and B, joined
+   * - ``spare_nc7_dff1``
+     - SDFHx1
+     - 74.304, 130.680
+     - ``u_compander.select_clip``
+     - D
+   * - ``spare_nc7_buf``
+     - BUFx4
+     - 77.490, 130.680
+     - driver of the clip net (24 inputs)
+     - A
+   * - 7 OAI22x1 (``nc0``, ``nc1``, ``nc3``, ``nc4``, ``nc5``, ``nc6``, ``nc7``), 5 AOI22x1 (``nc0``, ``nc1``, ``nc4``, ``nc5``, ``nc6``)
+     - 
+     - 122.85 to 131.22 in y, 49.5 to 76.3 in x
+     - ``distance_base[0]`` to ``[11]``, (base AND NOT mask) OR clip
+     - all four inputs (select_base QN, the mask net, the clip net twice)
+
+All four flops sit on ``clknet_leaf_202_clk_core``. The spare map of the hand-off marks these 22 and counts 446 spares left of 468 gates and flops, 74 of them in the cluster and the fewest in ``nc6`` (5). The full list with nets is ``build/eco/tdi_slice/eco_spares.tsv``.
+
+Nets
+----
+
+Of release 2.0's 50,088 nets, 50,053 keep their wiring exactly (``make check-wiring-eco``; sign-off's ``nets_rerouted`` counts the 57 listed nets, and no other). The changed nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - nets
+     - what happens to the old wire
+   * - gains loads
+     - 16: QN of ``partial_short_flag`` and of ``partial_mask``, ``net576``, the true mask net and the twelve ``select_base`` QN nets
+     - kept whole; a branch from a segment of its own on M2 to M4
+   * - loses its pin
+     - 12 old ``distance_base`` D nets
+     - removed, since it served that pin alone; the NOR2 stays without a load
+   * - routed again
+     - 7 ties of the groups that gave up inputs
+     - removed and routed whole on V1 to M4
+   * - new
+     - 22
+     - routed on V1 to M4
+
+Four of the gaining nets carry M5 and M6 shapes (41 in all, ``upper_shapes.tsv``, listed before the branch points were chosen); none of them changed.
+
+Wire added and removed by layer (``make check-wiring-eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes added
+     - shapes removed
+     - wire added (um)
+     - wire removed (um)
+   * - V1
+     - 113
+     - 104
+     - 
+     - 
+   * - M2
+     - 213
+     - 163
+     - 24.5
+     - 32.3
+   * - V2
+     - 249
+     - 78
+     - 
+     - 
+   * - M3
+     - 400
+     - 70
+     - 607.2
+     - 15.6
+   * - V3
+     - 464
+     - 26
+     - 
+     - 
+   * - M4
+     - 253
+     - 16
+     - 465.5
+     - 13.9
+   * - M1, V4, M5, V5, M6 and above
+     - 0
+     - 0
+     - 0
+     - 0
+
+No new shape enters the 0.6 um edge bands. The longest branch, 134 um of M3 and M4, joins the entry gate to the fifth level of the ``scan_mode`` tree.
+
+New paths
+---------
+
+``make check-clip-hold`` reports the worst path through every input that the ECO connects, from the final database with each corner's extracted wires (``build/eco/tdi_slice/clip_paths.txt``):
+
+* setup at SS: worst +225.7 ps (``select_mask`` through ``spare_nc3_oai`` A2 to ``distance_base[11]``);
+* hold at SS: worst +78.6 ps (``weight_clip`` to ``blend_clip``);
+* hold at FF: worst +30.9 ps on the same hop, against the +5 ps wanted;
+* the ``scan_mode`` input of the entry has no setup path (false for setup in the functional constraints).
+
+Flat timing of both revisions reports the clip paths by instance (``make check-flat-eco``).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - slice setup at SS
+     - +19.4 ps
+     - +19.4 ps
+   * - slice hold at SS / FF
+     - +23.4 / +8.3 ps
+     - +22.8 / +8.2 ps
+   * - top A setup, hold SS / FF
+     - +26.0, +37.5 / +9.6 ps
+     - +26.0, +37.5 / +9.6 ps
+   * - top B setup, hold SS / FF
+     - +25.7, +46.1 / +4.6 ps
+     - +25.6, +46.1 / +4.6 ps
+   * - slice cell area, cells added, removed, resized, moved
+     - 7,351.9 um2
+     - 7,351.9 um2; 0, 0, 0, 0
+   * - slice wire, vias
+     - 389,504 um, 473,143
+     - 390,540 um, 473,761
+   * - slice power (sign-off workload), static drop
+     - 177.17 mW, 0.435%
+     - 177.19 mW, 0.435%
+   * - largest move of an arc of the slice's views
+     - 
+     - 1.51 ps (``pix_data[4]`` clock to output at SS); clock insertion 0.01 ps
+   * - slice LEF, pin order; tops' abstracts and pin order
+     - 
+     - equal to release 2.0's
+
+What failed on the way
+----------------------
+
+Each trial ran the stage on the development build and read the result before the next change.
+
+* Cutting each freed spare input off its tie's chain left a flop's SI with no tie where the router had reached SI through D's own M2 (``spare_nc2_dff1``, ``spare_nc6_dff1``), inputs with no access under the tie's M2, and pieces below the minimum area. The ties of the seven groups that give up inputs are now removed and routed again whole.
+* A branch pin made of the whole old wire had the router join every piece of it, with loops and dead ends. The pin is now one segment, away from its ends, since a branch via next to an old via broke the V3 spacing once.
+* Sign-off's parasitics left nine gaining nets without parasitics: the branch met the old wire inside a segment, and the router had drawn over the start segment a second time. The splice now splits the old segment there and drops the copy.
+* The clip net from the last register's QN alone reached 0.55 ns of slew at SS; a spare BUFx4 now drives it.
+* The slice's view comparison failed twice. The entry on the second level of the ``scan_mode`` tree moved that port's hold arc by 9.0 ps, and the new wires beside the net ahead of the ``pix_data[4]`` output buffer added 1.2 fF and 8.9 ps to its clock-to-output. The entry now takes the deepest level, and every port-path and clock net keeps two tracks free beside it (one track left 3.0 ps).
+* The ECO's database read from DEF listed the supply pins first, so the abstract differed from release 2.0's in pin order alone. The splice now writes them last, as release 2.0's database holds them.
+* Sign-off's equiv against the patched RTL synthesized anew left 172 multiplier registers undecided (864 s, and 1,872 s with patience 3). It now reads release 2.0's synthesis with the clip patched in gate for gate, proved equal to the patched RTL by ``make equiv-synth-eco``; the resynthesized comparison stays in ``signoff/pending``.
+
+Not met, not checked
+--------------------
+
+* Sign-off's frozen check counts the 53 changed V1 vias under M1, so the slice's run is OPEN on that row, and the tops' on their levels row. The own wiring comparison counts vias on their cut layer and finds M1, V4, M5, V5 and M6 unchanged (``signoff/pending``).
+* Scan does not test the clip logic (interface note, Scan); the clip registers are checked at 0 from the fourth clock under ``scan_mode`` in simulation only, and capture is not simulated.
+* The drop analysis of the ECO build reads the ECO's own sign-off power; sign-off's DRC of the slice reads its sampled windows only.
