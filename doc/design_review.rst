@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing across levels and corners, clocks, power and the design's own hazards. Every fault below was shown with a failing case and fixed in the plan. Rows R1 to R21 come from the first round, S1 to S4 from a second reading, and O1 to O4 from a reading of the outline that the plan derives from the first full pass. Rows E1 to E5, in a table of their own, come from a reading of the column-mask ECO after release 1.1. Rows B1 to B4 come from a reading of release 2.0, the base-layer spin with spare cells, and are lettered B because S1 to S4 name the second reading's rows above. Rows C1 to C6, in the last table, come from a reading of release 2.1, the metal-only ECO for clipped pixels.
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing across levels and corners, clocks, power and the design's own hazards. Every fault below was shown with a failing case and fixed in the plan. Rows R1 to R21 come from the first round, S1 to S4 from a second reading, and O1 to O4 from a reading of the outline that the plan derives from the first full pass. Rows E1 to E5, in a table of their own, come from a reading of the column-mask ECO after release 1.1. Rows B1 to B4 come from a reading of release 2.0, the base-layer spin with spare cells, and are lettered B because S1 to S4 name the second reading's rows above. Rows C1 to C6 come from a reading of release 2.1, the metal-only ECO for clipped pixels, and row C7, in the last table, from the reading of its sign-off report.
 
 Bench runs are named by their ``+test`` value, model runs by their ``make model`` name, and cases by their file in ``tests/cases/``. A check marked planned is not built yet.
 
@@ -279,3 +279,23 @@ Metal-only ECO for clipped pixels
      - minor
      - The gate count is set from the drivers of the twelve ``distance_base`` D pins in release 2.0's netlist. They are NOR2(NOT b, m), so one AOI22 or OAI22 a bit forms (b AND NOT m) OR c from the same nets, and 22 spares serve the whole ECO.
      - The ECO's list of used spares and the spare map's count left in each group (make check-spares-eco).
+
+Sign-off report of release 2.1
+------------------------------
+
+Release 2.1's sign-off report from the clean-clone run of commit ``09395e2`` was read against *Plan of heather-tdi*, section Release 2.1: clipped pixels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C7
+     - The plan held M1 in the slice's ``[frozen]`` layers. Sign-off counts a via under every listed layer that it has a shape on, and a V1 via (``VIA12``) has an M1 enclosure. Every pin of the spare gates is on M1 alone, so each V1 via that the ECO adds or removes on a spare's pin is an M1 change (53 in sign-off's count), and no ECO on these spares can pass. Release 2.1's slice was left SIGNOFF OPEN on that item, under a pending row that put the fault on the command.
+     - serious
+     - The ``[frozen]`` layers are V4, M5, V5 and M6, and ``base_layers`` with the rest of the table is kept. A layer-by-layer XOR of release 2.0's and release 2.1's slice GDS states which masks the ECO changes, with M1's enclosure area among them, and the wiring comparison counts each V1 via's M1 enclosure as an M1 shape.
+     - Sign-off of the ECO slice and both tops from a clean clone. make check-gds-xor-eco, the XOR of both slice GDS files by layer, which fails on its case (one M5 shape moved, make check-gds-xor-eco-case).

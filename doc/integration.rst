@@ -178,6 +178,38 @@ Hand-off
 
 Release 2.0 keeps the tops' outlines and pins, so both revisions' pin order files must equal release 1.2's, and the chip floorplan must take the new abstracts unchanged. The slice is four rows taller than in release 1.2, so its own views differ, and the tops' GDS, Liberty, SPEF, netlists and SDC are new. Release 1.2 was delivered from commit ``05c92a8``.
 
+Release 2.1 changes the slice in metal alone. Its abstract and pin order file equal release 2.0's, and every arc of its timing views stays within 2 ps of release 2.0's. The tops keep release 2.0's own layout and take the new slice's GDS. Against release 2.0 the slice's GDS differs on the masks below and on no base layer, V4 or layer above it (``make check-gds-xor-eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mask
+     - changed area (um2)
+     - polygons
+   * - M1
+     - 0.0002
+     - 1
+   * - V1
+     - 0.062
+     - 191
+   * - M2
+     - 0.887
+     - 196
+   * - V2
+     - 0.102
+     - 315
+   * - M3
+     - 11.310
+     - 365
+   * - V3
+     - 0.212
+     - 490
+   * - M4
+     - 11.654
+     - 229
+
+M1 changes only by the lower enclosure of one V1 via, which reaches 11 nm past a spare cell's pin. Every other V1 via of the change lands its enclosure within a pin's own M1.
+
 The pin order file is written from the final DEF, one line a signal pin, sorted by edge (south, east, north, west) and along each edge from its west or south end. The supply straps are given in the abstract only. Each Liberty view is written in a session of its own corner, and the SDC of each mode is written out resolved from the final database without the block's own driving cells. The abstract is written after the reserved-track obstructions are taken out of the database.
 
 Three checks hold the delivered files, and ``make handoff`` runs them on the folder. The pin check (``make check-pins-kept``) compares each revision's delivered pin order file with release 1.2's, kept in ``doc/pins``, line by line, and fails on any difference. The drop-in check (``make check-dropin``) reads the technology LEF and both abstracts as delivered, places each in R0 at one chip origin, and fails where:

@@ -577,6 +577,13 @@ The stage (``make eco-slice``) starts from release 2.0's final DEF once the star
 
 The stage then checks the spliced DEF for opens, dead ends, loops and design rule violations, and the flow's final step writes the database, netlist and GDS. Nothing enters the 0.6 um edge bands, so the slice's abstract equals release 2.0's.
 
+Layers
+~~~~~~
+
+The ECO draws on M1 to M4: V1 vias whose lower enclosures land on the spare pins' M1, and wires on M2 to M4. V4, M5, V5 and M6 keep every wire, via and fill shape, and these four are the layers of sign-off's ``[frozen]`` table. M1 is not among them. Sign-off counts a via under every listed layer that it has a shape on, a V1 via has an M1 enclosure, and every pin of the spare gates is on M1 alone, so no change that connects a spare gate can keep M1.
+
+What the ECO changes is stated by mask. ``make check-gds-xor-eco`` flattens release 2.0's and release 2.1's slice GDS, compares every layer and datatype by XOR and reports each one's changed area and polygon count. It fails where a base layer, V4 or any layer above it differs. The wiring comparison (``make check-wiring-eco``) counts each V1 via's lower enclosure as an M1 shape, as sign-off does, and fails on any other M1 shape added or removed.
+
 Start check
 ~~~~~~~~~~~
 
@@ -595,7 +602,7 @@ Both revisions' tops keep release 2.0's netlist, placement and wires. Their GDS 
 Targets
 ~~~~~~~
 
-Release 2.1 is signed off when the ECO slice and both revisions' ECO tops give SIGNOFF PASS, the slice's ``[frozen]`` table holds base layers, placement, clock tree, pins, pin order, outline, ports and the layers M1, V4, M5, V5 and M6, no net without a changed pin is rerouted, every old arc of the slice's views stays within 2 ps, every new path has at least +5 ps of hold at FF in the slice's own timing, and every project check passes on the ECO build of both revisions.
+Release 2.1 is signed off when the ECO slice and both revisions' ECO tops give SIGNOFF PASS, the slice's ``[frozen]`` table holds base layers, placement, clock tree, pins, pin order, outline, ports and the layers V4, M5, V5 and M6, only the masks M1 to M4 and V1 to V3 differ from release 2.0's, no net without a changed pin is rerouted, every old arc of the slice's views stays within 2 ps, every new path has at least +5 ps of hold at FF in the slice's own timing, and every project check passes on the ECO build of both revisions.
 
 Verification
 ------------

@@ -18,10 +18,10 @@ CLIP_FUNCTIONS    := u_merge.weight_clip u_merge.blend_clip u_merge.linear_clip 
 .PHONY: checks-eco compare-views-eco check-abstracts-eco check-spares-eco check-spares-eco-slice check-spares-eco-top \
 	check-xcheck-eco-rtl check-flat-eco check-clip-scan-eco chains-eco handoff-eco \
 	check-compare-views-case check-abstracts-eco-case check-spares-eco-case check-flat-eco-case \
-	check-clip-scan-eco-case check-chains-eco-case check-cases-eco
+	check-clip-scan-eco-case check-chains-eco-case check-cases-eco check-gds-xor-eco check-gds-xor-eco-case
 
 check-cases-eco: check-compare-views-case check-abstracts-eco-case check-spares-eco-case check-flat-eco-case \
-	check-clip-scan-eco-case check-chains-eco-case
+	check-clip-scan-eco-case check-chains-eco-case check-gds-xor-eco-case
 
 # SLICE VIEWS AGAINST RELEASE 2.0
 # Every arc at SS, TT and FF within 2 ps, the clock insertion arcs included. The ECO adds no pin and no arc,
@@ -142,6 +142,41 @@ check-abstracts-eco-case:
 	@cat $(ABSTRACT_CASE_DIR)/pin_via.log
 	$(call caught,ABSTRACT_ECO,$(ABSTRACT_CASE_DIR)/pin_via.log,^> +RECT +119.424 147.36 119.448 147.576 ;)
 
+# MASKS AGAINST RELEASE 2.0
+# Both slice GDS files, flattened, by XOR of every layer and datatype, with each one's changed area and polygon
+# count, named from the kit's layer files. Only M1 to M4 and V1 to V3 may differ. Both revisions run this
+# check side by side, so the log and table are written under another name and moved into place.
+GDS_XOR_DIR     = $(ECO_CHECK_DIR)/gds_xor
+GDS_XOR_NAMES  := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+# $(call gds_xor,LOG,OLD_GDS,NEW_GDS[,OPTIONS])
+define gds_xor
+	@mkdir -p $(dir $(1))
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/gds_xor.py $(2) $(3) --layers $(GDS_XOR_NAMES) --jobs $(CHECK_THREADS) \
+	    $(4) > $(1).$$$$ 2>&1; echo "exit $$?" >> $(1).$$$$; mv $(1).$$$$ $(1)
+endef
+
+check-gds-xor-eco:
+	$(call gds_xor,$(GDS_XOR_DIR)/xor.log,$(RELEASE_SLICE_DIR)/final.gds,$(ECO_SLICE_DIR)/final.gds,\
+		--table $(GDS_XOR_DIR)/xor_by_layer.tsv)
+	@grep -vE '^(exit|GDSXOR (PASS|FAIL))' $(GDS_XOR_DIR)/xor.log || true
+	$(call verdict,GDSXOR,$(GDS_XOR_DIR)/xor.log)
+
+# A copy of the ECO's GDS with one M5 shape moved must fail on M5 alone, and a missing file must fail.
+GDS_XOR_CASE_DIR = $(ECO_CASE_DIR)/gds_xor
+
+check-gds-xor-eco-case:
+	@rm -rf $(GDS_XOR_CASE_DIR) && mkdir -p $(GDS_XOR_CASE_DIR)
+	$(PYTHON) tests/cases/gds_xor/move_shape.py $(ECO_SLICE_DIR)/final.gds $(GDS_XOR_CASE_DIR)/m5_moved.gds --layer 50/0
+	$(call gds_xor,$(GDS_XOR_CASE_DIR)/m5_moved.log,$(RELEASE_SLICE_DIR)/final.gds,$(GDS_XOR_CASE_DIR)/m5_moved.gds)
+	@grep '^FAIL' $(GDS_XOR_CASE_DIR)/m5_moved.log || true
+	@if grep '^FAIL' $(GDS_XOR_CASE_DIR)/m5_moved.log | grep -qv '^FAIL M5 drawing '; then \
+	    echo "GDSXOR case NOT CAUGHT alone: failures beyond M5"; exit 1; fi
+	$(call caught,GDSXOR,$(GDS_XOR_CASE_DIR)/m5_moved.log,^FAIL M5 drawing \(50/0\): [1-9])
+	@rm -f $(GDS_XOR_CASE_DIR)/m5_moved.gds
+	$(call gds_xor,$(GDS_XOR_CASE_DIR)/missing.log,$(RELEASE_SLICE_DIR)/final.gds,$(GDS_XOR_CASE_DIR)/missing.gds)
+	$(call caught,GDSXOR,$(GDS_XOR_CASE_DIR)/missing.log,^GDSXOR FAIL: cannot read .*missing.gds)
+
 # SPARE CELLS OF THE ECO BUILD
 # Release 2.0's check of the final DEF against the plan and the designed points, with the ECO's list of used
 # spares. A used spare's listed inputs must be off its tie net and its output must drive the listed net;
@@ -210,7 +245,7 @@ ECO_CHECK_VARIABLES = CHECK_DIR=$(ECO_CHECK_DIR) VARIANT=$(VARIANT) \
 	ABSTRACT_LEFS='$(foreach revision,$(REVISIONS),$(ECO_TOPS_DIR)/$(revision)/views/heather_tdi.lef)' \
 	MACRO_POWER_TABLES='$(ECO_SLICE_RUN)/power/instances.tsv $(ECO_TOP_RUN)/power/instances.tsv'
 ECO_CHECKS := check-xcheck check-scan check-ir check-abstract check-macro-power
-ECO_OWN_CHECKS := check-xcheck-eco-rtl chains-eco check-clip-scan-eco check-flat-eco check-spares-eco
+ECO_OWN_CHECKS := check-xcheck-eco-rtl chains-eco check-clip-scan-eco check-flat-eco check-spares-eco check-gds-xor-eco
 
 # The four-state, scan and clip benches and the macro models are read from the checkout, so the ECO's copy of
 # the sources must leave them as they are.

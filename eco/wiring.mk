@@ -3,7 +3,8 @@
 # is no difference. A net whose pins did not change keeps every shape, special nets included. A listed net
 # keeps its old shapes (gains), loses only old ones (loses), or is routed again after losing pins (rewired,
 # a spare group's tie net). Added and removed shapes stay on V1 to M4, and new ones out of the 0.6 um bands
-# at the north and south edges. The table of shapes and wire by net and layer goes into the ECO's record.
+# at the north and south edges. M1 changes only by the lower enclosures of V1 vias, which are counted as M1
+# shapes, as sign-off counts them. The table of shapes and wire by net and layer goes into the ECO's record.
 ECO_CHECK_DIR    ?= $(BUILD)/checks_eco
 ECO_CASE_DIR     ?= $(BUILD)/cases_eco
 WIRING_OLD_DEF   ?= $(BUILD)/tdi_slice/final.def
@@ -45,7 +46,8 @@ wiring-upper-eco:
 # A hand-made ECO on a copy of release 2.0's DEF must pass: a branch on a gaining net and one of its old wires
 # written in two pieces, a via taken off a tie net and one of its wires cut short, a new net on M2, and some
 # held nets and two supply stripes written in another order. Each copy below adds one fault to it, and must
-# fail on that fault alone. In the last one the tie net is listed as rewired and gains an M5 wire.
+# fail on that fault alone. The M1 wire of the new net fails where its V1 vias' enclosures pass. In the last
+# one the tie net is listed as rewired and gains an M5 wire.
 # $(call wiring_case,CASE,PATTERN)
 define wiring_case
 	$(PYTHON) tests/cases/wiring/make_case.py --def $(WIRING_OLD_DEF) --case $(1) --out $(WIRING_CASE_DIR)/$(1).def \
@@ -66,15 +68,18 @@ check-wiring-eco-case:
 	    --nets-out $(WIRING_CASE_DIR)/good_nets.tsv
 	$(call wiring_check,$(WIRING_CASE_DIR)/good.log,$(WIRING_OLD_DEF),$(WIRING_CASE_DIR)/good.def,$(WIRING_CASE_DIR)/good_nets.tsv)
 	$(call verdict,WIRING,$(WIRING_CASE_DIR)/good.log)
-	@grep -q '^changed net _[0-9]*_ (gains 1 pin): added V1 1, M2 1 (0.108 um), V2 1, M3 1 (0.270 um); removed none' \
+	@grep -q '^changed net _[0-9]*_ (gains 1 pin): added M1 1, V1 1, M2 1 (0.108 um), V2 1, M3 1 (0.270 um); removed none' \
 	    $(WIRING_CASE_DIR)/good.log || { echo "WIRING case NOT CAUGHT: the gaining net's branch is not reported"; exit 1; }
 	@grep -q '^changed net _[0-9]*_ (gains .*; 1 old wire drawn again in pieces$$' $(WIRING_CASE_DIR)/good.log \
-	    && grep -q '^changed net spare_nc1_low (loses 2 pins): added none; removed V1 1, M3 1 (.*); 1 old wire shortened$$' \
+	    && grep -q '^changed net spare_nc1_low (loses 2 pins): added none; removed M1 1, V1 1, M3 1 (.*); 1 old wire shortened$$' \
 	    $(WIRING_CASE_DIR)/good.log || { echo "WIRING case NOT CAUGHT: a split or shortened old wire is not reported"; exit 1; }
+	@grep -q '^M1 enclosures of vias: 3 added, 1 removed, on 3 nets; by place alone 3 new and 1 gone, on 3 nets$$' \
+	    $(WIRING_CASE_DIR)/good.log || { echo "WIRING case NOT CAUGHT: the V1 vias' M1 enclosures are not counted"; exit 1; }
 	@rm -f $(WIRING_CASE_DIR)/good.def
 	$(call wiring_case,moved,^FAIL rerouted: net \S+ has no changed pin.* 1 removed \(M3 1\))
 	$(call wiring_case,gains_lost,^FAIL gains: net \S+ lost 1 old shape \(M3 1\))
 	$(call wiring_case,upper_layer,^FAIL layer: net eco_case_flag_n adds 1 shape on M5 1)
+	$(call wiring_case,m1_wire,^FAIL layer: net eco_case_flag_n adds 1 shape on M1 1, outside .*first: M1 wire)
 	$(call wiring_case,edge_band,^FAIL edge band: net eco_case_flag_n adds M2 wire .* south edge)
 	$(call wiring_case,rewired_upper,^FAIL layer: net spare_nc1_low adds 1 shape on M5 1)
 	$(call wiring_check,$(WIRING_CASE_DIR)/no_list.log,$(WIRING_OLD_DEF),$(WIRING_OLD_DEF),$(WIRING_CASE_DIR)/missing_nets.tsv)

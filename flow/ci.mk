@@ -90,8 +90,8 @@ ci-equiv-final:
 
 # RELEASE 2.1
 # The ECO's start against release 2.0's hand-off, the stage itself with the new paths' hold, the routed ECO
-# slice's equivalence, the spare check of the ECO build and the comparison of every net's wiring, each with
-# its bad inputs.
+# slice's equivalence, the spare check of the ECO build and the comparison of every net's wiring and of every
+# mask, each with its bad inputs.
 ci-eco-start:
 	$(MAKE) eco-start-check eco-start-check-case
 
@@ -105,7 +105,7 @@ ci-eco-spares:
 	$(MAKE) check-spares-eco-slice check-spares-eco-case
 
 ci-eco-wiring:
-	$(MAKE) check-wiring-eco check-wiring-eco-case
+	$(MAKE) check-wiring-eco check-wiring-eco-case check-gds-xor-eco check-gds-xor-eco-case
 
 # Both tops' pin order files against release 1.2's
 ci-pins:

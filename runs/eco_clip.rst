@@ -108,6 +108,11 @@ Wire added and removed by layer (``make check-wiring-eco``):
      - shapes removed
      - wire added (um)
      - wire removed (um)
+   * - M1, the lower enclosures of the V1 vias
+     - 113
+     - 104
+     - 
+     - 
    * - V1
      - 113
      - 104
@@ -138,13 +143,53 @@ Wire added and removed by layer (``make check-wiring-eco``):
      - 16
      - 465.5
      - 13.9
-   * - M1, V4, M5, V5, M6 and above
+   * - M1 other than via enclosures, V0, V4, M5, V5, M6 and above
      - 0
      - 0
      - 0
      - 0
 
 No new shape enters the 0.6 um edge bands. The longest branch, 134 um of M3 and M4, joins the entry gate to the fifth level of the ``scan_mode`` tree.
+
+The comparison counts each V1 via's lower enclosure as an M1 shape, as sign-off does. By place alone, without the nets' names, 100 enclosures are new and 91 gone, on 53 nets, which is sign-off's count of M1 changes (a freed input whose via moved from the tie net to a new net keeps its place). These figures, and the masks below, are from the development build.
+
+Masks
+-----
+
+``make check-gds-xor-eco`` flattens release 2.0's and release 2.1's slice GDS and compares every layer and datatype by XOR:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - XOR polygons
+     - XOR area (um2)
+   * - M1 (19/0)
+     - 1
+     - 0.000198
+   * - V1 (21/0)
+     - 191
+     - 0.061884
+   * - M2 (20/0)
+     - 196
+     - 0.887022
+   * - V2 (25/0)
+     - 315
+     - 0.102060
+   * - M3 (30/0)
+     - 365
+     - 11.310372
+   * - V3 (35/0)
+     - 490
+     - 0.211680
+   * - M4 (40/0)
+     - 229
+     - 11.654448
+   * - the other 29, base layers, V4, M5, V5, M6 and the pin and label layers among them
+     - 0
+     - 0
+
+M1's one polygon is 18 by 11 nm, at (77.652, 130.725): the V1 via on the output pin of the clip net's driver (``spare_nc7_buf`` Y) reaches 11 nm past the pin's end. Every other V1 via, added or removed, has its enclosure within the pin's own M1, so that layer's mask changes only there.
 
 New paths
 ---------
@@ -208,9 +253,42 @@ Each trial ran the stage on the development build and read the result before the
 * The ECO's database read from DEF listed the supply pins first, so the abstract differed from release 2.0's in pin order alone. The splice now writes them last, as release 2.0's database holds them.
 * Sign-off's equiv against the patched RTL synthesized anew left 172 multiplier registers undecided (864 s, and 1,872 s with patience 3). It now reads release 2.0's synthesis with the clip patched in gate for gate, proved equal to the patched RTL by ``make equiv-synth-eco``; the resynthesized comparison stays in ``signoff/pending``.
 
+Frozen layers
+-------------
+
+The clean-clone run passed every sign-off check of the slice but ``frozen``, on its M1 item:
+
+.. code-block:: text
+
+   layer/M1   fail   53 changes: _00594_ (VIA12 new at 55.539 131.337), _00595_ (VIA12 new at 49.869 131.373),
+                     _00597_ (VIA12 new at 55.539 131.067), _00598_ (VIA12 new at 49.869 122.967),
+                     _00600_ (VIA12 new at 55.539 123.237) and 48 more
+
+The plan had listed M1 among the frozen layers. Sign-off counts a via under every listed layer that it has a shape on, a V1 via has an M1 enclosure, and every pin of the spare gates is on M1 alone, so no ECO on these spares can keep M1. The earlier pending row put this on the command, which was wrong. The frozen layers are now V4, M5, V5 and M6, with ``base_layers`` and the rest of the table kept, and which masks change is stated by the XOR above. Sign-off's frozen check alone on the same slice:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 54 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan's frozen layers (clean clone of ``09395e2``)
+     - corrected layers (frozen check alone, development build)
+   * - frozen layers
+     - M1, V4, M5, V5, M6
+     - V4, M5, V5, M6
+   * - frozen items
+     - 11 of 12 passed; M1 53 changes
+     - 11 of 11 passed
+   * - slice, tops
+     - SIGNOFF OPEN; OPEN on their levels row
+     - not run again yet
+
 Not met, not checked
 --------------------
 
-* Sign-off's frozen check counts the 53 changed V1 vias under M1, so the slice's run is OPEN on that row, and the tops' on their levels row. The own wiring comparison counts vias on their cut layer and finds M1, V4, M5, V5 and M6 unchanged (``signoff/pending``).
+* Release 2.1 is not signed off. The clean-clone ``make -j3 signoff`` of the commit with the corrected frozen layers is still to be made; only sign-off's frozen check has run with them.
 * Scan does not test the clip logic (interface note, Scan); the clip registers are checked at 0 from the fourth clock under ``scan_mode`` in simulation only, and capture is not simulated.
 * The drop analysis of the ECO build reads the ECO's own sign-off power; sign-off's DRC of the slice reads its sampled windows only.

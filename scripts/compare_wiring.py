@@ -5,9 +5,10 @@ import re
 import sys
 from collections import defaultdict
 
-# A via counts on its cut layer, so a new VIA12 is a V1 shape, although its lower enclosure lands on M1 over
-# the cell's own pin.
 CHANGE_LAYERS = ("V1", "M2", "V2", "M3", "V3", "M4")
+# A via counts on its cut layer. A V1 via counts on M1 as well, as sign-off counts it, because its lower
+# enclosure is drawn on M1 over the cell's own pin. M1 may change by these enclosures alone.
+ENCLOSED_CUTS = ("V1",)
 # A rewired net loses pins like a losing one, but is cleared and routed again whole, so both its removed and
 # its added shapes must stay on the change layers.
 KINDS = ("gains", "loses", "rewired", "new")
@@ -380,12 +381,21 @@ class Geometry:
         self.scale = design["units"] / lef["units"]
         self.rules = design["rules"]
         self.cut = {}
+        self.enclosure = {}
+        stack = lef["stack"]
         for name, rects in vias.items():
             cuts = [layer for layer, _ in rects if lef["types"].get(layer) == "CUT"]
             self.cut[name] = cuts[0] if cuts else rects[0][0]
+            metals = [layer for layer, _ in rects if lef["types"].get(layer) == "ROUTING" and layer in stack]
+            if self.cut[name] in ENCLOSED_CUTS and metals:
+                self.enclosure[name] = min(metals, key=stack.index)
 
     def layer(self, shape):
         return self.cut[shape[2]] if shape[0] == "via" else shape[2]
+
+    def enclosed(self, shape):
+        """The lower metal of a via whose enclosure there counts as a shape of that layer"""
+        return self.enclosure.get(shape[2]) if shape[0] == "via" else None
 
     def width(self, shape, rule):
         if len(shape) > 6 and isinstance(shape[6], int):
@@ -476,10 +486,13 @@ def read_eco_nets(path):
 
 
 # COMPARISON
-def by_layer(shapes, geometry):
+def by_layer(shapes, geometry, enclosures=True):
     counts = defaultdict(int)
     for shape in shapes:
         counts[geometry.layer(shape)] += 1
+        lower = geometry.enclosed(shape) if enclosures else None
+        if lower:
+            counts[lower] += 1
     return counts
 
 
@@ -570,7 +583,14 @@ def compare(args, lef):
     stack = lef["stack"]
     routing = {layer for layer in stack if lef["types"][layer] == "ROUTING"}
     change_layers = set(args.change_layers)
-    held_layers = [layer for layer in stack if layer not in change_layers]
+    enclosure_layers = sorted({lower for name, lower in geometry.enclosure.items() if geometry.cut[name] in change_layers}
+                              - change_layers, key=stack.index)
+    held_layers = [layer for layer in stack if layer not in change_layers and layer not in enclosure_layers]
+    allowed = " ".join(args.change_layers)
+    if enclosure_layers:
+        allowed += " and the lower enclosures of vias on " + " ".join(
+            sorted({geometry.cut[name] for name, lower in geometry.enclosure.items() if lower in enclosure_layers},
+                   key=stack.index))
     band = round(args.band * units)
     south, north = old["die"][1] + band, old["die"][3] - band
 
@@ -586,6 +606,8 @@ def compare(args, lef):
     added_length = defaultdict(int)
     removed_length = defaultdict(int)
     held_changes = defaultdict(int)
+    enclosures_added = defaultdict(set)
+    enclosures_removed = defaultdict(set)
     band_shapes = 0
     unchanged = rerouted = compared = 0
     table = []
@@ -621,8 +643,14 @@ def compare(args, lef):
         for layer, count in removed_layers.items():
             removed_total[layer] += count
             removed_length[layer] += lengths_removed[layer]
-        for layer in held_layers:
-            held_changes[layer] += added_layers.get(layer, 0) + removed_layers.get(layer, 0)
+        own_added = by_layer(added, geometry, enclosures=False)
+        own_removed = by_layer(removed, geometry, enclosures=False)
+        for layer in held_layers + enclosure_layers:
+            held_changes[layer] += own_added.get(layer, 0) + own_removed.get(layer, 0)
+        for shapes, enclosures in ((added, enclosures_added), (removed, enclosures_removed)):
+            for shape in shapes:
+                if geometry.enclosed(shape) in enclosure_layers:
+                    enclosures[name].add((geometry.enclosed(shape), shape[2], shape[3], shape[4]))
         for layer in sorted(set(added_layers) | set(removed_layers), key=stack.index):
             table.append((name, change, layer, added_layers.get(layer, 0), removed_layers.get(layer, 0),
                           lengths_added[layer], lengths_removed[layer]))
@@ -630,13 +658,13 @@ def compare(args, lef):
         return added_layers, removed_layers, lengths_added, lengths_removed
 
     def held(name, shapes, verb):
-        layers = by_layer(shapes, geometry)
+        layers = by_layer(shapes, geometry, enclosures=False)
         frozen = {layer: count for layer, count in layers.items() if layer not in change_layers}
         if frozen:
             example = next(describe(shape, units) for shape in sorted(shapes)
                            if geometry.layer(shape) not in change_layers)
             fail("layer", f"net {name} {verb} {plural(sum(frozen.values()), 'shape')} on {layer_text(frozen, stack)}, "
-                 f"outside {' '.join(args.change_layers)} (first: {example})")
+                 f"outside {allowed} (first: {example})")
 
     # Regular nets
     for name in sorted(set(old_names) | set(new_names)):
@@ -766,7 +794,10 @@ def compare(args, lef):
     print(f"total added: {layer_text(added_total, stack, added_length, units)}")
     print(f"total removed: {layer_text(removed_total, stack, removed_length, units)}")
     print(f"new shapes in the edge bands ({args.band:g} um at the north and south edges): {band_shapes}")
-    changed_held = sum(held_changes.values())
+    for layer in enclosure_layers:
+        enclosure_report(layer, enclosures_added, enclosures_removed)
+        print(f"{layer} shapes other than via enclosures added or removed: {held_changes[layer]}")
+    changed_held = sum(held_changes[layer] for layer in held_layers)
     print(f"shapes added or removed on {' '.join(held_layers)}: {changed_held}")
     if args.table:
         write_table(args.table, table, units)
@@ -778,6 +809,25 @@ def compare(args, lef):
     print(f"WIRING PASS: {compared} nets of release 2.0 compared, {unchanged} unchanged, "
           f"{len(listed)} listed nets within their rules, 0 rerouted")
     return 0
+
+
+def enclosure_report(layer, added, removed):
+    """Enclosures on one layer by net, and by place alone as sign-off compares them: a net counts where one of
+    its enclosures stands at a place where the other side has none. Unchanged nets are left out, because their
+    vias are the same on both sides and no other net's via can stand on one of them."""
+    added = {name: {place[1:] for place in places if place[0] == layer} for name, places in added.items()}
+    removed = {name: {place[1:] for place in places if place[0] == layer} for name, places in removed.items()}
+    added_places = set().union(*added.values())
+    removed_places = set().union(*removed.values())
+    new_places = added_places - removed_places
+    gone_places = removed_places - added_places
+    nets = {name for name, places in added.items() if places}
+    nets |= {name for name, places in removed.items() if places}
+    moved_nets = {name for name, places in added.items() if places & new_places}
+    moved_nets |= {name for name, places in removed.items() if places & gone_places}
+    print(f"{layer} enclosures of vias: {sum(map(len, added.values()))} added, {sum(map(len, removed.values()))} "
+          f"removed, on {plural(len(nets), 'net')}; by place alone {len(new_places)} new and {len(gone_places)} gone, "
+          f"on {plural(len(moved_nets), 'net')}")
 
 
 def write_table(path, table, units):

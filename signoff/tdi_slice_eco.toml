@@ -15,8 +15,8 @@ gds = "build/eco/tdi_slice/final.gds"
 [frozen]
 start = "build/tdi_slice/final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "V4", "M5", "V5", "M6"]
-reason = "the clip takes spare cells of release 2.0 and changes wires on V1 to M4 only"
+layers = ["V4", "M5", "V5", "M6"]
+reason = "the clip connects spare cells of release 2.0 with wires and vias on M1 to M4: V1 vias whose lower enclosures land on the spare pins' M1, and wires on M2 to M4"
 
 [[mode]]
 name = "func"

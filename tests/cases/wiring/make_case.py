@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-CASES = ("good", "moved", "gains_lost", "upper_layer", "edge_band", "rewired_upper")
+CASES = ("good", "moved", "gains_lost", "upper_layer", "m1_wire", "edge_band", "rewired_upper")
 
 # The hand-made ECO: the partial short flag's net gains a spare NAND input, which leaves its group's tie net, and
 # a new net joins the group's inverter output to a spare NOR input, which leaves the tie net too.
@@ -155,6 +155,9 @@ def main():
         subject = f"gains: net {plain(gains.name)}"
     elif args.case == "upper_layer":
         new.elements.append(f"M5 ( {tie_x + 432} {tie_y + 270} ) ( * {tie_y + 810} )")
+        subject = f"layer: net {NEW_NET}"
+    elif args.case == "m1_wire":
+        new.elements.append(f"M1 ( {tie_x} {tie_y + 270} ) ( * {tie_y + 540} )")
         subject = f"layer: net {NEW_NET}"
     elif args.case == "edge_band":
         new.elements.append(f"M2 ( {tie_x} 300 ) ( {tie_x + 432} * )")
