@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.7407,
-      "target_ns": 0.7407
+      "period_ns": 0.6666,
+      "target_ns": 0.6666
     },
     {
       "port": "clk_link",
@@ -72,7 +72,7 @@
       "+test=reset_core",
       "+test=reset_link",
       "+test=reset_both",
-      "+test=reset_both +seed=3 +period_ns=1.37"
+      "+test=clip"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,7 +3,7 @@ Interface of heather-tdi
 
 heather-tdi takes four sample streams from the sensor interface, one for each 512-column slice, and returns one stream of companded pixels on the link clock. This note gives what is seen at the ports of ``heather_tdi`` and of its hardened slice ``tdi_slice``, the packet and register formats, the line and reset rules, and the outcome wherever two requests meet on one address or resource. Sizes are for ``LANES = 32`` unless a row says otherwise.
 
-This note describes release 2.1. Releases 1.2 to 2.1 have the column mask (`Masked columns`_), and release 1.1 stores the mask bit without using it. Release 2.1 gives code 4095 for a pixel whose short sum is saturated (`Clipped pixels`_), where releases before 2.1 give the code of its linear value. No port or packet format differs between these releases.
+This note describes release 3.0, which has the function of release 2.1 and runs ``clk_core`` at 1.5 GHz. Earlier releases run it at 1.35 GHz (740.7 ps), so their link carries at most 0.675 G words/s. Releases 1.2 to 3.0 have the column mask (`Masked columns`_), and release 1.1 stores the mask bit without using it. Releases 2.1 and 3.0 give code 4095 for a pixel whose short sum is saturated (`Clipped pixels`_), where releases before 2.1 give the code of its linear value. No port or packet format differs between these releases.
 
 Clocks and resets
 -----------------
@@ -14,7 +14,7 @@ Clocks and resets
    * - port
      - function
    * - ``clk_core``
-     - Sample, sum, merge and calibration clock, 740.7 ps (1.35 GHz). 10 ns in scan shift.
+     - Sample, sum, merge and calibration clock, 666.6 ps (1.5 GHz). 10 ns in scan shift.
    * - ``clk_link``
      - Pixel link clock, 1.0 ns, asynchronous to ``clk_core``. 10 ns in scan shift.
    * - ``rst_core_n``
@@ -346,7 +346,7 @@ Pixel stream
 
 Each accepted line a >= 31 gives one output line: the pixels of object line t - 31, one for each sample beat that completes a column (every sample beat at 32 lanes, the block-1 beat at 16 lanes), in the order of those beats. The four slices' pixels of one beat form a group of 48 bits, slice k in bits ``[12k+11:12k]``. Two consecutive groups form one 96-bit word: the earlier in ``[47:0]`` and the later in ``[95:48]``. A line with an odd number of groups ends with a word whose bits ``[95:48]`` are zero, and that word is written when the next output line starts. Every output line starts a new word, which has ``pix_sol`` high.
 
-The write side of the link FIFO runs on ``clk_core`` and holds 16 words. The link carries at most 0.675 G words/s against 1.0 G words/s, so the FIFO does not fill while ``clk_link`` runs. If it does fill, the write side drops words until the next output line starts, and sets ``status_fifo_overflow``. The slice gives the pixel of a beat in port cycle n on its ``pix_*`` ports in cycle n + 16. A word leaves on ``pix_*`` at most 40 ``clk_core`` cycles plus 6 ``clk_link`` cycles after the beat of its later group. The link output registers change only on ``clk_link`` edges.
+The write side of the link FIFO runs on ``clk_core`` and holds 16 words. The link carries at most 0.75 G words/s against 1.0 G words/s, so the FIFO does not fill while ``clk_link`` runs. If it does fill, the write side drops words until the next output line starts, and sets ``status_fifo_overflow``. The slice gives the pixel of a beat in port cycle n on its ``pix_*`` ports in cycle n + 16. A word leaves on ``pix_*`` at most 40 ``clk_core`` cycles plus 6 ``clk_link`` cycles after the beat of its later group. The link output registers change only on ``clk_link`` edges.
 
 Resets
 ------
@@ -385,7 +385,7 @@ Scan
 * clock gates of registers follow ``scan_en``;
 * the clip is held off, so a pixel that leaves the slice once ``scan_mode`` has been high for 16 cycles takes no code 4095 from the clip rule (`Clipped pixels`_).
 
-The clip's four registers in each slice are not scan flops and load on every clock, shift included. Holding the clip off keeps them at 0 from the fourth clock under ``scan_mode``, so every capture sees the segment base that the test patterns expect. Scan does not test the clip logic.
+The clip's four registers in each slice are scan flops on the slice's chains. Under ``scan_mode`` the entry of the first one is held at 0, so a capture into it tests nothing of the entry term (the short sum's flag and the mask). Shift tests all four registers, and a capture tests the logic after the first one, up to the segment base of the distance stage.
 
 To return to functional mode, lower ``scan_en``, then ``scan_mode``, then hold both resets low for their minimum length. Calibration contents are kept.
 

@@ -10,6 +10,7 @@ module tdi_compander
   input  logic                                  linear_first_pixel,
   input  logic                                  linear_new_line,
   input  logic                                  linear_mask,
+  input  logic                                  linear_clip,
 
   // CURVE OF THE NEWEST LINE
   input  logic [SEGMENTS-1:0][LINEAR_BITS-1:0]  segment_start,
@@ -58,12 +59,14 @@ module tdi_compander
   logic [BASE_BITS-1:0]   select_base;
   logic [SLOPE_BITS-1:0]  select_slope;
   logic                   select_mask;
+  logic                   select_clip;
 
   // A masked beat enters with a linear value of 0 and later a base of 0, so that its
   // distance, products and pixel are 0 whatever the segment.
   always_ff @(posedge clk) begin
     select_linear <= linear_mask ? '0 : linear;
     select_mask   <= linear_mask;
+    select_clip   <= linear_clip;
     select_start  <= line_start[segment];
     select_base   <= line_base[segment];
     select_slope  <= line_slope[segment];
@@ -80,7 +83,8 @@ module tdi_compander
     end else begin
       distance <= '0;
     end
-    distance_base  <= select_mask ? '0 : select_base;
+    // A clipped beat takes a base of 4095, so the last add and its limit give 4095.
+    distance_base  <= (select_mask ? '0 : select_base) | {BASE_BITS{select_clip}};
     distance_slope <= select_slope;
   end
 

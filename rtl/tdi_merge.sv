@@ -4,6 +4,7 @@ module tdi_merge
 (
   input  logic                                  clk,
   input  logic                                  rst_core_n,
+  input  logic                                  scan_mode,
 
   // BEAT FROM STEERING
   input  logic [4:0]                            line_index,
@@ -25,7 +26,8 @@ module tdi_merge
   output logic                                  linear_pixel,
   output logic                                  linear_first_pixel,
   output logic                                  linear_new_line,
-  output logic                                  linear_mask
+  output logic                                  linear_mask,
+  output logic                                  linear_clip
 );
 
   localparam int  WEIGHT_BITS = RECIP_BITS;
@@ -192,6 +194,18 @@ module tdi_merge
     partial_short_flag <= offset_short_flag;
     partial_above      <= offset_above;
     partial_below      <= offset_below;
+  end
+
+  // SHORT SUM CLIP
+  // Scan mode holds the clip off, because the interface promises no clipped code from a pixel
+  // merged under scan_mode.
+  logic                         weight_clip;
+  logic                         blend_clip;
+
+  always_ff @(posedge clk) begin
+    weight_clip <= partial_short_flag & ~partial_mask & ~scan_mode;
+    blend_clip  <= weight_clip;
+    linear_clip <= blend_clip;
   end
 
   // GAIN AND WEIGHT SUMS

@@ -189,10 +189,12 @@ module tdi_slice
   logic                   linear_first_pixel;
   logic                   linear_new_line;
   logic                   linear_mask;
+  logic                   linear_clip;
 
   tdi_merge u_merge (
     .clk                (clk_core),
     .rst_core_n         (rst_core_n),
+    .scan_mode          (scan_mode),
     .line_index         (beat_line),
     .pixel              (beat_pixel),
     .first_pixel        (beat_first_pixel),
@@ -207,7 +209,8 @@ module tdi_slice
     .linear_pixel       (linear_pixel),
     .linear_first_pixel (linear_first_pixel),
     .linear_new_line    (linear_new_line),
-    .linear_mask        (linear_mask)
+    .linear_mask        (linear_mask),
+    .linear_clip        (linear_clip)
   );
 
   // COMPANDER
@@ -219,6 +222,7 @@ module tdi_slice
     .linear_first_pixel (linear_first_pixel),
     .linear_new_line    (linear_new_line),
     .linear_mask        (linear_mask),
+    .linear_clip        (linear_clip),
     .segment_start      (segment_start),
     .segment_base       (segment_base),
     .segment_slope      (segment_slope),

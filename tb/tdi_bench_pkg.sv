@@ -110,11 +110,14 @@ package tdi_bench_pkg;
     return value[11:0];
   endfunction
 
-  // A masked column gives code 0 whatever its sums, knees and curve.
+  // A masked column gives code 0 whatever its sums, knees and curve. Otherwise a saturated
+  // short sum gives code 4095.
   function automatic logic [11:0] pixel(logic [15:0] long_field, logic [15:0] short_field,
                                         logic [31:0] calibration, knee_set_t knees, curve_t curve);
     if (calibration[MASK_BIT])
       return 12'd0;
+    if (short_field[15])
+      return 12'(PIXEL_MAX);
     return compand(merge(long_field, short_field, calibration[15:0], calibration[25:16], knees), curve);
   endfunction
 
