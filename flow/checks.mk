@@ -153,7 +153,7 @@ check-chain-table-case:
 # then fail.
 BENCH16_DIR := $(CHECK_DIR)/bench16/$(VARIANT)
 BENCH16_CASE_DIR := $(CHECK_DIR)/bench16_case
-BENCH16_TESTS := mask workload calibration orders
+BENCH16_TESTS := clip mask workload calibration orders
 BENCH16_BENCH := tb/tdi_bench_pkg.sv tb/heather_tdi_tb.sv
 BENCH16_CASE_PATCH := tests/cases/mask_not_selected.patch
 
@@ -288,8 +288,8 @@ check-abstract-case:
 # Sign-off's IR drop takes each macro's power from its Liberty at the workload's activity. The drop
 # covers the requirements only where every macro is analyzed at no less than 1.5 mW (1R1W) and 2.5 mW
 # (256x64). The register files are counted in the slice's run and the calibration macros in the top's.
-MACRO_POWER_TABLES ?= $(BUILD)/signoff/tdi_slice/power/instances.tsv \
-	$(BUILD)/signoff/heather_tdi-$(VARIANT)/power/instances.tsv
+MACRO_POWER_TABLES ?= $(BUILD)/signoff/$(SLICE_LEVEL)/power/instances.tsv \
+	$(BUILD)/signoff/$(TOP_LEVEL)-$(VARIANT)/power/instances.tsv
 MACRO_POWER_EXPECT := --expect fakeregfile_128x64=36 --expect fakeram_256x64=4
 
 check-macro-power:
@@ -325,8 +325,8 @@ IR_CELL_LEFS  := $(IR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(IR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 IR_TOP_LEFS    = $(IR_CELL_LEFS) $(IR_PLATFORM)/lef/fakeram_256x64.lef $(1)/tdi_slice_loads.lef
 IR_SLICE_LEFS := $(IR_CELL_LEFS) $(IR_PLATFORM)/lef/fakeregfile_128x64.lef
-IR_SLICE_RUN   = $(BUILD)/signoff/tdi_slice
-IR_TOP_RUN     = $(BUILD)/signoff/heather_tdi-$(VARIANT)
+IR_SLICE_RUN   = $(BUILD)/signoff/$(SLICE_LEVEL)
+IR_TOP_RUN     = $(BUILD)/signoff/$(TOP_LEVEL)-$(VARIANT)
 IR_TOP_DEF    ?= $(BUILD)/heather_tdi/$(VARIANT)/final.def
 IR_SLICE_DEF  ?= $(BUILD)/tdi_slice/final.def
 IR_SLICE_LEF  ?= $(BUILD)/tdi_slice/views/tdi_slice.lef

@@ -224,3 +224,82 @@ Sign-off names the first run that fails, which was the workload run for every fa
 The faults run at 32 lanes. The 16-lane build keeps its own case, ``tests/cases/mask_not_selected.patch``, which is the same change as ``select_linear_ungated``. ``make check-bench16`` passed its four tests on the source and ``make check-bench16-case`` caught the case. We also ran the 16-lane mask test once on each of the nine patched copies, outside the repository, and it failed on all nine. That run is not kept as a target.
 
 Not run here: the function checks of revision B, the gate-level bench (``gatesim``), which needs release 2.0's netlists, and faults at the top level, whose configuration lists none.
+
+Release 3.0
+-----------
+
+Release 3.0 keeps release 2.1's function, with the clip merged into ``rtl/``, ``tb/`` and ``model/``, and runs ``clk_core`` at 666.6 ps. The bench in ``tb/`` equals the locked one. We ran sign-off's function checks at both levels on the working tree of that merge, the top as revision A::
+
+   signoff lock
+   signoff run signoff/tdi_slice_1500.toml --only design,bench -j 4 --out build/signoff/v_bench_slice
+   signoff run signoff/heather_tdi_1500.toml -D variant=a --only design,bench -j 4 --out build/signoff/v_bench_top
+   signoff run signoff/tdi_slice_1500.toml --only coverage,mutants,faults -j 4 --out build/signoff/v_cmf_slice
+   signoff run signoff/heather_tdi_1500.toml -D variant=a --only coverage,mutants,faults -j 4 --out build/signoff/v_cmf_top
+
+The lock passed on its 11 files. The clip test takes one of the twelve runs, and the second seed of ``reset_both`` runs as an extra bench beside the second random seed. That run gives its own ``+period_ns=1.37`` ahead of the one that sign-off appends, and the bench takes the first, so it alone runs with ``clk_core`` slower than ``clk_link``. Every other run was at 0.6666 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - tdi_slice_1500 (``v_bench_slice``, ``v_cmf_slice``)
+     - heather_tdi_1500-a (``v_bench_top``, ``v_cmf_top``)
+   * - bench runs
+     - all pass
+     - 12 of 12
+     - 12 of 12
+   * - extra bench (random seed 2, reset_both seed 3)
+     - passes in coverage and mutants
+     - pass
+     - pass
+   * - line time
+     - at most 342.0 ns
+     - 513 cycles, 342.0 ns
+     - 513 cycles, 342.0 ns
+   * - line coverage
+     - 90%
+     - 99.5% (373 of 375)
+     - 99.6% (539 of 541)
+   * - branch coverage
+     - 90%
+     - 98.1% (101 of 103)
+     - 98.8% (164 of 166)
+   * - mutants over all modules
+     - 26 of 30
+     - 29 of 30 (one more proved equivalent)
+     - 29 of 30
+   * - mutants in control logic
+     - 14 of 20
+     - 19 of 20
+     - 19 of 20 (one more proved equivalent)
+   * - survivors
+     -
+     - 6 and 102, ``rtl/tdi_rf_128x64.sv:20``
+     - 27, ``rtl/tdi_steering.sv:72``, and 94, ``rtl/tdi_calibration.sv:77``
+   * - planted faults
+     - all caught
+     - 15 of 15
+     - none listed
+
+The line time is 513 x 0.6666 ns = 341.97 ns. Coverage misses the same lines and branches as in release 2.0. The draw at each level is release 2.1's: all 51 mutants have the number, place and verdict of the release 2.1 runs, with only the paths changed from the patched copy to ``rtl/``. One of them lies in the clip (slice mutant 11, ``select_clip`` inverted), and the bench catches it. The four survivors are the old ones, and the reasons above still hold, because neither the clip nor the period touches the register files, the steering or the calibration RAM's enable. The pending rows now name release 3.0's RTL.
+
+The slice's faults are release 2.1's six clip faults and release 2.0's nine mask faults, all in ``tests/faults/`` and applied to ``rtl/``. Where the clip changed a mask fault's lines (``distance_base_ungated``, ``select_mask_stuck_high``) the ECO's version replaces release 2.0's, and ``select_linear_ungated`` was made again so that it applies without fuzz. Sign-off names the first run that fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failing run
+   * - ``clip_over_mask``, ``clip_stage_late``, ``clip_long_flag``, ``clip_not_applied``
+     - workload
+   * - ``clip_base_bit``
+     - strobe
+   * - ``clip_in_scan_mode``
+     - reset_both, pixel code 4095 in a word under ``scan_mode``
+   * - the nine mask faults
+     - workload
+
+``make check-bench16`` passed its five tests at 16 lanes (clip, mask, workload, calibration, orders), and ``make check-bench16-case`` caught its case. These runs take the bench's default period of 740.7 ps. The same five tests, run once by hand at ``+period_ns=0.6666``, also passed.
+
+Not run here: revision B's function checks, which share the RTL and bench with revision A, and the gate-level bench, which needs release 3.0's netlists.

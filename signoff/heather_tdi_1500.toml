@@ -1,6 +1,6 @@
 # The bump model of the plan feeds each rail (scripts/bump_sources.py writes one file a revision).
-include = ["signoff/heather_tdi.limits.toml", "signoff/heather_tdi_bumps_$variant.toml"]
-name = "heather_tdi-$variant"
+include = ["signoff/heather_tdi_1500.limits.toml", "signoff/heather_tdi_bumps_$variant.toml"]
+name = "heather_tdi_1500-$variant"
 design = "design.json"
 
 [vars]
@@ -19,20 +19,21 @@ sdc = ["constraints/heather_tdi_func.sdc"]
 name = "shift"
 sdc = ["constraints/heather_tdi_shift.sdc"]
 
-# The bench takes at most twelve runs, so the second random seed runs as a bench of its own. The 16-lane
-# build runs in make check-bench16, because mutants read the RTL without an extra bench's defines.
+# The bench takes at most twelve runs. The clip test takes one of them, so the second seed of the
+# reset_both run moves here beside the second random seed. The 16-lane build runs in make check-bench16,
+# because mutants read the RTL without an extra bench's defines.
 [[extra_bench]]
 top = "heather_tdi_tb"
 files = ["tb/tdi_bench_pkg.sv", "tb/heather_tdi_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=random +seed=2"]
+plusargs = ["+test=random +seed=2", "+test=reset_both +seed=3 +period_ns=1.37"]
 
 [[macro]]
 name = "tdi_slice"
 lef = "build/tdi_slice/views/tdi_slice.lef"
 gds = "build/tdi_slice/final.gds"
 lib = { slow = "build/tdi_slice/views/tdi_slice_SS.lib", typical = "build/tdi_slice/views/tdi_slice_TT.lib", fast = "build/tdi_slice/views/tdi_slice_FF.lib" }
-report = "build/signoff/tdi_slice/report.json"
+report = "build/signoff/tdi_slice_1500/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -72,7 +73,7 @@ load_ff = 6
 [[timing.port]]
 name = "status_*"
 modes = ["func"]
-output_ns = [0.0, 0.3704]
+output_ns = [0.0, 0.3333]
 load_ff = 4
 
 [[timing.port]]
@@ -84,7 +85,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.2222]
+input_ns = [0.0, 0.2000]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
@@ -98,7 +99,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.2222]
+output_ns = [0.0, 0.2000]
 load_ff = 4
 
 [[timing.port]]

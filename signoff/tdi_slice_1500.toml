@@ -1,6 +1,6 @@
-include = "signoff/tdi_slice.limits.toml"
+include = "signoff/tdi_slice_1500.limits.toml"
 # One slice layout serves both revisions.
-name = "tdi_slice"
+name = "tdi_slice_1500"
 design = "designs/tdi_slice.json"
 
 [files]
@@ -16,13 +16,14 @@ sdc = ["constraints/tdi_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/tdi_slice_shift.sdc"]
 
-# The bench takes at most twelve runs, so the second random seed runs as a bench of its own. The 16-lane
-# build runs in make check-bench16, because mutants read the RTL without an extra bench's defines.
+# The bench takes at most twelve runs. The clip test takes one of them, so the second seed of the
+# reset_both run moves here beside the second random seed. The 16-lane build runs in make check-bench16,
+# because mutants read the RTL without an extra bench's defines.
 [[extra_bench]]
 top = "heather_tdi_tb"
 files = ["rtl/tdi_sync.sv", "rtl/tdi_reset_sync.sv", "rtl/tdi_delay_line.sv", "rtl/tdi_ram_256x64.sv", "rtl/tdi_calibration.sv", "rtl/tdi_decoder.sv", "rtl/tdi_line_timing.sv", "rtl/tdi_gather.sv", "rtl/tdi_link_fifo.sv", "rtl/tdi_reset_control.sv", "rtl/tdi_status.sv", "rtl/heather_tdi.sv", "tb/models/fakeram_256x64.v", "tb/tdi_bench_pkg.sv", "tb/heather_tdi_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=random +seed=2"]
+plusargs = ["+test=random +seed=2", "+test=reset_both +seed=3 +period_ns=1.37"]
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -103,6 +104,34 @@ load_ff = 4
 [[timing.port]]
 name = "clk_core"
 driver = "BUFx4_ASAP7_75t_R"
+
+# CLIP FAULTS
+[[fault]]
+patch = "tests/faults/clip_over_mask.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_stage_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_long_flag.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_base_bit.patch"
+fails = "bench"
+
+# Only the scan round of the reset_both run can see this one: the bench holds every pixel word under
+# scan_mode to the clip's hold-off.
+[[fault]]
+patch = "tests/faults/clip_in_scan_mode.patch"
+fails = "bench"
+
+# The base as release 2.0 forms it, without the clip
+[[fault]]
+patch = "tests/faults/clip_not_applied.patch"
+fails = "bench"
 
 # COLUMN MASK FAULTS
 [[fault]]
