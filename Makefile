@@ -14,14 +14,9 @@ SLICE_RESULTS := $(SLICE_DIR)/orfs/results/asap7/tdi_slice/base
 	check-floorplan-slice clean-slice FORCE
 
 # Every result of both revisions. One slice layout serves both, so it is built once, and each revision
-# adds its top's targets to revision. Release 2.1 is an ECO on release 2.0's layout (eco/eco.mk), so make
-# builds release 2.0 first.
+# adds its top's targets to revision.
 REVISIONS := a b
-all: release-2.0
-	$(MAKE) eco
-
-.PHONY: release-2.0
-release-2.0: slice
+all: slice
 	$(foreach revision,$(REVISIONS),$(MAKE) VARIANT=$(revision) revision &&) true
 
 revision: slice
@@ -34,22 +29,22 @@ revision: slice
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv from these runs.
 SIGNOFF_FLAGS ?=
+SLICE_LEVEL := tdi_slice_1500
+TOP_LEVEL   := heather_tdi_1500
 
-# make signoff signs off release 2.1 (eco/eco.mk); make signoff-2.0 signs off release 2.0 as it was.
-.PHONY: signoff signoff-2.0 signoff-slice signoff-cases signoff-handoff $(addprefix signoff-,$(REVISIONS))
-signoff: $(addprefix signoff-eco-,$(REVISIONS)) signoff-eco-cases signoff-eco-handoff
-signoff-2.0: $(addprefix signoff-,$(REVISIONS)) signoff-cases signoff-handoff
+.PHONY: signoff signoff-slice signoff-cases signoff-handoff $(addprefix signoff-,$(REVISIONS))
+signoff: $(addprefix signoff-,$(REVISIONS)) signoff-cases signoff-handoff
 
-signoff-slice: release-2.0
+signoff-slice: all
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/tdi_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/tdi_slice; \
-	    echo $$? > $(BUILD)/signoff/tdi_slice.exit
+	signoff run signoff/$(SLICE_LEVEL).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(SLICE_LEVEL); \
+	    echo $$? > $(BUILD)/signoff/$(SLICE_LEVEL).exit
 
 $(addprefix signoff-,$(REVISIONS)): signoff-%: signoff-slice
 	@failed=0; \
-	test "$$(cat $(BUILD)/signoff/tdi_slice.exit)" = 0 || failed=1; \
-	signoff run signoff/heather_tdi.toml -D variant=$* $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) \
-	    --out $(BUILD)/signoff/heather_tdi-$* || failed=1; \
+	test "$$(cat $(BUILD)/signoff/$(SLICE_LEVEL).exit)" = 0 || failed=1; \
+	signoff run signoff/$(TOP_LEVEL).toml -D variant=$* $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/$(TOP_LEVEL)-$* || failed=1; \
 	$(MAKE) VARIANT=$* checks || failed=1; \
 	test $$failed -eq 0
 
@@ -315,5 +310,3 @@ $(SLICE_DIR)/clock_lead_%.txt: $(SLICE_VIEWS)/tdi_slice_%.lib flow/tdi_slice/clo
 clean-slice:
 	rm -rf $(SLICE_DIR)
 
-# RELEASE 2.1
-include eco/eco.mk

@@ -5,11 +5,11 @@ CI_DIR   := $(BUILD)/ci
 CI_CORES ?= 4
 
 # The function checks and the flow run side by side, each group in its own order.
-CI_FUNCTION := lock model-self-test function-top function-slice function-slice-eco
+CI_FUNCTION := lock model-self-test function-top function-slice
 CI_FLOW     := flow-slice equiv-slice early-slice floorplan-slice flow-top equiv-top equiv-findings-case early-top \
-	floorplan-top floorplan-case ir-early-top flow-results spares equiv-final eco-start eco-stage eco-equiv eco-spares \
-	eco-wiring views-top flow-top-b spares-b dropin dropin-case pins
-CI_SIM := bench16 chain-table-case bench16-eco
+	floorplan-top floorplan-case ir-early-top flow-results spares equiv-final views-top flow-top-b spares-b dropin \
+	dropin-case pins
+CI_SIM := bench16 chain-table-case
 
 .PHONY: check $(addprefix ci-,$(CI_FUNCTION) $(CI_FLOW) $(CI_SIM))
 
@@ -23,16 +23,12 @@ ci-model-self-test:
 	$(PYTHON) model/tdi_model.py
 
 ci-function-top:
-	signoff run signoff/heather_tdi.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/heather_tdi-function
+	signoff run signoff/heather_tdi_1500.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+		--out $(CI_DIR)/heather_tdi_1500-function
 
 ci-function-slice:
-	signoff run signoff/tdi_slice.toml --only lock,design,bench,coverage,mutants,faults -j $(CI_CORES) --out $(CI_DIR)/tdi_slice-function
-
-# The patched RTL of release 2.1 under the patched bench, with mutants, coverage and the planted faults
-ci-function-slice-eco:
-	$(MAKE) eco-src
-	signoff run signoff/tdi_slice_eco.toml --only lock,design,bench,coverage,mutants,faults -j $(CI_CORES) \
-		--out $(CI_DIR)/tdi_slice_eco-function
+	signoff run signoff/tdi_slice_1500.toml --only lock,design,bench,coverage,mutants,faults -j $(CI_CORES) \
+		--out $(CI_DIR)/tdi_slice_1500-function
 
 ci-flow-slice:
 	$(MAKE) NUM_CORES=8 slice
@@ -51,10 +47,12 @@ ci-equiv-findings-case:
 	$(MAKE) check-equiv-findings-case
 
 ci-early-slice:
-	signoff run signoff/tdi_slice.toml --early $(BUILD)/tdi_slice/placed.def -j $(CI_CORES) --out $(CI_DIR)/tdi_slice-early
+	signoff run signoff/tdi_slice_1500.toml --early $(BUILD)/tdi_slice/placed.def -j $(CI_CORES) \
+		--out $(CI_DIR)/tdi_slice_1500-early
 
 ci-early-top:
-	signoff run signoff/heather_tdi.toml --early $(BUILD)/heather_tdi/a/placed.def -j $(CI_CORES) --out $(CI_DIR)/heather_tdi-early
+	signoff run signoff/heather_tdi_1500.toml --early $(BUILD)/heather_tdi/a/placed.def -j $(CI_CORES) \
+		--out $(CI_DIR)/heather_tdi_1500-early
 
 ci-floorplan-slice:
 	$(MAKE) check-floorplan-slice
@@ -88,25 +86,6 @@ ci-spares-b:
 ci-equiv-final:
 	$(MAKE) NUM_CORES=8 equiv-final-slice check-equiv-final-case
 
-# RELEASE 2.1
-# The ECO's start against release 2.0's hand-off, the stage itself with the new paths' hold, the routed ECO
-# slice's equivalence, the spare check of the ECO build and the comparison of every net's wiring and of every
-# mask, each with its bad inputs.
-ci-eco-start:
-	$(MAKE) eco-start-check eco-start-check-case
-
-ci-eco-stage:
-	$(MAKE) NUM_CORES=8 final-eco views-eco check-clip-hold check-clip-hold-case
-
-ci-eco-equiv:
-	$(MAKE) NUM_CORES=8 equiv-eco check-equiv-eco-case equiv-synth-eco check-equiv-synth-eco-case
-
-ci-eco-spares:
-	$(MAKE) check-spares-eco-slice check-spares-eco-case
-
-ci-eco-wiring:
-	$(MAKE) check-wiring-eco check-wiring-eco-case check-gds-xor-eco check-gds-xor-eco-case
-
 # Both tops' pin order files against release 1.2's
 ci-pins:
 	$(MAKE) check-pins-kept check-pins-kept-case
@@ -120,8 +99,8 @@ ci-dropin-case:
 # The top's port registers are held to sign-off's 5% of each clock's period from the mean arrival.
 ci-flow-results: flow-checks-slice flow-checks-top
 	$(PYTHON) scripts/check_flow.py --pending signoff/pending \
-		--level tdi_slice=$(BUILD)/tdi_slice --level heather_tdi-a=$(BUILD)/heather_tdi/a \
-		--port-skew heather_tdi-a:clk_core=37.0,clk_link=50.0
+		--level tdi_slice_1500=$(BUILD)/tdi_slice --level heather_tdi_1500-a=$(BUILD)/heather_tdi/a \
+		--port-skew heather_tdi_1500-a:clk_core=33.3,clk_link=50.0
 
 # FLOW RESULTS
 # The last database that a level reached is held to its constraints at SS (setup and hold) and FF (hold).
@@ -150,6 +129,3 @@ ci-bench16:
 
 ci-chain-table-case:
 	$(MAKE) check-chain-table-case
-
-ci-bench16-eco:
-	$(MAKE) check-bench16-eco check-bench16-eco-case
