@@ -29,6 +29,7 @@ flow_source $platform/setRC.tcl
 
 # DFFHQx4 has no scan twin, so the flops stay on DFFHQN, which the layout swaps for SDFH.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # DESIGN
 set_thread_count $threads

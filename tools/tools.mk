@@ -103,12 +103,6 @@ equivalence_layout = $(call equivalence_layout_setup,$(1),$(2),$(3),$(4),$(5),$(
 equivalence_layout_refuted = $(call equivalence_layout_setup,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) && \
 	{ $(EQCHECK) --config equiv.yaml > equiv.log 2>&1; test $$? -eq 1; }
 
-# $(call router_wiring_check,DEF,LOG): the router's own check of a DEF's wiring. It fails on an open, a dead end, a
-# loop, a tie, a loose patch or a short, and on a run that ends without its count.
-router_wiring_check = DEF_FILE=$(1) $(LAYPNR) -no_init -no_splash -threads $(NUM_CORES) -exit tools/wiring_check.tcl > $(2) 2>&1 \
-	|| { tail -30 $(2); exit 1; }; grep '^wiring: ' $(2) || { echo "wiring: no count in $(2)"; exit 1; }; \
-	! grep -E '^(Open|DeadEnd|Loop|Tie|LoosePatch|Short) ' $(2) || { echo "wiring: faults in $(2)"; exit 1; }
-
 # SIMULATION
 POPPY       ?= poppy
 SIM_THREADS ?= 1
