@@ -1,4 +1,4 @@
-set core_period 740.7
+set core_period 666.6
 set link_period 1000.0
 
 # CLOCKS

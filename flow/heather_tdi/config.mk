@@ -22,9 +22,12 @@ RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(RAM_LIB) $(SLICE_LIB)
+# The corners' slice views are copies whose max_clock_tree_path gives the slice's registers' mean (the top's
+# rules write them), so that the tree builder balances against the mean and not the latest register.
+SLICE_CLOCK_VIEWS ?= $(SLICE_VIEWS)
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIB) $(SLICE_VIEWS)/tdi_slice_SS.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIB) $(SLICE_VIEWS)/tdi_slice_FF.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIB) $(SLICE_CLOCK_VIEWS)/tdi_slice_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIB) $(SLICE_CLOCK_VIEWS)/tdi_slice_FF.lib
 
 # FLOORPLAN
 # 61 groups of 192 M7 tracks make the width, and revision A is 848 rows high. Revision B keeps 780 rows,
@@ -61,16 +64,19 @@ export SKIP_REPORT_METRICS = 1
 export TOP_CONSTRAINTS = $(SDC_FILE)
 export PRE_CTS_TCL = $(HEATHER_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(HEATHER_FLOW)/cts_post.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# The registers' trees are built of LVT buffers. A slice's own tree, behind its clock pin, slows by 1.71 from
+# FF to SS, and RVT trees that wait for it slowed by about 1.85, which left the slices 24 ps apart between SS
+# and FF against the top's registers; LVT trees left them 9 ps apart.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-# The sample ports' hold into the slices is read against the registers' mean arrival, which moves about
-# 20 ps closer to the slices' clock pins at FF once the clock wires are extracted, so repair keeps 25 ps.
-# A larger margin puts hold buffers on the sample ports at the cost of their setup; the few misses that
-# only the extracted wires show are mended by the ECO stage on the routed database instead.
-export HOLD_SLACK_MARGIN = 25
+# Hold is repaired on the global routes, whose clock reads the slices' offset within 3 ps of the routed tree
+# (the estimates foretell extraction, tools/layer_parasitics.tcl). The margin is that move and the 10 ps that
+# the ECO stage keeps for sign-off's own extraction.
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(HEATHER_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HEATHER_FLOW)/grt_post.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(HEATHER_FLOW)/final_report_pre.tcl

@@ -157,71 +157,112 @@ foreach name $::ram_clock_gates {
 }
 detailed_placement
 
+# SLICE CLOCK TRUNK WIRES
+# The trunk's wires run 90 to 190 um a stage. They keep twice the spacing from their neighbours, as the tree
+# builder's own nets do. Twice the width was foretold 45 ps faster, but the router laid the wires at the
+# layers' own width.
+create_ndr -name slice_clock_trunk -spacing *2
+foreach inst [$block getInsts] {
+    if {![string match slice_clock_* [$inst getName]]} continue
+    assign_ndr -ndr slice_clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+}
+assign_ndr -ndr slice_clock_trunk -net [[[$block findBTerm clk_core] getNet] getName]
+estimate_parasitics -placement
+
 # SLICE CLOCK ALIGNMENT
-# The tree builder feeds each slice's clock pin early by the slice's insertion delay, but the routed slices'
-# registers still came 39 to 45 ps after the top's own at SS in revision A of commit 69ac04c, against 14 to
-# 18 ps before the RAM gates had buffers of their own (they had slowed the top's registers). Hold into the
-# slices' sample inputs then needed 1,000 buffers, and flat timing, which counts the port budgets from the
-# mean of all registers, missed setup on a sample input by 12.2 ps. The placement estimate reads the slices
-# 25 to 35 ps earlier against the top's registers than the routed tree does, so the buffer that drives each
-# slice's clock pin takes the faster cell that brings the slice's registers nearest to 15 ps ahead of the
-# top's registers in this estimate.
-proc slice_insertion {variable} {
-    foreach file $::env($variable) {
-        if {![string match *tdi_slice_*.lib $file]} continue
-        set input [open $file]
-        set text [read $input]
-        close $input
-        if {[regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\(\"([-0-9.]+)} $text -> delay]} {
-            return $delay
-        }
-    }
-    error "no slice view with a max_clock_tree_path in $variable"
-}
-set ::slice_insertion [dict create slow [slice_insertion SLOW_LIB_FILES] fast [slice_insertion FAST_LIB_FILES]]
+# The tree builder has balanced the top's registers against the slices at one corner, so the four cells that
+# drive the slices' pins, which stay one threshold and one size, take the size that brings the slices'
+# registers nearest to their targets at SS and FF together. Release 2.0 sized each driver apart, across
+# thresholds, at SS alone, and its SLVT drivers left a slice 20 to 24 ps later than the others at FF.
+source $::env(PROJECT_DIR)/flow/heather_tdi/slice_offsets.tcl
+set ::slice_clock_views [dict create slow [list $::env(SLICE_VIEWS)/tdi_slice_SS.lib $::env(SLICE_CLOCK_SS)] \
+    fast [list $::env(SLICE_VIEWS)/tdi_slice_FF.lib $::env(SLICE_CLOCK_FF)]]
 
-proc slice_offset {slice scene} {
-    expr {[clock_arrival $slice/clk_core $scene] + [dict get $::slice_insertion $scene] \
-        - [mean_clock_arrival clk_core $scene]}
+proc scene_offset {slice scene} {
+    slice_offset $slice {*}[dict get $::slice_clock_views $scene] $scene
 }
 
-set slice_target -15.0
-foreach slice [get_cells -filter "ref_name == tdi_slice" *] {
-    set name [get_full_name $slice]
-    set driver ""
-    foreach iterm [[[[$block findInst $name] findITerm clk_core] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+proc slice_offsets {} {
+    set offsets {}
+    foreach slice $::slice_clock_pins {
+        lappend offsets [scene_offset $slice slow] [scene_offset $slice fast]
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        puts "WARNING slice clock: $name is not driven by a tree buffer, left as it is"
-        continue
+    return $offsets
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
-    set best [list [expr {abs([slice_offset $name slow] - $slice_target)}] [[$driver getMaster] getName]]
-    set first [slice_offset $name slow]
-    foreach master {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} {
+    return ""
+}
+
+set drivers [lmap slice $::slice_clock_pins {
+    net_driver [[[$block findInst $slice] findITerm clk_core] getNet]
+}]
+set masters [lsort -unique [lmap driver $drivers { [$driver getMaster] getName }]]
+if {[llength $masters] != 1 || ![regexp {^BUF\w+_ASAP7_75t_(\w+)$} [lindex $masters 0] -> threshold]} {
+    error "slice clock pins are driven by [join $masters {, }], not by one buffer cell"
+}
+
+proc swap_drivers {drivers master} {
+    foreach driver $drivers {
+        set kept [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
         $driver swapMaster [[ord::get_db] findMaster $master]
-        estimate_parasitics -placement
-        set distance [expr {abs([slice_offset $name slow] - $slice_target)}]
-        if {$distance < [lindex $best 0]} { set best [list $distance $master] }
+        $driver setDoNotTouch $kept
     }
-    $driver swapMaster [[ord::get_db] findMaster [lindex $best 1]]
     estimate_parasitics -placement
-    puts [format "slice clock: %s driven by %s (%s), registers %+.1f ps from the top's at SS before, %+.1f ps after (%+.1f ps at FF)" \
-        $name [$driver getName] [lindex $best 1] $first [slice_offset $name slow] [slice_offset $name fast]]
 }
+
+# The slice's view lumps its clock net into the pin's capacitance, so the top's own timing reads the slice's
+# clock pin later than the flat run does, and with it the slice's registers: by 4.1 ps at SS and 1.8 ps at
+# FF on the slice of release 3.0 in revision A (7.8 to 5.5 ps early flat against 3.5 to 1.6 ps here). The
+# flat run counts the port budgets from the mean of all registers, most of them the slices', so the target
+# (SLICE_CLOCK_TARGET in heather_tdi.mk) is set for the flat run.
+set slice_target [dict create slow $::env(SLICE_CLOCK_TARGET_SS) fast $::env(SLICE_CLOCK_TARGET_FF)]
+set best {}
+foreach size {x4 x5 x6f x8 x10 x12 x12f x16f x24} {
+    set master BUF${size}_ASAP7_75t_$threshold
+    if {[[ord::get_db] findMaster $master] eq "NULL"} continue
+    swap_drivers $drivers $master
+    set offsets [slice_offsets]
+    set error [tcl::mathfunc::max {*}[lmap {slow fast} $offsets {
+        expr {max(abs($slow - [dict get $slice_target slow]), abs($fast - [dict get $slice_target fast]))}
+    }]]
+    puts [format "slice clock: drivers %s, registers %s ps from the top's (SS FF by slice)" $master \
+        [join [lmap offset $offsets { format %+.1f $offset }] { }]]
+    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $master] }
+}
+swap_drivers $drivers [lindex $best 1]
+foreach driver $drivers { $driver setDoNotTouch 1 }
 detailed_placement
+estimate_parasitics -placement
 
 # SLICE CLOCK PINS
-foreach slice [get_cells -filter "ref_name == tdi_slice" *] {
-    set pin [get_full_name [get_pins [get_full_name $slice]/clk_core]]
-    puts [format "slice clock: %s at %.1f ps SS, %.1f ps FF; registers at %.1f ps SS, %.1f ps FF" $pin \
-        [clock_arrival $pin slow] [clock_arrival $pin fast] \
+set depths {}
+foreach slice $::slice_clock_pins {
+    set pin $slice/clk_core
+    set depth 0
+    set net [[[$block findInst $slice] findITerm clk_core] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        incr depth
+        set net [[$driver findITerm A] getNet]
+    }
+    lappend depths $depth
+    puts [format "slice clock: %s at depth %d behind %s, pin %.1f ps SS, %.1f ps FF; registers %+.1f ps SS, %+.1f ps FF from the top's (%.1f, %.1f)" \
+        $pin $depth [[[net_driver [[[$block findInst $slice] findITerm clk_core] getNet]] getMaster] getName] \
+        [clock_arrival $pin slow] [clock_arrival $pin fast] [scene_offset $slice slow] [scene_offset $slice fast] \
         [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
+}
+if {[llength [lsort -unique $depths]] != 1} {
+    error "slice clock pins at depths [join $depths {, }] of the tree"
 }
 
 # SETUP REPAIR
-# Hold waits for the global routes. The placement estimate puts the tree about 90 ps later than extraction
-# does, and hold buffers placed against it sat on setup paths that met hold by 90 ps once routed.
+# Hold waits for the global routes, whose clock reads the slices within a few ps of the routed tree.
 # The port delays follow a register near the mean arrival, which the RAM gates and the repair both move, so
 # the constraints are read again before each round.
 foreach round {1 2} {

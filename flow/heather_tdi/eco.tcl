@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 set_dont_use $::env(ECO_DONT_USE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # EXTRACTED TIMING
 # One set of extraction rules serves both corners.
@@ -35,6 +35,70 @@ proc extract_both {} {
     read_sdc $::env(SDC_FILE)
 }
 extract_both
+# SLICE CLOCK ALIGNMENT
+# The clock tree stage sized the four cells that drive the slices' clock pins on the placement's wires, and
+# the routed tree moved the slices by up to 5 ps against the top's registers. The cells take again the one
+# size, of their own threshold, that brings the slices nearest their targets on the extracted wires, ahead
+# of any repair. The four must then lie within the spread limit of each other at FF.
+source $::env(PROJECT_DIR)/flow/heather_tdi/slice_offsets.tcl
+set slices [lsort [lmap cell [get_cells -filter "ref_name == tdi_slice" *] { get_full_name $cell }]]
+set slice_targets [dict create slow $::env(SLICE_CLOCK_TARGET_SS) fast $::env(SLICE_CLOCK_TARGET_FF)]
+
+proc slice_offsets {slices} {
+    set offsets {}
+    foreach scene {slow fast} corner {SS FF} {
+        foreach slice $slices {
+            dict lappend offsets $scene [slice_offset $slice $::env(SLICE_VIEWS)/tdi_slice_$corner.lib \
+                $::env(SLICE_CLOCK_$corner) $scene]
+        }
+    }
+    return $offsets
+}
+
+proc alignment_error {offsets targets} {
+    tcl::mathfunc::max {*}[concat {*}[lmap scene {slow fast} {
+        lmap offset [dict get $offsets $scene] { expr {abs($offset - [dict get $targets $scene])} }
+    }]]
+}
+
+set slice_drivers [lmap slice $slices {
+    set net [[[$block findInst $slice] findITerm clk_core] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set driver
+}]
+set first_master [[[lindex $slice_drivers 0] getMaster] getName]
+regexp {_ASAP7_75t_(\w+)$} $first_master -> threshold
+set best [list [alignment_error [slice_offsets $slices] $slice_targets] $first_master]
+foreach size {x4 x5 x6f x8 x10 x12 x12f x16f x24} {
+    foreach driver $slice_drivers {
+        $driver setDoNotTouch 0
+        $driver swapMaster [[ord::get_db] findMaster BUF${size}_ASAP7_75t_$threshold]
+    }
+    set error [alignment_error [slice_offsets $slices] $slice_targets]
+    if {$error < [lindex $best 0] - 0.5} { set best [list $error BUF${size}_ASAP7_75t_$threshold] }
+}
+foreach driver $slice_drivers {
+    $driver swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    $driver setDoNotTouch 1
+}
+set realigned [expr {[lindex $best 1] ne $first_master}]
+puts "eco: slice clock drivers $first_master, now [lindex $best 1]"
+
+set offsets [slice_offsets $slices]
+foreach scene {slow fast} corner {SS FF} {
+    set values [dict get $offsets $scene]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    puts [format "eco: slice clock %s, registers %s ps from the top's, spread %.1f ps" $corner \
+        [join [lmap offset $values { format %+.1f $offset }] { }] $spread]
+}
+if {$spread > $::env(SLICE_SPREAD_LIMIT)} {
+    error [format "the slices' registers spread over %.1f ps at FF on the routed tree, more than %s ps" $spread \
+        $::env(SLICE_SPREAD_LIMIT)]
+}
+
 set hold_before [sta::worst_slack_cmd min]
 set setup_before [sta::worst_slack_cmd max]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
@@ -44,7 +108,7 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1
 # margin, then hold. The margins cover the move from these wires to sign-off's own extraction.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set margin $::env(ECO_HOLD_MARGIN)
-if {$hold_before * 1e12 >= $margin && $setup_before * 1e12 >= $setup_margin} {
+if {!$realigned && $hold_before * 1e12 >= $margin && $setup_before * 1e12 >= $setup_margin} {
     puts "eco: no setup miss within $setup_margin ps and no hold miss within $margin ps, the database is kept as it is"
     exit 0
 }
@@ -54,6 +118,13 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# LINE STROBE HOLD
+# The line strobe's input is put back into the middle of its window on the extracted wires, as the global
+# route stage did on its own (grt_post.tcl); the port budgets there counted from another register.
+source $::env(PROJECT_DIR)/flow/heather_tdi/line_strobe.tcl
+center_line_strobe $setup_margin {}
+
 if {$setup_before * 1e12 < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -verbose
 }

@@ -1,7 +1,25 @@
 TOP_DIR := $(BUILD)/heather_tdi/$(VARIANT)
 TOP_RESULTS := $(TOP_DIR)/orfs/results/asap7/heather_tdi/base
 TOP_CONFIG := flow/heather_tdi/config.mk
-TOP_VIEWS := $(BUILD)/tdi_slice/views
+# The slice enters as its views, abstract and GDS, by default from its own build. TOP_SLICE names another
+# folder of the same layout (views/ and final.gds), so that the top can be laid out against a copy of a slice
+# while the slice is built again.
+TOP_SLICE ?= $(BUILD)/tdi_slice
+TOP_VIEWS := $(TOP_SLICE)/views
+TOP_SLICE_GDS := $(TOP_SLICE)/final.gds
+
+# Every estimate of wires, in the flow's stages and in the reports below, is made the same way.
+TOP_ESTIMATES := $(CURDIR)/tools/layer_parasitics.tcl
+TOP_SLICE_CLOCK := $(TOP_DIR)/slice_clock_SS.txt $(TOP_DIR)/slice_clock_FF.txt
+TOP_CLOCK_VIEWS := $(TOP_DIR)/slice_clock_views
+TOP_CTS_LIBS := $(TOP_CLOCK_VIEWS)/tdi_slice_SS.lib $(TOP_CLOCK_VIEWS)/tdi_slice_FF.lib
+# Slices' registers against the top's in the top's own timing, in ps, at SS and FF (cts_post.tcl, eco.tcl).
+# The flat run reads them 4 ps (SS) and 2 ps (FF) earlier.
+SLICE_CLOCK_TARGET := 4 2
+TOP_FLOW_VARS = SLICE_CLOCK_TARGET_SS=$(word 1,$(SLICE_CLOCK_TARGET)) SLICE_CLOCK_TARGET_FF=$(word 2,$(SLICE_CLOCK_TARGET)) \
+	SLICE_VIEWS=$(abspath $(TOP_VIEWS)) SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) LAYER_PARASITICS_FILE=$(TOP_ESTIMATES) \
+	SLICE_CLOCK_SS=$(abspath $(TOP_DIR)/slice_clock_SS.txt) SLICE_CLOCK_FF=$(abspath $(TOP_DIR)/slice_clock_FF.txt) \
+	SLICE_CLOCK_VIEWS=$(abspath $(TOP_CLOCK_VIEWS))
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: top synth-top equiv-top floorplan-top place-top cts-top route-top final-top check-floorplan-top check-routed-top \
@@ -73,12 +91,12 @@ $(TOP_DIR)/equiv.pass: $(TOP_DIR)/synth.v tools/equiv_findings.py
 # FLOORPLAN
 floorplan-top: $(TOP_DIR)/floorplan.def
 
-$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(TOP_MACRO_LEFS) FORCE
-	$(call stamp,$(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_FLOOR) $(TOP_MACRO_LEFS) tools/tools.mk)
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(TOP_MACRO_LEFS) $(TOP_CTS_LIBS) FORCE
+	$(call stamp,$(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_FLOOR) $(TOP_MACRO_LEFS) $(TOP_CTS_LIBS) $(TOP_ESTIMATES) tools/tools.mk)
 
 $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.stamp
 	rm -rf $(TOP_DIR)/orfs
-	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-yosys do-1_synth do-floorplan)
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-yosys do-1_synth do-floorplan $(TOP_FLOW_VARS))
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/floorplan.odb
 	ODB_FILE=$(TOP_DIR)/floorplan.odb DEF_FILE=$@ \
 		$(call layout_script,flow/scripts/save_def.tcl,$(TOP_DIR)/floorplan_def.log)
@@ -87,10 +105,10 @@ $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.stamp
 place-top: $(TOP_DIR)/placed.def $(TOP_DIR)/placed_timing.rpt $(TOP_DIR)/placed.png
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.def FORCE
-	$(call stamp,$(TOP_DIR)/floorplan.def $(TOP_DIR)/floorplan.stamp $(TOP_PLACE) tools/tools.mk)
+	$(call stamp,$(TOP_DIR)/floorplan.def $(TOP_DIR)/floorplan.stamp $(TOP_PLACE) $(TOP_ESTIMATES) tools/tools.mk)
 
 $(TOP_DIR)/placed.def: $(TOP_DIR)/place.stamp
-	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-place do-3_6_place_repair_timing)
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-place do-3_6_place_repair_timing $(TOP_FLOW_VARS))
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_DIR)/placed.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_DIR)/placed.sdc
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_DIR)/scan_chains.txt
@@ -99,7 +117,7 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/place.stamp
 		$(call layout_script,flow/scripts/save_def.tcl,$(TOP_DIR)/placed_def.log)
 
 $(TOP_DIR)/placed_timing.rpt: $(TOP_DIR)/placed.def flow/heather_tdi/place_report.tcl
-	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,run \
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,run $(TOP_FLOW_VARS) \
 		RUN_SCRIPT=$(CURDIR)/flow/heather_tdi/place_report.tcl RUN_LOG_NAME_STEM=placed_timing \
 		STAGE_ODB=$(abspath $(TOP_DIR)/placed.odb) STAGE_SDC=$(abspath $(TOP_DIR)/placed.sdc) REPORT_FILE=$(abspath $@)) \
 		> $(TOP_DIR)/placed_timing.log 2>&1
@@ -109,43 +127,65 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def flow/heather_tdi/picture.tcl
 		ADDITIONAL_LEFS='$(TOP_MACRO_LEFS)' QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -no_splash -exit flow/heather_tdi/picture.tcl > $(TOP_DIR)/placed_picture.log 2>&1
 
+# SLICE REGISTER CLOCK
+# The slices' registers' mean clock arrival behind the clock pin, from the slice's own netlist and
+# parasitics, one corner a session. The clock tree is aligned to it.
+TOP_CELL_LEFS = $(word 1,$(TOP_LEFS)) $(wordlist 2,4,$(TOP_LEFS)) $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef
+
+$(TOP_DIR)/slice_clock_%.txt: $(TOP_SLICE)/final.v $(TOP_SLICE)/routed_timing_%.spef $(TOP_VIEWS)/tdi_slice_views.sdc \
+		flow/heather_tdi/slice_register_clock.tcl
+	@mkdir -p $(dir $@)
+	SLICE_CLOCK_CORNER=$* SLICE_NETLIST=$(TOP_SLICE)/final.v SLICE_SPEF=$(TOP_SLICE)/routed_timing_$*.spef \
+		SLICE_SDC=$(TOP_VIEWS)/tdi_slice_views.sdc SLICE_CLOCK_LEFS='$(TOP_CELL_LEFS)' SLICE_CLOCK_FILE=$@ PROJECT_DIR=$(CURDIR) \
+		$(call layout_script,flow/heather_tdi/slice_register_clock.tcl,$(TOP_DIR)/slice_clock_$*.log)
+
+# The clock tree stage reads copies of the slice's timing views whose max_clock_tree_path gives that mean, so
+# that the tree builder balances the top's registers against it.
+$(TOP_CLOCK_VIEWS)/tdi_slice_%.lib: $(TOP_VIEWS)/tdi_slice_%.lib $(TOP_DIR)/slice_clock_%.txt flow/heather_tdi/slice_clock_view.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/heather_tdi/slice_clock_view.py $< $(TOP_DIR)/slice_clock_$*.txt $@
+
 # CLOCK TREE
 # Each stage starts from the database that the stage before it saved. A stamp also holds the stamp of the
 # stage before, because a DEF alone misses a change of a macro's abstract.
-TOP_CTS := $(TOP_CONFIG) flow/heather_tdi/cts_pre.tcl flow/heather_tdi/cts_post.tcl
+TOP_CTS := $(TOP_CONFIG) flow/heather_tdi/cts_pre.tcl flow/heather_tdi/cts_post.tcl flow/heather_tdi/slice_offsets.tcl \
+	flow/heather_tdi/line_strobe.tcl
 TOP_REPORT = ODB_FILE=$(1) SDC_FILE=constraints/heather_tdi_func.sdc REPORT_FILE=$(2) REPORT_CORNER=$(3) \
-	PARASITICS=$(4) SLICE_VIEWS=$(TOP_VIEWS) PROJECT_DIR=$(CURDIR) \
+	PARASITICS=$(4) SLICE_VIEWS=$(TOP_VIEWS) PROJECT_DIR=$(CURDIR) LAYER_PARASITICS_FILE=$(TOP_ESTIMATES) \
+	SLICE_CLOCK_FILE=$(TOP_DIR)/slice_clock_$(3).txt \
 	$(call layout_script,flow/heather_tdi/timing_report.tcl,$(2:.rpt=.log))
 
 cts-top: $(TOP_DIR)/cts.def $(TOP_DIR)/cts_timing_SS.rpt $(TOP_DIR)/cts_timing_FF.rpt
 
-$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.def $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) FORCE
-	$(call stamp,$(TOP_DIR)/placed.def $(TOP_DIR)/place.stamp $(TOP_CTS) $(TOP_SDC) $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) tools/tools.mk)
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.def $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(TOP_SLICE_CLOCK) $(TOP_CTS_LIBS) FORCE
+	$(call stamp,$(TOP_DIR)/placed.def $(TOP_DIR)/place.stamp $(TOP_CTS) $(TOP_SDC) $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) \
+		$(TOP_SLICE_CLOCK) $(TOP_CTS_LIBS) $(TOP_ESTIMATES) flow/heather_tdi/heather_tdi.mk tools/tools.mk)
 
 $(TOP_DIR)/cts.def: $(TOP_DIR)/cts.stamp
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_DIR)/placed.odb $(TOP_RESULTS)/3_place.odb
 	cp $(TOP_DIR)/placed.sdc $(TOP_RESULTS)/3_place.sdc
-	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-cts)
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-cts $(TOP_FLOW_VARS))
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/cts.odb
 	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_DIR)/cts.sdc
 	ODB_FILE=$(TOP_DIR)/cts.odb DEF_FILE=$@ \
 		$(call layout_script,flow/scripts/save_def.tcl,$(TOP_DIR)/cts_def.log)
 
-$(TOP_DIR)/cts_timing_%.rpt: $(TOP_DIR)/cts.def flow/heather_tdi/timing_report.tcl
+$(TOP_DIR)/cts_timing_%.rpt: $(TOP_DIR)/cts.def flow/heather_tdi/timing_report.tcl flow/heather_tdi/slice_offsets.tcl
 	$(call TOP_REPORT,$(TOP_DIR)/cts.odb,$@,$*,placement)
 
 # ROUTING
 route-top: $(TOP_DIR)/routed.def $(TOP_DIR)/eco.odb $(TOP_DIR)/routed_timing_SS.rpt $(TOP_DIR)/routed_timing_FF.rpt
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.def FORCE
-	$(call stamp,$(TOP_DIR)/cts.def $(TOP_DIR)/cts.stamp $(TOP_CONFIG) flow/heather_tdi/grt_pre.tcl $(TOP_SDC) tools/tools.mk)
+	$(call stamp,$(TOP_DIR)/cts.def $(TOP_DIR)/cts.stamp $(TOP_CONFIG) flow/heather_tdi/grt_pre.tcl flow/heather_tdi/grt_post.tcl \
+		flow/heather_tdi/slice_offsets.tcl flow/heather_tdi/line_strobe.tcl $(TOP_SDC) $(TOP_ESTIMATES) tools/tools.mk)
 
 $(TOP_DIR)/grt.def: $(TOP_DIR)/route.stamp
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_DIR)/cts.odb $(TOP_RESULTS)/4_cts.odb
 	cp $(TOP_DIR)/cts.sdc $(TOP_RESULTS)/4_cts.sdc
-	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-5_1_grt)
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-5_1_grt $(TOP_FLOW_VARS))
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_DIR)/grt.odb
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_DIR)/grt.sdc
 	ODB_FILE=$(TOP_DIR)/grt.odb DEF_FILE=$@ \
@@ -154,7 +194,7 @@ $(TOP_DIR)/grt.def: $(TOP_DIR)/route.stamp
 $(TOP_DIR)/routed.def: $(TOP_DIR)/grt.def
 	cp $(TOP_DIR)/grt.odb $(TOP_RESULTS)/5_1_grt.odb
 	cp $(TOP_DIR)/grt.sdc $(TOP_RESULTS)/5_1_grt.sdc
-	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_FLOW_VARS))
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/routed.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_DIR)/routed.sdc
 	ODB_FILE=$(TOP_DIR)/routed.odb DEF_FILE=$@ \
@@ -168,23 +208,28 @@ $(TOP_DIR)/routed.def: $(TOP_DIR)/grt.def
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := 10
 ECO_HOLD_SETUP_MARGIN := 30
+# The four slices' registers must lie within this many ps of each other at FF on the routed tree.
+SLICE_SPREAD_LIMIT := 10
 
 # The stamp holds the settings as well, so that a new margin runs the stage again.
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.def FORCE
-	@{ echo "ECO $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_SETUP_MARGIN) $(LAYOUT_DONT_USE) NUM_CORES=$(NUM_CORES)"; \
-	   sha256sum $(TOP_DIR)/routed.def flow/heather_tdi/eco.tcl; } > $@.new
+	@{ echo "ECO $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_SETUP_MARGIN) $(SLICE_SPREAD_LIMIT) $(SLICE_CLOCK_TARGET) $(LAYOUT_DONT_USE) NUM_CORES=$(NUM_CORES)"; \
+	   sha256sum $(TOP_DIR)/routed.def flow/heather_tdi/eco.tcl flow/heather_tdi/slice_offsets.tcl $(TOP_ESTIMATES) $(TOP_SLICE_CLOCK); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	rm -f $@.new
 	ODB_FILE=$(TOP_DIR)/routed.odb SDC_FILE=constraints/heather_tdi_func.sdc SLICE_VIEWS=$(TOP_VIEWS) PROJECT_DIR=$(CURDIR) \
+		LAYER_PARASITICS_FILE=$(TOP_ESTIMATES) SLICE_CLOCK_SS=$(TOP_DIR)/slice_clock_SS.txt SLICE_CLOCK_FF=$(TOP_DIR)/slice_clock_FF.txt \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
+		SLICE_SPREAD_LIMIT=$(SLICE_SPREAD_LIMIT) SLICE_CLOCK_TARGET_SS=$(word 1,$(SLICE_CLOCK_TARGET)) \
+		SLICE_CLOCK_TARGET_FF=$(word 2,$(SLICE_CLOCK_TARGET)) \
 		ECO_DONT_USE='$(LAYOUT_DONT_USE)' ECO_ODB=$@.new ECO_DRC_REPORT=$(TOP_DIR)/eco_drc.rpt ECO_SPEF=$(TOP_DIR)/eco.spef \
 		$(call layout_script,flow/heather_tdi/eco.tcl,$(TOP_DIR)/eco.log)
 	grep '^eco:' $(TOP_DIR)/eco.log
 	if [ -f $@.new ]; then mv $@.new $@; else cp $(TOP_DIR)/routed.odb $@; fi
 
-$(TOP_DIR)/routed_timing_%.rpt: $(TOP_DIR)/eco.odb flow/heather_tdi/timing_report.tcl
+$(TOP_DIR)/routed_timing_%.rpt: $(TOP_DIR)/eco.odb flow/heather_tdi/timing_report.tcl flow/heather_tdi/slice_offsets.tcl
 	$(call TOP_REPORT,$(TOP_DIR)/eco.odb,$@,$*,extracted)
 
 # FINAL LAYOUT
@@ -195,7 +240,7 @@ final-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds runs/heather_tdi_$(VARIANT)
 $(TOP_DIR)/final.def: $(TOP_DIR)/eco.odb
 	cp $(TOP_DIR)/eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_DIR)/routed.sdc $(TOP_RESULTS)/5_route.sdc
-	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-finish)
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-finish $(TOP_FLOW_VARS))
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.odb
 	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_DIR)/final.sdc
@@ -203,7 +248,7 @@ $(TOP_DIR)/final.def: $(TOP_DIR)/eco.odb
 		$(call layout_script,flow/scripts/save_def.tcl,$(TOP_DIR)/final_def.log)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def
-	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-gds)
+	$(call layout_flow,$(TOP_CONFIG),$(TOP_DIR)/orfs,$(TOP_DIR)/synth.v,do-gds $(TOP_FLOW_VARS))
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 runs/heather_tdi_$(VARIANT)_routed.png: $(TOP_DIR)/routed.def flow/heather_tdi/picture.tcl

@@ -6,8 +6,7 @@ read_liberty $::env(SLICE_VIEWS)/tdi_slice_$corner.lib
 read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
+source $::env(LAYER_PARASITICS_FILE)
 if {$::env(PARASITICS) eq "extracted"} {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     set spef [file rootname $::env(REPORT_FILE)].spef
@@ -29,8 +28,6 @@ report_tns -min >> $report
 report_design_area >> $report
 
 # CLOCK ALIGNMENT
-# A slice's registers sit behind its clock pin by the slice's own insertion delay. The view gives it as
-# max_clock_tree_path, read here at the view's smallest input slew.
 proc clock_arrival {pin {clock clk_core}} {
     with_output_to_variable text {report_arrival -digits 3 $pin}
     if {[regexp "\\($clock \\^\\) r\\s+(\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -39,26 +36,18 @@ proc clock_arrival {pin {clock clk_core}} {
     return NaN
 }
 
-proc insertion_delay {lib_file} {
-    set input [open $lib_file]
-    set text [read $input]
-    close $input
-    if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\(\"([-0-9.]+)} $text -> delay]} {
-        error "$lib_file gives no max_clock_tree_path"
-    }
-    return $delay
-}
-
-set insertion_delay [insertion_delay $::env(SLICE_VIEWS)/tdi_slice_$corner.lib]
+source $::env(PROJECT_DIR)/flow/heather_tdi/slice_offsets.tcl
 set register_mean [mean_clock_arrival clk_core]
 set output [open $report a]
 puts $output [format "clk_core registers: mean arrival %.1f ps" $register_mean]
+set offsets {}
 foreach slice [get_cells -filter "ref_name == tdi_slice" *] {
-    set arrival [clock_arrival [get_full_name $slice]/clk_core]
-    puts $output [format "%s: clock pin %.1f ps, registers at %.1f ps, %+.1f ps from the top's" \
-        [get_full_name $slice] $arrival [expr {$arrival + $insertion_delay}] \
-        [expr {$arrival + $insertion_delay - $register_mean}]]
+    set name [get_full_name $slice]
+    set offset [slice_offset $name $::env(SLICE_VIEWS)/tdi_slice_$corner.lib $::env(SLICE_CLOCK_FILE)]
+    lappend offsets $offset
+    puts $output [format "%s: clock pin %.1f ps, registers %+.1f ps from the top's" $name [clock_arrival $name/clk_core] $offset]
 }
+puts $output [format "slices: spread %.1f ps" [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}]]
 foreach ram [get_cells -filter "ref_name == fakeram_256x64" *] {
     set arrival [clock_arrival [get_full_name $ram]/clk]
     puts $output [format "%s: clock pin %.1f ps, %.1f ps ahead of the registers" \
