@@ -1,7 +1,7 @@
 Runs
 ====
 
-Release 2.1 rests on the last row, one clean-clone run of commit ``09395e2``; the row before it is the first clean-clone run of release 2.1, which stopped in revision B's own checks. Release 2.0 rests on the row of commit ``796a7f2``; the row before that is the first clean-clone run of release 2.0, which failed one DRC rule in revision B. Release 1.2 rests on the row of commit ``05c92a8``, which also rebuilt release 1.1 byte for byte. Release 1.1 rests on the row before that, one clean-clone run of commit ``0a04306``; the three rows before that are the clean-clone runs that led there. Release 1.0 rested on the runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops). One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
+Release 2.1 rests on the last row, one clean-clone run of commit ``0218296`` with the frozen layers corrected; the run of ``09395e2`` before it was OPEN on the frozen M1 item, and the row before that is the first clean-clone run of release 2.1, which stopped in revision B's own checks. Release 2.0 rests on the row of commit ``796a7f2``; the row before that is the first clean-clone run of release 2.0, which failed one DRC rule in revision B. Release 1.2 rests on the row of commit ``05c92a8``, which also rebuilt release 1.1 byte for byte. Release 1.1 rests on the row before that, one clean-clone run of commit ``0a04306``; the three rows before that are the clean-clone runs that led there. Release 1.0 rested on the runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops). One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -303,4 +303,12 @@ Release 2.1 rests on the last row, one clean-clone run of commit ``09395e2``; th
      - 0
      - 7,351.9 um2 (slice, 22 spares used, 0 cells added)
      - ``eco_clip.rst``, ``signoff_runs.rst``
-
+   * - tdi_slice_eco, heather_tdi_eco A and B (release 2.1), clean clone of commit ``0218296``, one ``make -j3 signoff``
+     - SIGNOFF PASS at every level (30 passed each); every own check of the ECO build passes in both revisions, every bad-input case is caught, and the release 2.1 hand-off's checks pass
+     - +19.4 (slice), +26.0 (A), +25.6 (B)
+     - 0
+     - +22.8 / +8.2 (slice), +37.5 / +9.6 (A), +46.1 / +4.6 (B)
+     - 0
+     - 0
+     - 7,351.9 um2 (slice, 22 spares used, 0 cells added)
+     - ``eco_clip.rst``

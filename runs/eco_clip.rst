@@ -1,7 +1,7 @@
 Release 2.1: the clip ECO on release 2.0's slice
 ================================================
 
-Release 2.1 makes a pixel with a saturated short sum read 4095, in metal alone on release 2.0's routed slice, with 22 of its spare cells. The tops keep release 2.0's layout. The figures below are from one clean-clone ``make -j3 signoff`` of commit ``09395e2`` (09:26 to 11:16 UTC on 27 December 2026, exit 0), whose ECO DEF and final DEF are byte for byte those of the development build that the trials below used; the trials' own figures are marked as such.
+Release 2.1 makes a pixel with a saturated short sum read 4095, in metal alone on release 2.0's routed slice, with 22 of its spare cells. The tops keep release 2.0's layout. The figures below are from one clean-clone ``make -j3 signoff`` of commit ``09395e2`` (09:26 to 11:16 UTC on 27 December 2026, exit 0), whose ECO DEF and final DEF are byte for byte those of the development build that the trials below used; the trials' own figures are marked as such. The clean-clone run of commit ``0218296``, with the frozen layers corrected, signed release 2.1 off (`Signed off from a clean clone`_).
 
 Spares used
 -----------
@@ -275,20 +275,39 @@ The plan had listed M1 among the frozen layers. Sign-off counts a via under ever
 
    * - figure
      - plan's frozen layers (clean clone of ``09395e2``)
-     - corrected layers (frozen check alone, development build)
+     - corrected layers (clean clone of ``0218296``)
    * - frozen layers
      - M1, V4, M5, V5, M6
      - V4, M5, V5, M6
    * - frozen items
      - 11 of 12 passed; M1 53 changes
      - 11 of 11 passed
-   * - slice, tops
-     - SIGNOFF OPEN; OPEN on their levels row
-     - not run again yet
+   * - slice
+     - SIGNOFF OPEN, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - tops A and B
+     - SIGNOFF OPEN on their levels row, 29 passed each
+     - SIGNOFF PASS, 30 passed each
+
+Signed off from a clean clone
+-----------------------------
+
+A clean clone of commit ``0218296``, with a lock folder beside it that holds the two 1.35 GHz limits files of release 2.1 unchanged, ran ``make -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=4 NUM_CORES=8`` with an empty build folder from 12:24 to 14:42 UTC on 27 December 2026 and exited 0. It rebuilt release 2.0 byte for byte (the start check passed against the record of ``796a7f2``'s hand-off) and gave the same ECO DEF as ``09395e2``'s run (sha256 ``bb834a36...``).
+
+.. code-block:: text
+
+   SIGNOFF PASS tdi_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS heather_tdi_eco-a: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS heather_tdi_eco-b: 30 passed; not applicable: antenna, rebuilt, faults, record
+   CHECKS_ECO PASS: revision a
+   CHECKS_ECO PASS: revision b
+   GDSXOR PASS: 36 layers compared, 7 differ (M1 drawing, M2 drawing, V1 drawing, V2 drawing, M3 drawing,
+     V3 drawing, M4 drawing), all within M1 V1 M2 V2 M3 V3 M4
+
+The sign-off figures equal those of ``09395e2``'s run: setup +19.4 ps (slice), +26.0 ps (A) and +25.6 ps (B) at SS, hold +8.2, +9.6 and +4.6 ps at FF, IR drop 0.44% (slice) and 2.07% (A and B), DRC 0. Every bad-input case of the ECO build's checks was caught, and the hand-off's drop-in, pin and read-back checks passed. Release 2.1 is signed off.
 
 Not met, not checked
 --------------------
 
-* Release 2.1 is not signed off. The clean-clone ``make -j3 signoff`` of the commit with the corrected frozen layers is still to be made; only sign-off's frozen check has run with them.
 * Scan does not test the clip logic (interface note, Scan); the clip registers are checked at 0 from the fourth clock under ``scan_mode`` in simulation only, and capture is not simulated.
 * The drop analysis of the ECO build reads the ECO's own sign-off power; sign-off's DRC of the slice reads its sampled windows only.
