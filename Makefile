@@ -95,8 +95,8 @@ SLICE_MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 SLICE_MACRO_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 SLICE_FLOOR := flow/tdi_slice/config.mk flow/tdi_slice/pins.tcl flow/tdi_slice/macros.tcl \
 	flow/tdi_slice/pdn.tcl flow/scripts/scan_swap.tcl
-SLICE_PLACE := flow/tdi_slice/config.mk flow/tdi_slice/scan.tcl flow/scripts/scan_stitch.tcl flow/tdi_slice/spares.tcl \
-	flow/tdi_slice/spare_plan.tsv flow/scripts/spare_cells.tcl
+SLICE_PLACE := flow/tdi_slice/config.mk flow/tdi_slice/port_registers.tcl flow/tdi_slice/scan.tcl flow/scripts/scan_stitch.tcl \
+	flow/tdi_slice/spares.tcl flow/tdi_slice/spare_plan.tsv flow/scripts/spare_cells.tcl
 
 slice: synth-slice equiv-slice place-slice cts-slice route-slice final-slice views-slice lead-slice
 
@@ -168,7 +168,7 @@ $(SLICE_DIR)/floorplan.def: $(SLICE_DIR)/floorplan.stamp
 place-slice: $(SLICE_DIR)/placed.def $(SLICE_DIR)/placed_slvt.txt $(SLICE_DIR)/placed_timing.rpt $(SLICE_DIR)/placed.png
 
 $(SLICE_DIR)/place.stamp: $(SLICE_DIR)/floorplan.def FORCE
-	$(call stamp,$(SLICE_DIR)/floorplan.def $(SLICE_PLACE) tools/tools.mk)
+	$(call stamp,$(SLICE_DIR)/floorplan.def $(SLICE_SDC) $(SLICE_PLACE) tools/tools.mk)
 
 $(SLICE_DIR)/placed.def: $(SLICE_DIR)/place.stamp
 	mkdir -p $(SLICE_RESULTS)
@@ -214,7 +214,8 @@ $(SLICE_DIR)/cts_timing_%.rpt: $(SLICE_DIR)/cts.def flow/scripts/report_timing.t
 route-slice: $(SLICE_DIR)/routed.def
 
 $(SLICE_DIR)/route.stamp: $(SLICE_DIR)/cts.def FORCE
-	$(call stamp,$(SLICE_DIR)/cts.def flow/tdi_slice/config.mk tools/tools.mk)
+	$(call stamp,$(SLICE_DIR)/cts.def flow/tdi_slice/config.mk flow/tdi_slice/grt_pre.tcl flow/tdi_slice/grt_post.tcl \
+		tools/tools.mk)
 
 $(SLICE_DIR)/routed.def: $(SLICE_DIR)/route.stamp
 	mkdir -p $(SLICE_RESULTS)

@@ -39,11 +39,56 @@ set outside [at_mean_arrival clk_core]
 
 # SENSOR INTERFACE (SOUTH)
 # The functional budgets stand in shift as well. At 100 MHz only their hold sides matter.
-set_input_delay {*}$outside -max 380 $south_inputs
+set_input_delay {*}$outside -max 390 $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
 
 # TOP BAND (NORTH)
-set_input_delay {*}$outside -max 250 $north_inputs
-set_input_delay {*}$outside -min 0 $north_inputs
-set_output_delay {*}$outside -max 250 $north_outputs
-set_output_delay {*}$outside -min 0 $north_outputs
+# Line timing and reset
+set_input_delay {*}$outside -max 225 [get_ports rst_core_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_core_n]
+set_input_delay {*}$outside -max 390 [get_ports line_index*]
+set_input_delay {*}$outside -min 0 [get_ports line_index*]
+set_input_delay {*}$outside -max 370 [get_ports line_start]
+set_input_delay {*}$outside -min 0 [get_ports line_start]
+
+# Decoder channel
+set_input_delay {*}$outside -max 300 [get_ports cfg_opcode*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_opcode*]
+set_input_delay {*}$outside -max 375 [get_ports cfg_payload*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_payload*]
+set_input_delay {*}$outside -max 300 [get_ports cfg_valid]
+set_input_delay {*}$outside -min 0 [get_ports cfg_valid]
+set_output_delay {*}$outside -max 295 [get_ports hdr_packet*]
+set_output_delay {*}$outside -min 0 [get_ports hdr_packet*]
+set_output_delay {*}$outside -max 495 [get_ports hdr_valid]
+set_output_delay {*}$outside -min 0 [get_ports hdr_valid]
+
+# Calibration
+set_input_delay {*}$outside -max 300 [get_ports cal_rsp_data*]
+set_input_delay {*}$outside -min 0 [get_ports cal_rsp_data*]
+set_output_delay {*}$outside -max 355 [get_ports cal_req_address*]
+set_output_delay {*}$outside -min 0 [get_ports cal_req_address*]
+set_output_delay {*}$outside -max 495 [get_ports cal_req_valid]
+set_output_delay {*}$outside -min 0 [get_ports cal_req_valid]
+
+# Pixel stream
+set_output_delay {*}$outside -max 395 [get_ports pix_data*]
+set_output_delay {*}$outside -min -30 [get_ports pix_data*]
+set_output_delay {*}$outside -max 320 [get_ports pix_sol]
+set_output_delay {*}$outside -min 0 [get_ports pix_sol]
+set_output_delay {*}$outside -max 290 [get_ports pix_valid]
+set_output_delay {*}$outside -min 0 [get_ports pix_valid]
+
+# Status
+set_output_delay {*}$outside -max 380 [get_ports status_count_error]
+set_output_delay {*}$outside -min 0 [get_ports status_count_error]
+set_output_delay {*}$outside -max 370 [get_ports status_line_error]
+set_output_delay {*}$outside -min -15 [get_ports status_line_error]
+
+# Scan
+set_input_delay {*}$outside -max 250 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -max 410 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 425 [get_ports scan_out*]
+set_output_delay {*}$outside -min -10 [get_ports scan_out*]

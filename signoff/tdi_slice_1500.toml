@@ -43,62 +43,116 @@ names = ["cal_rsp_data[27]", "cal_rsp_data[28]", "cal_rsp_data[29]", "cal_rsp_da
 reason = "the interface stores bits 31 to 27 of each calibration half without using them, and no knee or curve packet has a field in payload bit 31"
 
 # PORT BUDGETS
-# The sensor gets 300 ps of the top's sample budget. The top keeps 80 ps for its port buffer, the wire
-# up to the slice's south edge and the clock alignment between the levels, so the slice sees 380 ps.
+# From flat timing of release 2.0's layouts at 666.6 ps (the top's measured share of each path and the
+# slices' clock offset), as the slice's SDC sets them. The sensor gets 300 ps of the sample budget and the
+# top 90 ps, and the top keeps its own hold padding on the samples.
 [[timing.port]]
 name = "samp_*"
-input_ns = [0.0, 0.380]
+input_ns = [0.0, 0.390]
 driver = "BUFx2_ASAP7_75t_R"
 
-# North ports run register to register with the top band, whose registers stand within about 100 um of
-# the slice's north edge. Clock-to-output, that wire and one buffer take about 150 ps at SS. The top gets
-# 250 ps each way and the slice keeps the rest, because line_start and line_index cross its whole height.
 [[timing.port]]
 name = "rst_core_n"
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.225]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = "line_*"
-input_ns = [0.0, 0.250]
+name = "line_index*"
+input_ns = [0.0, 0.390]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = "cfg_*"
-input_ns = [0.0, 0.250]
+name = "line_start"
+input_ns = [0.0, 0.370]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_opcode*"
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_payload*"
+input_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_valid"
+input_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cal_rsp_*"
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "hdr_packet*"
+output_ns = [0.0, 0.295]
+load_ff = 4
+
+[[timing.port]]
+name = "cal_req_address*"
+output_ns = [0.0, 0.355]
+load_ff = 4
+
+[[timing.port]]
+name = "pix_sol"
+output_ns = [0.0, 0.320]
+load_ff = 4
+
+[[timing.port]]
+name = "pix_valid"
+output_ns = [0.0, 0.290]
+load_ff = 4
+
+[[timing.port]]
+name = "status_count_error"
+output_ns = [0.0, 0.380]
+load_ff = 4
+
+[[timing.port]]
+name = "status_line_error"
+output_ns = [-0.015, 0.370]
+load_ff = 4
+
+# On these the top's share in the flat timing did not fit beside the slice's own paths, so the top gets
+# what the slice meets. hdr_valid and cal_req_valid leave from a register placed at their pins.
+[[timing.port]]
+name = "hdr_valid"
+output_ns = [0.0, 0.495]
+load_ff = 4
+
+[[timing.port]]
+name = "cal_req_valid"
+output_ns = [0.0, 0.495]
+load_ff = 4
+
+[[timing.port]]
+name = "pix_data*"
+output_ns = [-0.030, 0.395]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.410]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [-0.010, 0.425]
+load_ff = 4
+
+# Functional mode holds scan_en and scan_mode, and shift runs at 100 MHz.
+[[timing.port]]
+name = "scan_en"
 input_ns = [0.0, 0.250]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_mode"
 input_ns = [0.0, 0.250]
-output_ns = [0.0, 0.250]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "hdr_*"
-output_ns = [0.0, 0.250]
-load_ff = 4
-
-[[timing.port]]
-name = "cal_req_*"
-output_ns = [0.0, 0.250]
-load_ff = 4
-
-[[timing.port]]
-name = "pix_*"
-output_ns = [0.0, 0.250]
-load_ff = 4
-
-[[timing.port]]
-name = "status_*"
-output_ns = [0.0, 0.250]
-load_ff = 4
 
 # The top drives the slice's clock pin from its own tree.
 [[timing.port]]

@@ -53,6 +53,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/grt_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

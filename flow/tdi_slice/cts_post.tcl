@@ -76,125 +76,6 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# MACRO CLOCK LEAD
-# The lead must reach 45 ps at FF (40 and a margin). Each ps of lead at FF comes with about 2.5 ps at SS,
-# which the gates' enable paths pay for, so the branch starts with RVT cells and takes faster and then
-# larger ones, a stage at a time, only until the lead at FF is met. A larger cell whose input load costs
-# more than it gains is taken back.
-proc clock_arrival {pin scene} {
-    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-    if {[regexp {\(clk_core \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2}]
-    }
-    return ""
-}
-
-proc macro_clock_lead {scene} {
-    set registers [mean_clock_arrival clk_core $scene]
-    set leads {}
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *] -filter "name =~ *clk"] {
-        set arrival [clock_arrival [get_full_name $pin] $scene]
-        if {$arrival eq ""} {
-            error "register file clock pin [get_full_name $pin] has no arrival at $scene"
-        }
-        lappend leads [expr {$registers - $arrival}]
-    }
-    puts [format "register file clocks at %s: registers at %.1f ps, macros %.1f to %.1f ps ahead (%d pins)" \
-        $scene $registers [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads]]
-    return [tcl::mathfunc::min {*}$leads]
-}
-
-set faster [list \
-    [list $trunks BUFx16f_ASAP7_75t_SL] \
-    [list $::macro_clock_gates ICGx4_ASAP7_75t_SL] \
-    [list $column_buffers BUFx12_ASAP7_75t_SL] \
-    [list $::macro_clock_gates ICGx8DC_ASAP7_75t_SL] \
-    [list $column_buffers BUFx16f_ASAP7_75t_SL] \
-    [list $trunks BUFx24_ASAP7_75t_SL]]
-set lead [macro_clock_lead fast]
-foreach step $faster {
-    if {$lead >= 45.0} break
-    lassign $step names master
-    set previous [lmap name $names {[[$block findInst $name] getMaster] getName}]
-    foreach name $names {
-        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-    }
-    estimate_parasitics -placement
-    set new_lead [macro_clock_lead fast]
-    if {$new_lead > $lead} {
-        set lead $new_lead
-        continue
-    }
-    foreach name $names old $previous {
-        [$block findInst $name] swapMaster [[ord::get_db] findMaster $old]
-    }
-    estimate_parasitics -placement
-}
-# The columns furthest from the trunk still lag by up to 20 ps, and a larger cell on every column loads the
-# trunk more than it gains. The latest column alone therefore takes a larger buffer, then larger gates, as
-# long as the smallest lead grows.
-proc latest_macro_gate {scene} {
-    set latest ""
-    set latest_arrival ""
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *] -filter "name =~ *clk"] {
-        set arrival [clock_arrival [get_full_name $pin] $scene]
-        if {$latest_arrival eq "" || $arrival > $latest_arrival} {
-            set latest_arrival $arrival
-            set latest [get_full_name $pin]
-        }
-    }
-    set net [[[ord::get_db_block] findITerm $latest] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    error "register file clock pin $latest has no driver"
-}
-
-proc try_masters {insts master} {
-    upvar 1 lead lead
-    set previous [lmap inst $insts {[$inst getMaster] getName}]
-    if {[lsearch -exact $previous $master] >= 0 && [llength [lsort -unique $previous]] == 1} { return 0 }
-    foreach inst $insts { $inst swapMaster [[ord::get_db] findMaster $master] }
-    estimate_parasitics -placement
-    set new_lead [macro_clock_lead fast]
-    if {$new_lead > $lead + 0.2} {
-        set lead $new_lead
-        return 1
-    }
-    foreach inst $insts old $previous { $inst swapMaster [[ord::get_db] findMaster $old] }
-    estimate_parasitics -placement
-    return 0
-}
-
-set tried {}
-for {set round 0} {$round < 12 && $lead < 45.0} {incr round} {
-    set gate [latest_macro_gate fast]
-    set buffer [[[$gate findITerm CLK] getNet] getITerms]
-    set buffer [lindex [lmap iterm $buffer { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
-    set column_gates [lmap iterm [[[$gate findITerm CLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        $iterm getInst
-    }]
-    set improved 0
-    foreach step [list [list $buffer BUFx16f_ASAP7_75t_SL] [list $buffer BUFx24_ASAP7_75t_SL] \
-            [list $column_gates ICGx8DC_ASAP7_75t_SL]] {
-        lassign $step insts master
-        set key "[[lindex $insts 0] getName] $master"
-        if {$key in $tried} continue
-        lappend tried $key
-        if {[try_masters $insts $master]} {
-            set improved 1
-            break
-        }
-    }
-    if {!$improved} break
-}
-
-# A lead under 40 ps is reported and left to hold repair at the register file inputs, because the branch
-# has no faster cell left.
-if {$lead < 40.0} {
-    puts [format "WARNING register file clocks: only %.1f ps ahead of the registers at FF, 40 wanted" $lead]
-}
 # SUPPLY TAPS
 # Each branch buffer draws about 30 uW from one spot. Placed at the end of a row beside a register file's
 # halo, the nearest M2-M5 via of its rails stood 2.5 um away along 18 nm M2 rails, and the slice's worst
@@ -292,8 +173,143 @@ proc place_on_straps {names} {
     }
 }
 
-place_on_straps [concat $trunks $column_buffers]
+# The register files' clock gates switch their 25 fF clock pins every access and stand beside the pins, at
+# a row's end. There the write and read gates of one register file read 0.587% of static drop on VSS in
+# sign-off at 1.5 GHz (4.11 mV at TT), against the slice's 0.53%. With the gates on straps, a buffer of the
+# tree's upper levels at a row's end read 0.538%. The gates and those buffers (BUFx8 and BUFx12; a BUFx4
+# is too narrow to cross both straps) take places on the straps as well.
+set tree_buffers [lmap inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
+    if {[[$inst getMaster] getWidth] < [ord::microns_to_dbu 0.6]} continue
+    set name
+}]
+place_on_straps [concat $trunks $column_buffers $::macro_clock_gates $tree_buffers]
 estimate_parasitics -placement
+
+# MACRO CLOCK LEAD
+# The lead must reach 45 ps at FF (40 and a margin). Each ps of lead at FF comes with about 2.5 ps at SS,
+# which the gates' enable paths and the hold of the read data registers pay for, so the branch starts with
+# RVT cells and takes faster and then larger ones, a stage at a time, only until the lead at FF is met. LVT
+# comes before SLVT at each stage, so that the last step overshoots by little. A larger cell whose input
+# load costs more than it gains is taken back.
+proc clock_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {[regexp {\(clk_core \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+proc macro_clock_lead {scene} {
+    set registers [mean_clock_arrival clk_core $scene]
+    set leads {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *] -filter "name =~ *clk"] {
+        set arrival [clock_arrival [get_full_name $pin] $scene]
+        if {$arrival eq ""} {
+            error "register file clock pin [get_full_name $pin] has no arrival at $scene"
+        }
+        lappend leads [expr {$registers - $arrival}]
+    }
+    puts [format "register file clocks at %s: registers at %.1f ps, macros %.1f to %.1f ps ahead (%d pins)" \
+        $scene $registers [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads]]
+    return [tcl::mathfunc::min {*}$leads]
+}
+
+set faster [list \
+    [list $trunks BUFx16f_ASAP7_75t_L] \
+    [list $trunks BUFx16f_ASAP7_75t_SL] \
+    [list $::macro_clock_gates ICGx4_ASAP7_75t_L] \
+    [list $::macro_clock_gates ICGx4_ASAP7_75t_SL] \
+    [list $column_buffers BUFx12_ASAP7_75t_L] \
+    [list $column_buffers BUFx12_ASAP7_75t_SL] \
+    [list $::macro_clock_gates ICGx8DC_ASAP7_75t_SL] \
+    [list $column_buffers BUFx16f_ASAP7_75t_SL] \
+    [list $trunks BUFx24_ASAP7_75t_SL]]
+set lead [macro_clock_lead fast]
+foreach step $faster {
+    if {$lead >= 45.0} break
+    lassign $step names master
+    set previous [lmap name $names {[[$block findInst $name] getMaster] getName}]
+    foreach name $names {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    set new_lead [macro_clock_lead fast]
+    if {$new_lead > $lead} {
+        set lead $new_lead
+        continue
+    }
+    foreach name $names old $previous {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $old]
+    }
+    estimate_parasitics -placement
+}
+# The columns furthest from the trunk still lag by up to 20 ps, and a larger cell on every column loads the
+# trunk more than it gains. The latest column alone therefore takes a larger buffer, then larger gates, as
+# long as the smallest lead grows.
+proc latest_macro_gate {scene} {
+    set latest ""
+    set latest_arrival ""
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *] -filter "name =~ *clk"] {
+        set arrival [clock_arrival [get_full_name $pin] $scene]
+        if {$latest_arrival eq "" || $arrival > $latest_arrival} {
+            set latest_arrival $arrival
+            set latest [get_full_name $pin]
+        }
+    }
+    set net [[[ord::get_db_block] findITerm $latest] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "register file clock pin $latest has no driver"
+}
+
+proc try_masters {insts master} {
+    upvar 1 lead lead
+    set previous [lmap inst $insts {[$inst getMaster] getName}]
+    if {[lsearch -exact $previous $master] >= 0 && [llength [lsort -unique $previous]] == 1} { return 0 }
+    foreach inst $insts { $inst swapMaster [[ord::get_db] findMaster $master] }
+    estimate_parasitics -placement
+    set new_lead [macro_clock_lead fast]
+    if {$new_lead > $lead + 0.2} {
+        set lead $new_lead
+        return 1
+    }
+    foreach inst $insts old $previous { $inst swapMaster [[ord::get_db] findMaster $old] }
+    estimate_parasitics -placement
+    return 0
+}
+
+set tried {}
+for {set round 0} {$round < 12 && $lead < 45.0} {incr round} {
+    set gate [latest_macro_gate fast]
+    set buffer [[[$gate findITerm CLK] getNet] getITerms]
+    set buffer [lindex [lmap iterm $buffer { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
+    set column_gates [lmap iterm [[[$gate findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm getInst
+    }]
+    set improved 0
+    foreach step [list [list $buffer BUFx16f_ASAP7_75t_SL] [list $buffer BUFx24_ASAP7_75t_SL] \
+            [list $column_gates ICGx8DC_ASAP7_75t_SL]] {
+        lassign $step insts master
+        set key "[[lindex $insts 0] getName] $master"
+        if {$key in $tried} continue
+        lappend tried $key
+        if {[try_masters $insts $master]} {
+            set improved 1
+            break
+        }
+    }
+    if {!$improved} break
+}
+
+# A lead under 40 ps is reported and left to hold repair at the register file inputs, because the branch
+# has no faster cell left.
+if {$lead < 40.0} {
+    puts [format "WARNING register file clocks: only %.1f ps ahead of the registers at FF, 40 wanted" $lead]
+}
 macro_clock_lead fast
 macro_clock_lead slow
 

@@ -69,3 +69,42 @@ foreach inst [$block getInsts] {
 if {$placed != 36} {
     error "found $placed register files, expected 36"
 }
+
+# WRITE MASKS
+# The register files write whole words, so all 64 write mask pins of each are tied high. The floorplan gives
+# every tied pin a tie cell of its own, 2,304 cells (100 um2) beside the pin edges; one tie cell for each
+# register file drives its 64 pins instead. Placement's repair splits a tie net of that size again unless
+# the net is held.
+set register_files [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set inst
+}]
+set removed 0
+foreach macro $register_files {
+    set shared ""
+    foreach iterm [$macro getITerms] {
+        if {![string match wmask_in* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        set drivers [lmap pin [$net getITerms] {
+            if {![$pin isOutputSignal]} continue
+            $pin getInst
+        }]
+        if {[llength $drivers] != 1 || ![string match TIEHI* [[[lindex $drivers 0] getMaster] getName]]} {
+            error "write mask pin [$macro getName]/[[$iterm getMTerm] getName] is not driven by a tie cell alone"
+        }
+        if {$shared eq ""} {
+            set shared $net
+            continue
+        }
+        if {$net eq $shared} continue
+        $iterm disconnect
+        $iterm connect $shared
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy [lindex $drivers 0]
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    $shared setDoNotTouch 1
+}
+puts "write masks: [llength $register_files] tie cells drive the write mask pins, $removed removed"

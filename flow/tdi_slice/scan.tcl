@@ -1,3 +1,6 @@
+# Ahead of the chains, which are ordered by location
+source $::env(PROJECT_DIR)/flow/tdi_slice/port_registers.tcl
+
 # SCAN CHAINS
 # The slice has one clock and no synchronizer, so its four chains share out every flop.
 set ::scan_chains {
