@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing across levels and corners, clocks, power and the design's own hazards. Every fault below was shown with a failing case and fixed in the plan. Rows R1 to R21 come from the first round, S1 to S4 from a second reading, and O1 to O4 from a reading of the outline that the plan derives from the first full pass. Rows E1 to E5, in a table of their own, come from a reading of the column-mask ECO after release 1.1. Rows B1 to B4 come from a reading of release 2.0, the base-layer spin with spare cells, and are lettered B because S1 to S4 name the second reading's rows above. Rows C1 to C6 come from a reading of release 2.1, the metal-only ECO for clipped pixels, and row C7, in the last table, from the reading of its sign-off report.
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan, timing across levels and corners, clocks, power and the design's own hazards. Every fault below was shown with a failing case and fixed in the plan. Rows R1 to R21 come from the first round, S1 to S4 from a second reading, and O1 to O4 from a reading of the outline that the plan derives from the first full pass. Rows E1 to E5, in a table of their own, come from a reading of the column-mask ECO after release 1.1. Rows B1 to B4 come from a reading of release 2.0, the base-layer spin with spare cells, and are lettered B because S1 to S4 name the second reading's rows above. Rows C1 to C6 come from a reading of release 2.1, the metal-only ECO for clipped pixels, and row C7 from the reading of its sign-off report. Rows D1 to D7, in the last table, come from a reading of release 3.0, the 1.5 GHz speed grade.
 
 Bench runs are named by their ``+test`` value, model runs by their ``make model`` name, and cases by their file in ``tests/cases/``. A check marked planned is not built yet.
 
@@ -299,3 +299,54 @@ Release 2.1's sign-off report from the clean-clone run of commit ``09395e2`` was
      - serious
      - The ``[frozen]`` layers are V4, M5, V5 and M6, and ``base_layers`` with the rest of the table is kept. A layer-by-layer XOR of release 2.0's and release 2.1's slice GDS states which masks the ECO changes, with M1's enclosure area among them, and the wiring comparison counts each V1 via's M1 enclosure as an M1 shape.
      - Sign-off of the ECO slice and both tops from a clean clone. make check-gds-xor-eco, the XOR of both slice GDS files by layer, which fails on its case (one M5 shape moved, make check-gds-xor-eco-case).
+
+Speed grade at 1.5 GHz
+----------------------
+
+The plan of release 3.0 (*Plan of heather-tdi*, section Release 3.0: 1.5 GHz speed grade) was read before its synthesis. The register-to-register budget (about 614 ps), the sample and strobe ports at the new period, the pixel stream, the register files' write side, the link rate, the line time, resets, scan shift and the bench were worked through without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The slice holds 7,507 um2 of cells in a fixed outline, and the plan called anything over 52% a miss, which release 2.0 already is (52.2%). Under the floorplan check's one-point rule the ceiling is 7,624 um2, about 117 um2 for the grade and the clip. Vt swaps cost no area here and return none, and SLVT launch flops into the register files or on shift-only paths bring back hold buffers of about 380 um2 a slice.
+     - serious
+     - The rule is 52% within one point. Setup is closed with Vt before any upsizing, only downsizing counts as recovery, launch flops into the register files and shift-only paths stay RVT, and the register files' clock lead covers their hold at FF with OCV. A trial placement and hold repair at 666.6 ps reports cell area by class before the RTL freeze.
+     - make check-floorplan-slice on the trial and final slices. Cell area by class in ``runs/speed_grade.rst``.
+   * - D2
+     - The slice's gap was given as 74 ps. At +19.4 ps and 74.1 ps less period it is about 55 ps, the tops need about 48 ps, and the boundary paths, at +13.1 ps and +9.9 ps flat, about 64 ps. The slice's port delays were derived at 740.7 ps, and nothing split the lost 74 ps of each boundary path between the levels.
+     - serious
+     - Flat timing at 666.6 ps on release 2.0's routed databases is the starting point. Every slice port delay is derived again from the top's measured share and the slices' clock offset at SS and FF, and the slice, each top and the boundary are budgeted apart.
+     - Flat timing of both revisions at 666.6 ps on release 2.0's layouts (``runs/speed_grade.rst``, section Starting point) and on release 3.0's (make check-flat).
+   * - D3
+     - The IR split of 0.6% and 2.4% assumed that only logic power grows with the clock. Macro power is energy per access times the access rate, so the whole drop scales by 1.111, to 0.49% and 2.30%.
+     - minor
+     - The split is 0.53% and 2.47%, in proportion to release 2.0's measured drops, and the early drop analysis at 1.5 GHz power checks it for both revisions before the layout.
+     - Sign-off ir at both levels. make check-ir-early and make check-ir, the drop of both levels together.
+   * - D4
+     - The clustered spare groups sit within about 20 um of the merge and compander registers, and the check allows 5 um from a designed point. A new placement of those registers can leave a fixed point far from its logic or under a macro halo.
+     - minor
+     - Groups tied to logic take their designed points by the same queries on the new placement; the others keep theirs.
+     - make check-spares-slice against the new points, and the spare maps.
+   * - D5
+     - "The interface gains the grade and nothing else" would leave the link at 0.675 G words/s and the line rate at 2.63 MHz in the document.
+     - minor
+     - The interface restates every figure that depends on the period, and nothing else changes.
+     - A reading of ``doc/interface.rst`` against the bench's ``line_cycles`` figure and sign-off's ``line_time_ns``.
+   * - D6
+     - The merged RTL kept ``scan_mode`` in the clip's entry term. In a new base the four clip registers are scan flops, and that clear holds their entry at 0 in every capture, so the faults of the entry term cannot be tested.
+     - minor
+     - Not taken. The interface promises that the clip is held off under ``scan_mode``, and the bench's ``reset_both`` run holds every pixel word under ``scan_mode`` to it. With the term dropped that run failed on the first clipped word (``pixel code 4095 in word ... under scan_mode``). The four registers are on the chains, so shift tests them and the logic after the first, and only the entry term stays untested by capture.
+     - Bench run ``reset_both`` on the RTL with and without the term (``runs/speed_grade.rst``). Scan shift simulation through every chain and the chain table.
+   * - D7
+     - The plan put the register file's read path at about 400 ps and counted the clock lead among the means for the port loop, which runs from the E4 register back to itself and gains nothing from the lead.
+     - minor
+     - The read data has about 380 ps with OCV before any lead. The loop takes Vt and sizing only, and an SLVT loop register has less hold to the macro's write pins.
+     - Slice sign-off slack at SS and hold at FF, and make lead-slice.
+

@@ -1,14 +1,14 @@
 Plan of heather-tdi
 ===================
 
-heather-tdi is the time-delay-integration combiner of the wafer-inspection sensor's logic die. It covers 2,048 of the chip's 8,192 columns. For every column and object line it sums 28 long-exposure and 4 short-exposure 10-bit samples, merges the two sums into one high-dynamic-range value and compands that value to a 12-bit pixel. The block is built on ASAP7 at 1.35 GHz as four identical hardened slices (``tdi_slice``, instances ``u_slice0`` to ``u_slice3``) under the top level ``heather_tdi``.
+heather-tdi is the time-delay-integration combiner of the wafer-inspection sensor's logic die. It covers 2,048 of the chip's 8,192 columns. For every column and object line it sums 28 long-exposure and 4 short-exposure 10-bit samples, merges the two sums into one high-dynamic-range value and compands that value to a 12-bit pixel. The block is built on ASAP7 at 1.5 GHz (release 3.0; 1.35 GHz up to release 2.1) as four identical hardened slices (``tdi_slice``, instances ``u_slice0`` to ``u_slice3``) under the top level ``heather_tdi``.
 
 Each slice owns 512 columns and 36 1R1W 128x64 macros. The top holds the packet decoder, the line timing, four 256x64 single-port calibration macros and the output gather onto the link clock. What is seen at the ports, the packet and register formats, the reset rules and the exact arithmetic are given in *Interface of heather-tdi*.
 
 Design
 ------
 
-We take one sample beat per ``clk_core`` cycle and slice. At ``LANES = 32`` a beat carries all 32 stages of one column, so a line of 512 columns takes at least 513 cycles including its header beat (2.63 MHz line rate). At ``LANES = 16`` a beat carries half of a column's stages and a line takes twice as long. Synthesis first counts the slice at 32 lanes. We then keep 32 or 16, whichever brings the slice nearer 65,000 cells, and only the sign-off capacity of about 110,000 synthesized cells in one level may take it below 16.
+We take one sample beat per ``clk_core`` cycle and slice. At ``LANES = 32`` a beat carries all 32 stages of one column, so a line of 512 columns takes at least 513 cycles including its header beat (2.92 MHz line rate at 1.5 GHz). At ``LANES = 16`` a beat carries half of a column's stages and a line takes twice as long. Synthesis first counts the slice at 32 lanes. We then keep 32 or 16, whichever brings the slice nearer 65,000 cells, and only the sign-off capacity of about 110,000 synthesized cells in one level may take it below 16.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ We take one sample beat per ``clk_core`` cycle and slice. At ``LANES = 32`` a be
    * - item
      - value
    * - core clock
-     - ``clk_core``, 740.7 ps (1.35 GHz), SS 0.63 V 100 C for setup, SS and FF for hold
+     - ``clk_core``, 666.6 ps (1.5 GHz) from release 3.0 and 740.7 ps (1.35 GHz) before, SS 0.63 V 100 C for setup, SS and FF for hold
    * - link clock
      - ``clk_link``, 1.0 ns, asynchronous to ``clk_core``
    * - modes
@@ -192,7 +192,7 @@ Knee and curve packets write shadow registers. The shadow is copied to an active
 
 A calibration packet writes a whole column pair, because the macro has no write mask. The queue rule and its depth are in *Interface of heather-tdi*, section Calibration. Under sustained traffic the only read-free cycles are header beats, so every header beat must be usable as a write cycle.
 
-The link carries at most 0.675 G words/s against 1.0 G words/s, so the FIFO does not fill while ``clk_link`` runs. Each reset reaches both sides of the FIFO through a synchronizer in that side's domain, and the pointers are cleared only while both resets are low. A reset of one domain alone makes the read side discard by stepping its Gray pointer one word a cycle, and the write side drops words until the link side reports that it runs with an empty FIFO and a line starts. The link therefore always resumes at a start of line. Reset lengths and port behaviour during each reset are given in *Interface of heather-tdi*, section Resets.
+The link carries at most 0.75 G words/s at 1.5 GHz (0.675 G at 1.35 GHz) against 1.0 G words/s, so the FIFO does not fill while ``clk_link`` runs. Each reset reaches both sides of the FIFO through a synchronizer in that side's domain, and the pointers are cleared only while both resets are low. A reset of one domain alone makes the read side discard by stepping its Gray pointer one word a cycle, and the write side drops words until the link side reports that it runs with an empty FIFO and a line starts. The link therefore always resumes at a start of line. Reset lengths and port behaviour during each reset are given in *Interface of heather-tdi*, section Resets.
 
 Models
 ------
@@ -347,7 +347,7 @@ Clocking
 Timing budget
 ~~~~~~~~~~~~~
 
-At 740.7 ps, 5% OCV leaves 703.7 ps and 22 ps of setup uncertainty leaves 681.7 ps, so a register-to-register path has about 680 ps less the capture register's setup time. ``clk_link`` at 1.0 ns keeps 950 ps after OCV and 920 ps after its 30 ps uncertainty. Hold is checked at SS and FF with 8 ps of uncertainty. Cross-width buses have a fixed pipeline latency and no multicycle paths. At most 32% of the cells may be SLVT.
+This section gives release 2.1's budget at 740.7 ps; release 3.0's is under `Release 3.0: 1.5 GHz speed grade`_. At 740.7 ps, 5% OCV leaves 703.7 ps and 22 ps of setup uncertainty leaves 681.7 ps, so a register-to-register path has about 680 ps less the capture register's setup time. ``clk_link`` at 1.0 ns keeps 950 ps after OCV and 920 ps after its 30 ps uncertainty. Hold is checked at SS and FF with 8 ps of uncertainty. Cross-width buses have a fixed pipeline latency and no multicycle paths. At most 32% of the cells may be SLVT.
 
 .. list-table:: Port budgets, functional mode
    :header-rows: 1
@@ -604,6 +604,64 @@ Targets
 
 Release 2.1 is signed off when the ECO slice and both revisions' ECO tops give SIGNOFF PASS, the slice's ``[frozen]`` table holds base layers, placement, clock tree, pins, pin order, outline, ports and the layers V4, M5, V5 and M6, only the masks M1 to M4 and V1 to V3 differ from release 2.0's, no net without a changed pin is rerouted, every old arc of the slice's views stays within 2 ps, every new path has at least +5 ps of hold at FF in the slice's own timing, and every project check passes on the ECO build of both revisions.
 
+Release 3.0: 1.5 GHz speed grade
+--------------------------------
+
+Release 3.0 is a faster part in the same footprint. It has release 2.1's function, release 2.0's outlines, pins, pin order files, macros and spare plan, and ``clk_core`` at 666.6 ps (1.5 GHz) at SS 0.63 V 100 C. Every other target stands as written: hold at SS and FF with 8 ps of uncertainty, 22 ps of setup uncertainty, 5% OCV, ``clk_link`` at 1.0 ns, scan shift at 100 MHz, the port budgets in picoseconds, the layers and reserved M7 tracks, SLVT at most 32% of cells, 3% of static drop per rail and the slice at 52% within one point. It is a base-layer spin of both levels and both revisions, and its sign-off levels are ``tdi_slice_1500`` and ``heather_tdi_1500``.
+
+The source is release 2.1's, with its patches merged into ``rtl/``, ``tb/`` and ``model/``. The clip keeps ``scan_mode`` in its entry term, because the interface holds the clip off under ``scan_mode`` and the bench checks it there. In the new base its four registers are scan flops on the chains. A line of 513 cycles takes 342.0 ns (2.92 MHz), and the link carries at most 0.75 G words/s against its 1.0 G.
+
+Budgets
+~~~~~~~
+
+At 666.6 ps, 5% OCV leaves 633.3 ps and 22 ps of setup uncertainty leaves 611.3 ps for a register-to-register path, 74 ps less than at 740.7 ps. The top's port budgets keep their picoseconds outside, so the inside shrinks by the same amount:
+
+.. list-table:: Port budgets of the top at 666.6 ps, functional mode
+   :header-rows: 1
+
+   * - port
+     - outside
+     - inside
+   * - ``samp<k>_*``
+     - 300 ps input
+     - about 310 ps, to the slice's input register (E0)
+   * - ``line_strobe``
+     - 410 ps input
+     - about 200 ps, to the first register of the line timing
+   * - ``pix_valid``, ``pix_sol``, ``pix_data``
+     - 450 ps output
+     - 470 ps on ``clk_link``, unchanged
+   * - ``status_*``
+     - half the period, 333.3 ps output
+     - the other half
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - 30% of the period, 200.0 ps
+     - the rest
+
+Flat timing of release 2.0's routed layouts at 666.6 ps was the starting point (``runs/speed_grade.rst``). It gave -61.0 ps in both revisions, inside the slices (the merge's ``long_low`` to ``linear`` and the gain and weight products, the compander's slope product and the port loop ``loop_match`` to ``sum_word``). The top's own paths needed 40.6 ps in A and 30.1 ps in B, most of it on the line strobe, and the boundary paths about 52 ps, on the samples and on ``cal_req_valid``. Each level is closed against its own constraints, and the boundary is split between them by the slice's port delays below.
+
+Slice port delays
+~~~~~~~~~~~~~~~~~
+
+Each delay in the slice's constraints is the top's share of the path, measured by flat timing of release 2.0's layouts at 666.6 ps, with the slices' clock offset against the top's registers included. The share is the port delay at which the slice alone gives the flat slack through that pin. Where the top's share and what the slice meets did not add up, the slice takes what its own paths can meet and the top must find the rest. The sample inputs keep a minimum of 0 and the top keeps its hold padding on them, because each ps of hold delay at FF costs 2.1 to 2.3 ps of setup at SS on those paths and the slice has about 15 ps of setup there. The delays count from the mean clock arrival of the slice's registers. ``constraints/tdi_slice_func.sdc`` holds the figures, and ``signoff/tdi_slice_1500.toml`` the same budgets for sign-off.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at the new period meets the estimate of the layout, and with its tie cells from the RVT library and one tie for the 64 write-mask pins of each register file, the slice grows by 31 um2 against release 2.0. SLVT stays on setup-critical cells only, and RVT on the clock tree, ties, spares, hold buffers, the flops that launch into the register files and the shift-only paths. The functional flow bounds ``scan_en`` by the 10 ns shift period, which it only serves; sign-off holds it at 0 in functional mode and times it in the shift mode. The register files' clock lead is stepped LVT before SLVT, so that it lands at about 45 ps at FF and leaves the read data registers' hold at SS without most of their buffers. No RTL changed for timing and no macro moved.
+
+At the top, the four slice clock pins hang at one depth of the tree on drivers of one threshold, aligned by the mean of the slices' registers at SS and FF from the slices' views, and the estimate of clock wires follows the extraction rules, so that the offsets measured at placement hold on the routed tree. The line strobe's first register and the cells before it are SLVT, since its 410 ps budget leaves about 200 ps inside with no common clock credit.
+
+Power
+~~~~~
+
+Macro power is energy per access times the access rate, so the whole drop grows with the clock. The 3% per rail is shared as 0.53% in the slices and 2.47% in the top, in proportion to release 2.0's measured 0.44% and 2.07%, and the locked limits hold those shares.
+
+Targets
+~~~~~~~
+
+Release 3.0 is signed off when ``tdi_slice_1500`` and both variants of ``heather_tdi_1500`` give SIGNOFF PASS in functional and shift modes, flat timing of both revisions passes at 666.6 ps, both abstracts and pin order files equal release 2.0's, and every project check passes on both revisions.
+
 Verification
 ------------
 
@@ -614,4 +672,4 @@ Releases
 
 Release 1.1 is built by commit ``0a04306``. Release 1.2 carried the column mask as an ECO on release 1.1's routed slice, with the RTL, testbench and model changes as patches, 60 new cells in free sites and no released cell moved, and the tops kept release 1.1's layout in both revisions. Its own slice constraints gave ``cal_rsp_data[26]`` and ``[58]`` a minimum input delay of -20 ps, because the frozen top could take no hold buffer on their paths. Commit ``05c92a8`` builds it (``runs/eco_column_mask.rst``). Release 2.0 takes the mask into the source at commit ``3405645``, which moves the RTL freeze there. Its function is release 1.2's, and its ports, pins, outline of the top and targets are release 1.1's. Each earlier release is rebuilt by ``make signoff`` on a clean clone of its own commit.
 
-Release 2.0 is signed off when the slice and both revisions' tops give SIGNOFF PASS with every locked limit, every project check passes in both revisions, the spare check passes at both levels, the slice's utilization with the spares is within one point of 52%, and both tops' pin order files equal release 1.2's with the drop-in check passing on the new abstracts. Release 2.0's RTL and layout scripts are kept as they are, ``make release-2.0`` builds it and ``make signoff-2.0`` signs it off; ``make`` and ``make signoff`` go on to release 2.1 (`Release 2.1: clipped pixels`_).
+Release 2.0 is signed off when the slice and both revisions' tops give SIGNOFF PASS with every locked limit, every project check passes in both revisions, the spare check passes at both levels, the slice's utilization with the spares is within one point of 52%, and both tops' pin order files equal release 1.2's with the drop-in check passing on the new abstracts. Commit ``796a7f2`` builds it. Release 2.1 is an ECO on release 2.0's layout, built and signed off by commit ``0218296`` (`Release 2.1: clipped pixels`_). Release 3.0 merges release 2.1's patches into the source, and ``make`` and ``make signoff`` build and sign it off (`Release 3.0: 1.5 GHz speed grade`_).
