@@ -73,7 +73,7 @@ The block meets its port budgets against the mean arrival of its own clock at it
 Power
 -----
 
-The block's supply is fed on its M9 straps, which run north to south, two 2.0 um pairs of VDD and VSS in every 12.288 um group. M8 straps run east to west, two 1.6 um pairs every 5.4 um. M8 and M9 hold nothing else. The chip's bumps are 16 um pads at a 50 um pitch over the M9 straps. The drop figures assume VDD pads at (25 + 50 i, 25 + 50 j) um and VSS pads at (50 + 50 i, 50 + 50 j) um from the block's south-west corner; a chip that places them otherwise needs the drop analysis again (``signoff/heather_tdi_bumps_a.toml`` and ``_b.toml`` hold the points, written by ``scripts/bump_sources.py``). The static drop budget is 3% per rail, of which 0.75% is spent inside the slices and 2.25% in the block's own grid. The chip's own grid and bumps come on top of the 3%.
+The block's supply is fed on its M9 straps, which run north to south, two 2.0 um pairs of VDD and VSS in every 12.288 um group. M8 straps run east to west, two 1.6 um pairs every 5.4 um. M8 and M9 hold nothing else. The chip's bumps are 16 um pads at a 50 um pitch over the M9 straps. The drop figures assume VDD pads at (25 + 50 i, 25 + 50 j) um and VSS pads at (50 + 50 i, 50 + 50 j) um from the block's south-west corner; a chip that places them otherwise needs the drop analysis again (``signoff/heather_tdi_bumps_a.toml`` and ``_b.toml`` hold the points, written by ``scripts/bump_sources.py``). The static drop budget is 3% per rail, of which 0.53% is spent inside the slices and 2.47% in the block's own grid in release 3.0 (0.75% and 2.25% up to release 2.1, at 1.35 GHz). The chip's own grid and bumps come on top of the 3%.
 
 Scan
 ----
@@ -175,6 +175,8 @@ Hand-off
      - the same set for the slice, with the slice's spare map
    * - ``MANIFEST``
      - checksum and size of each file, the commit
+
+Release 3.0 keeps release 2.0's outlines, pins and pin order files, so both revisions' abstracts must drop into the chip floorplan unchanged and their pin order files equal release 1.2's. Every other delivered file is new, because both levels were laid out again at 1.5 GHz, so no view of release 2.1 may be mixed with them.
 
 Release 2.0 keeps the tops' outlines and pins, so both revisions' pin order files must equal release 1.2's, and the chip floorplan must take the new abstracts unchanged. The slice is four rows taller than in release 1.2, so its own views differ, and the tops' GDS, Liberty, SPEF, netlists and SDC are new. Release 1.2 was delivered from commit ``05c92a8``.
 

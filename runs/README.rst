@@ -1,7 +1,7 @@
 Runs
 ====
 
-Release 2.1 rests on the last row, one clean-clone run of commit ``0218296`` with the frozen layers corrected; the run of ``09395e2`` before it was OPEN on the frozen M1 item, and the row before that is the first clean-clone run of release 2.1, which stopped in revision B's own checks. Release 2.0 rests on the row of commit ``796a7f2``; the row before that is the first clean-clone run of release 2.0, which failed one DRC rule in revision B. Release 1.2 rests on the row of commit ``05c92a8``, which also rebuilt release 1.1 byte for byte. Release 1.1 rests on the row before that, one clean-clone run of commit ``0a04306``; the three rows before that are the clean-clone runs that led there. Release 1.0 rested on the runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops). One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
+Release 3.0 rests on the last rows, from the development build (``speed_grade.rst``). Release 2.1 rests on the row of the clean-clone run of commit ``0218296`` with the frozen layers corrected; the run of ``09395e2`` before it was OPEN on the frozen M1 item, and the row before that is the first clean-clone run of release 2.1, which stopped in revision B's own checks. Release 2.0 rests on the row of commit ``796a7f2``; the row before that is the first clean-clone run of release 2.0, which failed one DRC rule in revision B. Release 1.2 rests on the row of commit ``05c92a8``, which also rebuilt release 1.1 byte for byte. Release 1.1 rests on the row before that, one clean-clone run of commit ``0a04306``; the three rows before that are the clean-clone runs that led there. Release 1.0 rested on the runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops). One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +312,57 @@ Release 2.1 rests on the last row, one clean-clone run of commit ``0218296`` wit
      - 0
      - 7,351.9 um2 (slice, 22 spares used, 0 cells added)
      - ``eco_clip.rst``
+   * - tdi_slice (release 3.0, 666.6 ps), trial 1 with release 2.0's scripts
+     - detailed routing, not closed
+     - +2.0 after the tree
+     - 0
+     - - / +9.7
+     - 0
+     - 24
+     - 7,786 (54.1%)
+     - ``speed_grade.rst``
+   * - tdi_slice (release 3.0), attempt 2: scan_en on the shift period, shared ties, finer clock lead
+     - final; sign-off slack, clocks, electrical, sdc
+     - +15.7 (sign-off)
+     - 0
+     - +24.9 / +9.9 (sign-off)
+     - 0
+     - 0
+     - 7,538 (52.4%)
+     - ``speed_grade.rst``
+   * - tdi_slice (release 3.0), port delays from the starting point, sample chains held, clock gates on straps
+     - final; sign-off slack, clocks, electrical, sdc, power, ir
+     - +16.0 (sign-off)
+     - 0
+     - +23.5 / +6.8 (sign-off)
+     - 0
+     - 0
+     - 7,573 (52.6%)
+     - ``speed_grade.rst``
+   * - heather_tdi A (release 3.0), release 2.0's scheme on release 2.0's slice
+     - routed, ECO stage
+     - -6.3
+     - -
+     - -5.9 / -7.8
+     - 0
+     - 0
+     - -
+     - ``speed_grade.rst``
+   * - heather_tdi A (release 3.0), slice trunk, LVT register trees, extraction-rule estimates, release 3.0's slice
+     - final
+     - +7.8
+     - 0
+     - +13.4 / +0.6
+     - 0
+     - 0
+     - 3.6% SLVT, 647 hold buffers
+     - ``speed_grade.rst``
+   * - heather_tdi B (release 3.0), the same
+     - final
+     - -1.8 (line strobe)
+     - -1.8
+     - +17.0 / -4.9 (line strobe)
+     - 0
+     - 0
+     - 1,091 hold buffers
+     - ``speed_grade.rst``

@@ -95,3 +95,232 @@ moving all sample hold padding into the slice (minimum delay -30 ps), gives the 
 short (9.5 ps at the top and 7.6 ps in the slice), ``hdr_valid`` and ``cal_req_valid`` are short in the
 top's decode logic, and ``scan_in``, ``scan_out`` and ``pix_data`` are short as buses though their worst
 single pins are -4.1 to -28.5 ps.
+
+Slice
+-----
+
+Each attempt was judged on the flow's own reports after the clock tree and after routing, then on
+sign-off's slack, clocks, electrical and sdc checks. Area by class is standard-cell area on the routed
+slice; upsizing is area above the smallest size of each cell's family.
+
+Trial 1 merged the clip and set the period, with release 2.0's scripts. Synthesis gave 39,237 cells (18.3%
+SLVT) and estimated the period met by 4 ps. After the tree setup held (+2.0 ps) but the routed slice came
+to 7,786 um2 (54.1%, over the 53% that the floorplan check allows) and the router left 24 violations at the
+pin edges of the register files in columns 2, 3 and 7:
+
+::
+
+   Violations left: 6 Lef58SpacingEndOfLine on M4, 6 Metal Spacing on M4, 6 Short on M4, 3 Cut Spacing
+   on V5, 2 Short on M6, 1 Short on M5.
+     4 at ( 61.09 9.34 ) - ( 61.19 9.48 ): more nets than tracks
+     4 at ( 138.91 57.92 ) - ( 139.01 58.10 ): pins or wires hemmed in by obstructions or supply wires
+
+The growth had three causes. The flow timed ``scan_en`` at the functional period and built a tree of
+1,274 buffers (151 um2) for a net that only shift uses. Synthesis took its tie cells from the first
+library it read, LVT, and the floorplan's tie repair put one tie on each of the register files' 2,304
+write-mask pins, beside the pin edges where the router failed. And the read data registers (E3) took
+1,533 hold buffers, because their hold binds at SS, where the register files lead the registers by about
+140 ps while the macro's clock-to-output is 218 ps at every corner.
+
+Attempt 1 bounded ``scan_en`` by the 10 ns shift period in the flow (sign-off still holds it at 0 in
+functional mode and times it in shift), took the ties from RVT and let the 64 write-mask pins of each
+register file share one tie. After the tree the area fell to 7,446 um2 and setup rose to +14.6 ps, but the
+router still left 37 violations at the same pin edges, and the repair at global routing added 1,061 hold
+buffers on the read data. Attempt 2 stepped the register files' clock lead LVT before SLVT and placed its
+branch buffers on the strap pairs ahead of the stepping. The lead at FF came to 46.7 to 61.1 ps (50.4 to
+64.7 before), the read data's hold buffers fell to 644 and the router closed (7,538 um2, 52.4%, sign-off
++15.7 ps setup at SS and +9.9 ps hold at FF).
+
+The port delays derived from the starting point then went into the slice's constraints. Three rounds
+showed what the new slice meets on the five buses that had not added up. Asking for what one layout had
+met (``hdr_valid`` 510, ``cal_req_valid`` 505, ``pix_data`` 410, ``scan_in`` 420, ``scan_out`` 440 ps) gave
+a new layout at 53.1% with the samples 8 ps short, so the budgets stop at 495, 495, 395, 410 and 425 ps,
+which cover the top's measured use with 12 to 35 ps left. ``hdr_valid`` and ``cal_req_valid`` leave from a
+register, an inverter and a port buffer that global placement had left 40 to 70 um from their pins; a
+placement step moves the three to the pin. The sample inputs at 390 ps missed by 2 ps, because the hold
+repair at global routing read them a few ps short of its margin and added one buffer of 12 to 17 ps at FF
+to many of them, which cost up to 40 ps of setup at SS. Those chains are held through that repair, except
+the 14 with a net over 40 um, whose hold moved up to 10 ps from global routes to routing.
+
+Sign-off's drop on that layout failed VSS at 0.587% against 0.53%. The worst cells were not where the
+flow's vectorless analysis put them, at the north ends of the channels, but the register files' write and
+read clock gates at row ends beside the macro halos, and then the upper tree buffers there, about 2.5 um
+from the nearest strap via. The 72 clock gates and the 33 tree buffers above the leaves now take places
+where a VDD and a VSS strap both cross them, as the branch buffers already did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - trial 1
+     - attempt 2
+     - final
+   * - routed cells (taps left out)
+     - 47,049
+     - 50,082
+     - 45,987
+     - see sign-off
+   * - standard-cell area, utilization
+     - 7,507 um2, 52.2%
+     - 7,786 um2, 54.1%
+     - 7,538 um2, 52.4%
+     - 7,573 um2, 52.6%
+   * - upsizing
+     - 200.6 um2
+     - 252.0 um2
+     - 222.0 um2
+     - -
+   * - hold buffers
+     - 3,025 (251.5 um2)
+     - 3,402 (288.2 um2)
+     - 2,701 (236.9 um2)
+     - 3,603 (298.5 um2)
+   * - repair buffers (of them on ``scan_en``)
+     - 206.7 um2 (65.4)
+     - 311.3 um2 (151.2)
+     - 203.8 um2 (63.8)
+     - -
+   * - ties
+     - 103.9 um2 (2,376)
+     - 103.9 um2
+     - 4.7 um2 (108)
+     - 4.7 um2
+   * - clip logic
+     - -
+     - -
+     - 2.6 um2 (4 flops, 12 AO21, 2 inverters)
+     - the same
+   * - SLVT share
+     - 5.4%
+     - 18.3% (synthesis)
+     - 5.4%
+     - 10.2%
+   * - register files' clock lead, FF / SS
+     - 43.1 / 118.2 ps
+     - 50.4 to 64.7 / 128 to 144 ps (estimate)
+     - 44.5 / 107.4 ps
+     - 53.1 / 133.7 ps
+   * - router violations
+     - 0
+     - 24
+     - 0
+     - 0
+   * - sign-off setup at SS, hold at FF
+     - +19.4 / +8.3 ps (740.7 ps)
+     - -
+     - +15.7 / +9.9 ps
+     - +16.0 / +6.8 ps
+   * - static drop VDD / VSS
+     - 0.44% (740.7 ps)
+     - -
+     - -
+     - 0.467% / 0.472%
+
+The worst register-to-register path is the port loop (``loop_match`` to ``sum_word``, +19.9 ps at SS in
+attempt 2), as the plan expected; the merge products keep +24 ps and more. No RTL changed for timing and no
+macro moved. The final sample hold at FF is +6.6 ps on ``samp_column[7]``, one of the long chains left
+free, and the register files' pin edges in columns 2, 3 and 7 stay the router's weakest places.
+
+Top
+---
+
+Revision A was laid out first against release 2.0's slice views, with release 2.0's scheme (a0). After the
+tree the flow read setup at -15.3 ps and hold at -39.2 ps at FF, and the routed ECO stage still ended at
+-6.3 / -7.8 ps after 1,288 hold endpoints and 254 buffers. The flow's wire estimate read every clock stage
+10 to 20% slower than extraction (17.1 against 14.3 fF on the root net), so the slices moved about 25 ps
+between the tree's estimate and the routed tree, and the tree builder had put the four slice pins at
+different depths on drivers of three thresholds.
+
+* The estimates follow the extraction rules in every stage of the top, which brought the placement
+  estimate within 3 to 5 ps of the routed tree.
+* The slices leave the builder's tree and hang on a trunk of their own from the west port to an H at the
+  middle of the slice row, depth 5, one driver cell and threshold. The top's registers join the H's pair
+  nets, so that they share the slices' trunk.
+* The registers' trees are LVT: with RVT they slowed 1.85 times from FF to SS against 1.71 for the slice's
+  own tree, which put the slices' SS and FF offsets 24 ps apart.
+* The slices are aligned by their registers' mean behind the clock pin, taken from the slice's own
+  netlist and parasitics, one corner a session. The view's insertion is its latest register, 18 ps (SS)
+  and 13 ps (FF) later.
+* The ECO stage measures the slices on the routed tree before any hold repair and stops where they spread
+  over 10 ps at FF.
+
+That left the line strobe. Its 410 ps budget counts from the top's mean register arrival with no common
+clock credit, so OCV on about 650 ps of latency at each end leaves a window of 10 to 20 ps between setup
+at SS and hold at FF. Its port buffer, gate and register are SLVT and kept, and its hold delay goes in one
+SLVT buffer at a time. With release 3.0's final slice and eight threads, as ``make`` builds them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A
+     - B
+   * - setup at SS, routed (flow)
+     - +7.8 ps
+     - -1.8 ps, ``line_strobe`` to ``u_line_timing.strobe_delay[0]``
+   * - hold at FF, routed (flow)
+     - +0.6 ps, the line strobe
+     - -4.9 ps, the line strobe
+   * - slices' registers against the top's, SS / FF (spread)
+     - +4.5 to +5.8 / -1.5 to -1.0 ps (1.3 / 0.5)
+     - +6.2 to +8.1 / -0.4 to +1.0 ps (1.9 / 1.4)
+   * - slice clock drivers
+     - 4 BUFx12, LVT, depth 5
+     - 4 BUFx8, LVT, depth 5
+   * - hold buffers (final netlist)
+     - 647
+     - 1,091
+
+Release 2.0's tops used 5,433 (A) and 5,945 (B) hold buffers over both stages.
+
+Sign-off
+--------
+
+``make -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=5 NUM_CORES=8`` ran on the development build of
+commit ``74ba96f``, whose layouts make had built from committed files with eight threads; every stage
+stamp was current, so no layout was built again. A clean-clone CI run of the same commit (``bash .ci/run``
+with an empty HOME) passed its 26 steps in 21 min 51 s, its flows through detailed routing included.
+
+.. code-block:: text
+
+   SIGNOFF PASS tdi_slice_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The slice's figures: setup +16.0 ps at SS (``u_compander.distance_slope[3]`` to ``slope_low[24]``), hold
++23.5 ps at SS and +6.8 ps at FF (``samp_column[7]``), clock skew 15.4 ps, port skew 8.3 ps, clock latency
+336 ps at SS, workload power 197.3 mW at TT (139.8 mW in the register files, 4.7 mW leakage), static drop
+0.47% against 0.53%, DRC 0, 46,266 placed cells, line time 513 cycles.
+
+Revision B's top fails one path on both sides, the line strobe:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.002526 ns (at least 0), line_strobe to u_line_timing.strobe_delay[0]$_DFF_P_/D;
+        1 of 10598 endpoints miss, by 0.002526 ns in all
+   fail hold/func/FF: -0.003388 ns (at least 0), line_strobe to u_line_timing.strobe_delay[0]$_DFF_P_/D;
+        1 of 10581 endpoints miss, by 0.003388 ns in all
+
+What failed on the way
+----------------------
+
+* Dropping ``scan_mode`` from the clip's entry term, as the plan's review row D6 asked, failed the bench's
+  ``reset_both`` run (``pixel code 4095 in word fff0006d00006b80006bf6b1 under scan_mode``), because the
+  interface holds the clip off under ``scan_mode`` and the bench checks every pixel word there. The term
+  stays.
+* The first routed slice at 666.6 ps left 24 router violations and 54.1% utilization (Slice, above).
+* A trial of budgets at what one layout had met gave a layout at 53.1% with the samples 8 ps short, and a
+  trial of ``scan_in`` at 405 ps lost the router at the register files' pin edges (25 violations); both
+  were taken back.
+* Sign-off's drop on the first slice with the new budgets failed VSS at 0.587% (Slice, above).
+* Placing the top's hold delay with LVT and SLVT buffers only, for the whole top, doubled its hold
+  buffers (165 to 683 in A) and still left the line strobe to a step of its own; it was taken back.
+* A width rule on the top's clock trunk was foretold 45 ps faster, but the router drew the trunk at the
+  layers' own width; the trunk keeps double spacing only.
+
+Not checked
+-----------
+
+* The figures come from the development build. A clean-clone ``make -j3 signoff`` of release 3.0 has not
+  been made.
+* Paths through the register files and calibration RAMs rest on their typical-only views and are
+  estimates.
