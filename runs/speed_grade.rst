@@ -300,6 +300,26 @@ Revision B's top fails one path on both sides, the line strobe:
    fail hold/func/FF: -0.003388 ns (at least 0), line_strobe to u_line_timing.strobe_delay[0]$_DFF_P_/D;
         1 of 10581 endpoints miss, by 0.003388 ns in all
 
+The project's own checks then ran on both revisions (``make checks``, the rest of B's with ``make -k``
+after its flat timing failed). Scan shift passes through all 20 chains (46,719 scan flops; the slices'
+chains hold 2,657 or 2,658 flops, and 15 chains invert), the four-state reset passes on the RTL and both
+revisions' netlists, the abstracts leave every reserved M7 track open, every macro is analysed at 3.76 mW
+(register file) and 4.13 mW (RAM) or more, both tops' spare groups pass, and the boundary comparison of
+flat and block timing passes. Flat timing fails on the line strobe alone:
+
+.. code-block:: text
+
+   A  FLAT_TIMING FAIL func FF: setup WNS 105.5 TNS 0.0, hold WNS -4.0 TNS -4.0 ps
+   A  FLAT_TIMING PASS func SS: setup WNS 6.7 TNS 0.0, hold WNS 10.1 TNS 0.0 ps
+   B  FLAT_TIMING FAIL func FF: setup WNS 106.1 TNS 0.0, hold WNS -8.7 TNS -8.7 ps
+   B  FLAT_TIMING FAIL func SS: setup WNS -3.3 TNS -3.3, hold WNS 13.3 TNS 0.0 ps
+
+The own drop analysis passes, but it still holds each level to release 2.1's split of 0.75% and 2.25%:
+the router's analyzer reads the slice at 0.564% (VDD) and 0.537% (VSS) with sign-off's power, over
+release 3.0's 0.53%, where sign-off's own analysis reads 0.47%, and the top at up to 1.91% (VSS, A).
+Both levels together stay under 3%. The bad-input cases of the checks and the hand-off folder did not
+run, because ``make signoff`` runs them only once both revisions pass.
+
 What failed on the way
 ----------------------
 
