@@ -13,7 +13,7 @@ module tdi_xcheck_tb;
   localparam int IDLE_CYCLES    = 200;  // clk_core cycles judged after the release
   localparam int SHIFT_CYCLES   = 64;
   localparam int REPORT_LIMIT   = 10;
-  localparam realtime CORE_PERIOD  = 0.7407;
+  localparam realtime CORE_PERIOD  = 0.6666;
   localparam realtime LINK_PERIOD  = 1.0;
   localparam realtime SHIFT_PERIOD = 10.0;
 
@@ -177,7 +177,8 @@ module tdi_xcheck_tb;
     repeat (IDLE_CYCLES) @(posedge clk_core);
   endtask
 
-  // The exit sequence of the interface: scan_en low, then scan_mode low, then both resets.
+  // The exit sequence of the interface: scan_en low, then both resets low while scan_mode stays high, then
+  // scan_mode low with both resets held for their minimum length.
   task automatic scan_exit();
     core_period = SHIFT_PERIOD;
     link_period = SHIFT_PERIOD;
@@ -192,6 +193,9 @@ module tdi_xcheck_tb;
     @(negedge clk_core);
     scan_en = 1'b0;
     repeat (2) @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    repeat (8) @(negedge clk_core);
     scan_mode = 1'b0;
     scan_in   = '0;
     repeat (2) @(negedge clk_core);
