@@ -9,13 +9,14 @@ module tdi_compander
   input  logic                                  linear_pixel,
   input  logic                                  linear_first_pixel,
   input  logic                                  linear_new_line,
+  input  logic                                  linear_set,
   input  logic                                  linear_mask,
   input  logic                                  linear_clip,
 
-  // CURVE OF THE NEWEST LINE
-  input  logic [SEGMENTS-1:0][LINEAR_BITS-1:0]  segment_start,
-  input  logic [SEGMENTS-1:0][BASE_BITS-1:0]    segment_base,
-  input  logic [SEGMENTS-1:0][SLOPE_BITS-1:0]   segment_slope,
+  // CURVES OF BOTH ACTIVE SETS
+  input  logic [1:0][SEGMENTS-1:0][LINEAR_BITS-1:0]  segment_start,
+  input  logic [1:0][SEGMENTS-1:0][BASE_BITS-1:0]    segment_base,
+  input  logic [1:0][SEGMENTS-1:0][SLOPE_BITS-1:0]   segment_slope,
 
   output logic                                  pix_valid,
   output logic                                  pix_sol,
@@ -35,9 +36,9 @@ module tdi_compander
 
   always_ff @(posedge clk) begin
     if (linear_new_line) begin
-      line_start <= segment_start;
-      line_base  <= segment_base;
-      line_slope <= segment_slope;
+      line_start <= segment_start[linear_set];
+      line_base  <= segment_base[linear_set];
+      line_slope <= segment_slope[linear_set];
     end
   end
 

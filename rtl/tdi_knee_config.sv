@@ -1,4 +1,4 @@
-// Knee and curve registers written by packet, with the copy taken at each line start.
+// Knee and curve registers written by packet, with two active sets copied at alternate line starts.
 module tdi_knee_config
   import tdi_pkg::*;
 (
@@ -10,13 +10,14 @@ module tdi_knee_config
   input  logic [63:0]                           cfg_payload,
   input  logic                                  snapshot,
 
-  // SET OF THE NEWEST ACCEPTED LINE
-  output logic [KNEE_BITS-1:0]                  knee_low,
-  output logic [KNEE_BITS-1:0]                  knee_high,
-  output logic [RECIP_BITS-1:0]                 reciprocal,
-  output logic [SEGMENTS-1:0][LINEAR_BITS-1:0]  segment_start,
-  output logic [SEGMENTS-1:0][BASE_BITS-1:0]    segment_base,
-  output logic [SEGMENTS-1:0][SLOPE_BITS-1:0]   segment_slope
+  // ACTIVE SETS
+  output logic                                       newest_set,   // set of the newest accepted line
+  output logic [1:0][KNEE_BITS-1:0]                  knee_low,
+  output logic [1:0][KNEE_BITS-1:0]                  knee_high,
+  output logic [1:0][RECIP_BITS-1:0]                 reciprocal,
+  output logic [1:0][SEGMENTS-1:0][LINEAR_BITS-1:0]  segment_start,
+  output logic [1:0][SEGMENTS-1:0][BASE_BITS-1:0]    segment_base,
+  output logic [1:0][SEGMENTS-1:0][SLOPE_BITS-1:0]   segment_slope
 );
 
   // DEFAULTS
@@ -82,14 +83,29 @@ module tdi_knee_config
   end
 
   // LINE START COPY
+  // Each line start fills the set that the line before it did not use. The compander reads a
+  // line's curve up to 11 cycles after its start, later than the shortest line, so the next
+  // line's copy must not land in the same set.
+  logic copy_set;
+
+  assign copy_set = ~newest_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      newest_set <= 1'b0;
+    end else if (snapshot) begin
+      newest_set <= copy_set;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (snapshot) begin
-      knee_low      <= next_knee_low;
-      knee_high     <= next_knee_high;
-      reciprocal    <= next_reciprocal;
-      segment_start <= next_start;
-      segment_base  <= next_base;
-      segment_slope <= next_slope;
+      knee_low[copy_set]      <= next_knee_low;
+      knee_high[copy_set]     <= next_knee_high;
+      reciprocal[copy_set]    <= next_reciprocal;
+      segment_start[copy_set] <= next_start;
+      segment_base[copy_set]  <= next_base;
+      segment_slope[copy_set] <= next_slope;
     end
   end
 

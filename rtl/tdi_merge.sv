@@ -11,21 +11,23 @@ module tdi_merge
   input  logic                                  pixel,
   input  logic                                  first_pixel,
   input  logic                                  new_line,
+  input  logic                                  new_line_set,  // active set of that line
 
   // SUMS AND CALIBRATION
   input  logic [SUM_PORTS-1:0][WORD_BITS-1:0]   sum_word,
   input  logic                                  half,
   input  logic [63:0]                           cal_rsp_data,
 
-  // KNEES OF THE NEWEST LINE
-  input  logic [KNEE_BITS-1:0]                  knee_low,
-  input  logic [KNEE_BITS-1:0]                  knee_high,
-  input  logic [RECIP_BITS-1:0]                 reciprocal,
+  // KNEES OF BOTH ACTIVE SETS
+  input  logic [1:0][KNEE_BITS-1:0]             knee_low,
+  input  logic [1:0][KNEE_BITS-1:0]             knee_high,
+  input  logic [1:0][RECIP_BITS-1:0]            reciprocal,
 
   output logic [LINEAR_BITS-1:0]                linear,
   output logic                                  linear_pixel,
   output logic                                  linear_first_pixel,
   output logic                                  linear_new_line,
+  output logic                                  linear_set,
   output logic                                  linear_mask,
   output logic                                  linear_clip
 );
@@ -63,6 +65,17 @@ module tdi_merge
       sum_new_line    <= {sum_new_line[2:0], new_line};
     end
   end
+
+  // SET NUMBER
+  // The set number travels beside the new-line flag, so that each stage that copies a knee
+  // or the curve takes its own line's set.
+  logic [9:0] set_delay;
+
+  always_ff @(posedge clk) begin
+    set_delay <= {set_delay[8:0], new_line_set};
+  end
+
+  assign linear_set = set_delay[9];
 
   // OPERAND SELECT
   // Object line t - 31 sits in long slot t + 1 and short slot (t + 1) mod 4.
@@ -130,8 +143,8 @@ module tdi_merge
     collect_dark       <= dark;
     collect_dark_seven <= (DARK_BITS+3)'(dark * 7);
     if (sum_new_line[3]) begin
-      line_knee_low  <= knee_low;
-      line_knee_high <= knee_high;
+      line_knee_low  <= knee_low[set_delay[3]];
+      line_knee_high <= knee_high[set_delay[3]];
     end
   end
 
@@ -166,7 +179,7 @@ module tdi_merge
     offset_below      <= long_dark <= line_knee_low;
     offset_gain       <= collect_gain;
     if (collect_new_line) begin
-      line_reciprocal <= reciprocal;
+      line_reciprocal <= reciprocal[set_delay[4]];
     end
   end
 

@@ -161,12 +161,13 @@ module tdi_slice
   end
 
   // KNEES AND CURVE
-  logic [KNEE_BITS-1:0]                  knee_low;
-  logic [KNEE_BITS-1:0]                  knee_high;
-  logic [RECIP_BITS-1:0]                 reciprocal;
-  logic [SEGMENTS-1:0][LINEAR_BITS-1:0]  segment_start;
-  logic [SEGMENTS-1:0][BASE_BITS-1:0]    segment_base;
-  logic [SEGMENTS-1:0][SLOPE_BITS-1:0]   segment_slope;
+  logic                                       newest_set;
+  logic [1:0][KNEE_BITS-1:0]                  knee_low;
+  logic [1:0][KNEE_BITS-1:0]                  knee_high;
+  logic [1:0][RECIP_BITS-1:0]                 reciprocal;
+  logic [1:0][SEGMENTS-1:0][LINEAR_BITS-1:0]  segment_start;
+  logic [1:0][SEGMENTS-1:0][BASE_BITS-1:0]    segment_base;
+  logic [1:0][SEGMENTS-1:0][SLOPE_BITS-1:0]   segment_slope;
 
   tdi_knee_config u_knee_config (
     .clk           (clk_core),
@@ -175,6 +176,7 @@ module tdi_slice
     .cfg_opcode    (cfg_opcode),
     .cfg_payload   (cfg_payload),
     .snapshot      (snapshot),
+    .newest_set    (newest_set),
     .knee_low      (knee_low),
     .knee_high     (knee_high),
     .reciprocal    (reciprocal),
@@ -188,6 +190,7 @@ module tdi_slice
   logic                   linear_pixel;
   logic                   linear_first_pixel;
   logic                   linear_new_line;
+  logic                   linear_set;
   logic                   linear_mask;
   logic                   linear_clip;
 
@@ -199,6 +202,7 @@ module tdi_slice
     .pixel              (beat_pixel),
     .first_pixel        (beat_first_pixel),
     .new_line           (beat_new_line),
+    .new_line_set       (newest_set),
     .sum_word           (sum_word),
     .half               (sum_column[0]),
     .cal_rsp_data       (cal_rsp_data),
@@ -209,6 +213,7 @@ module tdi_slice
     .linear_pixel       (linear_pixel),
     .linear_first_pixel (linear_first_pixel),
     .linear_new_line    (linear_new_line),
+    .linear_set         (linear_set),
     .linear_mask        (linear_mask),
     .linear_clip        (linear_clip)
   );
@@ -221,6 +226,7 @@ module tdi_slice
     .linear_pixel       (linear_pixel),
     .linear_first_pixel (linear_first_pixel),
     .linear_new_line    (linear_new_line),
+    .linear_set         (linear_set),
     .linear_mask        (linear_mask),
     .linear_clip        (linear_clip),
     .segment_start      (segment_start),
