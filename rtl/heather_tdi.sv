@@ -105,6 +105,7 @@ module heather_tdi
     .reset_n      (region_reset_n[0]),
     .line_strobe  (line_strobe),
     .header_valid (hdr_valid[0]),
+    .sample_valid (cal_req_valid[0]),
     .line_start   (line_start),
     .line_index   (line_index),
     .line_error   (strobe_error)

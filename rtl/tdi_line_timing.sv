@@ -7,6 +7,7 @@ module tdi_line_timing #(
   input  logic            reset_n,
   input  logic            line_strobe,
   input  logic            header_valid,   // hdr_valid of slice 0
+  input  logic            sample_valid,   // cal_req_valid of slice 0, a sample beat
   output logic [3:0]      line_start,
   output logic [3:0][4:0] line_index,
   output logic            line_error
@@ -18,6 +19,9 @@ module tdi_line_timing #(
 
   logic [HEADER_DELAY:0] strobe_delay;
   logic                  header_seen;
+  logic                  sample_seen;
+  logic                  in_group;
+  logic                  group_start;
   logic                  strobe_aligned;
 
   logic       pending;
@@ -38,19 +42,36 @@ module tdi_line_timing #(
     if (!reset_n) begin
       strobe_delay <= '0;
       header_seen  <= 1'b0;
+      sample_seen  <= 1'b0;
     end else begin
       strobe_delay <= {strobe_delay[HEADER_DELAY-1:0], line_strobe};
       header_seen  <= header_valid;
+      sample_seen  <= sample_valid;
     end
   end
 
   assign strobe_aligned = strobe_delay[HEADER_DELAY];
 
+  // HEADER GROUPS
+  // Only the first beat of a group can take a pending start, as in the slices. A later beat
+  // of a group that began before the strobe's lead was met leaves the start pending.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_group <= 1'b0;
+    end else if (header_seen) begin
+      in_group <= 1'b1;
+    end else if (sample_seen) begin
+      in_group <= 1'b0;
+    end
+  end
+
+  assign group_start = header_seen & ~in_group;
+
   // PENDING LINE START
-  // A header beat takes the pending start before a strobe of the same cycle is
+  // A group start takes the pending start before a strobe of the same cycle is
   // checked, as the slices see it.
   assign lead_met      = lead >= 4'(MINIMUM_LEAD);
-  assign taken         = pending & header_seen & lead_met;
+  assign taken         = pending & group_start & lead_met;
   assign still_pending = pending & ~taken;
   assign accept        = strobe_aligned & ~still_pending;
 
