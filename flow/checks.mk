@@ -330,8 +330,8 @@ IR_TOP_RUN     = $(BUILD)/signoff/$(TOP_LEVEL)-$(VARIANT)
 IR_TOP_DEF    ?= $(BUILD)/heather_tdi/$(VARIANT)/final.def
 IR_SLICE_DEF  ?= $(BUILD)/tdi_slice/final.def
 IR_SLICE_LEF  ?= $(BUILD)/tdi_slice/views/tdi_slice.lef
-IR_TOP_LIMIT  := 2.25
-IR_SLICE_LIMIT := 0.75
+IR_TOP_LIMIT  := 2.47
+IR_SLICE_LIMIT := 0.53
 IR_SUM_LIMIT  := 3
 # Leave IR_MESH empty to see the pins alone, without the slice's M5 straps (runs/heather_tdi_ir.rst).
 IR_MESH       ?= --mesh
@@ -404,12 +404,12 @@ check-ir-case:
 	@rm -rf $(IR_CASE_DIR) && mkdir -p $(IR_CASE_DIR)
 	$(call ir_sum,$(IR_CASE_DIR)/sum.log,tests/cases/ir_sum_top.log,tests/cases/ir_sum_slice.log)
 	@cat $(IR_CASE_DIR)/sum.log
-	$(call caught,IR,$(IR_CASE_DIR)/sum.log,IR FAIL: VSS top over 2.25 %. sum over 3 %)
+	$(call caught,IR,$(IR_CASE_DIR)/sum.log,IR FAIL: VSS top over 2.47 %. sum over 3 %)
 	$(call ir_bumps,$(IR_CASE_DIR),$(IR_TOP_DEF))
 	$(call ir_loads,$(IR_CASE_DIR),$(IR_TOP_DEF),--table $(IR_SLICE_RUN)/power/instances.tsv)
 	$(call ir_run,$(IR_CASE_DIR)/run.log,$(call IR_TOP_LEFS,$(IR_CASE_DIR)),$(IR_CASE_DIR)/top_loads.def,$(IR_TOP_RUN)/power/instances.tsv,\
 		tdi_slice 0,$(IR_CASE_DIR)/bumps.tcl,$(IR_TOP_LIMIT),3.0,$(IR_CASE_DIR)/loads_instances.tsv)
-	$(call caught,IR,$(IR_CASE_DIR)/run.log,over 2.25 %)
+	$(call caught,IR,$(IR_CASE_DIR)/run.log,over 2.47 %)
 
 # The early analysis of the plan (design review R8): the top's floorplan grid, fed at the bump points,
 # with the slices and RAMs alone drawing current.
