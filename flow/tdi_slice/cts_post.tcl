@@ -132,32 +132,36 @@ proc place_on_straps {names} {
         lassign [$inst getLocation] x0 y0
         set centre [expr {$x0 + $width / 2}]
         set best ""
-        foreach row $rows {
-            set rbox [$row getBBox]
-            set dy [expr {abs([$rbox yMin] - $y0)}]
-            if {$dy > [ord::microns_to_dbu 10.0]} continue
-            set site [[$row getSite] getWidth]
-            foreach pair $pairs {
-                lassign $pair left right
-                set dx [expr {abs(($left + $right) / 2 - $centre)}]
-                if {$dx > [ord::microns_to_dbu 12.0]} continue
-                # Every place where both straps cross the cell, 0.1 um inside its edges.
-                set inside [ord::microns_to_dbu 0.1]
-                set first [expr {[$rbox xMin] + int(ceil(double($right + $inside - $width - [$rbox xMin]) / $site)) * $site}]
-                for {set x $first} {$x <= $left - $inside} {incr x $site} {
-                    # Two sites of room from the row's ends, where a rail has a via on one side only.
-                    if {$x < [$rbox xMin] + 2 * $site || $x + $width > [$rbox xMax] - 2 * $site} continue
-                    set free 1
-                    if {[dict exists $taken [$rbox yMin]]} {
-                        foreach span [dict get $taken [$rbox yMin]] {
-                            lassign $span a b
-                            if {$a < $x + $width && $b > $x} { set free 0; break }
+        # The search widens until a free place turns up, nearest first.
+        foreach {reach_y reach_x} {10.0 12.0 20.0 24.0 40.0 48.0} {
+            if {$best ne ""} break
+            foreach row $rows {
+                set rbox [$row getBBox]
+                set dy [expr {abs([$rbox yMin] - $y0)}]
+                if {$dy > [ord::microns_to_dbu $reach_y]} continue
+                set site [[$row getSite] getWidth]
+                foreach pair $pairs {
+                    lassign $pair left right
+                    set dx [expr {abs(($left + $right) / 2 - $centre)}]
+                    if {$dx > [ord::microns_to_dbu $reach_x]} continue
+                    # Every place where both straps cross the cell, 0.1 um inside its edges.
+                    set inside [ord::microns_to_dbu 0.1]
+                    set first [expr {[$rbox xMin] + int(ceil(double($right + $inside - $width - [$rbox xMin]) / $site)) * $site}]
+                    for {set x $first} {$x <= $left - $inside} {incr x $site} {
+                        # Two sites of room from the row's ends, where a rail has a via on one side only.
+                        if {$x < [$rbox xMin] + 2 * $site || $x + $width > [$rbox xMax] - 2 * $site} continue
+                        set free 1
+                        if {[dict exists $taken [$rbox yMin]]} {
+                            foreach span [dict get $taken [$rbox yMin]] {
+                                lassign $span a b
+                                if {$a < $x + $width && $b > $x} { set free 0; break }
+                            }
                         }
-                    }
-                    if {!$free} continue
-                    set cost [expr {abs($x + $width / 2 - $centre) + $dy}]
-                    if {$best eq "" || $cost < [lindex $best 0]} {
-                        set best [list $cost $x [$rbox yMin] [$row getOrient]]
+                        if {!$free} continue
+                        set cost [expr {abs($x + $width / 2 - $centre) + $dy}]
+                        if {$best eq "" || $cost < [lindex $best 0]} {
+                            set best [list $cost $x [$rbox yMin] [$row getOrient]]
+                        }
                     }
                 }
             }
