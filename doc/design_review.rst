@@ -102,7 +102,7 @@ Bench runs are named by their ``+test`` value, model runs by their ``make model`
    * - R18
      - Shifting a 0 through scan flops in the reset path asserted the internal reset mid-shift, and chain flops on the calibration enables wrote random words. The return to functional mode was undefined.
      - serious
-     - Under scan_mode the resets come from the pins and the macro enables are held off, with chains for each clock domain. The exit sequence is stated.
+     - Under scan_mode the resets come from the pins and the macro enables are held off, with chains for each clock domain. The exit lowers scan_en, holds both resets low for at least 8 cycles of each clock with scan_mode still high, and then lowers scan_mode, so that the core reset empties the calibration write queues while the macros are still held off.
      - Own scan shift simulation through every chain on the final netlists (make check-scan, which fails on case scan_chain_cut.v) and four-state simulation of the reset and the mode exit (make check-xcheck, scenarios power_up and scan_exit). Floorplan check (scan chains).
    * - R19
      - The slices left reset 0 to 4 cycles apart, so a header beat in that window reached slice 0 and not slice 3.

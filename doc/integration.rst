@@ -78,7 +78,7 @@ The block's supply is fed on its M9 straps, which run north to south, two 2.0 um
 Scan
 ----
 
-There are 20 chains: four per slice on ``scan_in[15:0]``, three ``clk_core`` chains of the top on ``[18:16]`` and one ``clk_link`` chain on ``[19]``. Scan shift runs both clocks at 100 MHz. To enter test mode, raise ``scan_mode`` with both resets low, then ``scan_en`` to shift. To return to functional mode, lower ``scan_en``, then ``scan_mode``, then hold both resets low for their minimum length (*Interface of heather-tdi*, section Scan). Calibration contents are kept.
+There are 20 chains: four per slice on ``scan_in[15:0]``, three ``clk_core`` chains of the top on ``[18:16]`` and one ``clk_link`` chain on ``[19]``. Scan shift runs both clocks at 100 MHz. To enter test mode, raise ``scan_mode`` with both resets low, then ``scan_en`` to shift. To return to functional mode, lower ``scan_en``, then hold both resets low for at least 8 cycles of each clock with ``scan_mode`` still high, then lower ``scan_mode`` and keep both resets low for their minimum length (*Interface of heather-tdi*, section Scan). Calibration contents are kept.
 
 Every scan flop has only an inverted output, so a chain of odd length inverts: the value shifted out is the complement of the value shifted in. The column mask's nine registers in each slice are scan registers, so the slice chains are longer than release 1.1's, and a slice chain may have an odd length. Spare flops are on no chain. In release 3.0 the clip's four registers in each slice are scan flops on the slice's chains. Test programs take each chain's length and polarity from the column of their release in the table below, which holds for both revisions (scan shift check and chain table, ``make check-scan chains``; release 3.0's column comes from revision B's chain table of the run named in the README, where revision A's scan check counted the same 46,719 scan flops, and release 2.0's from its clean-clone run; the earlier columns come from the clean-clone runs of commits ``0a04306`` and ``05c92a8``).
 

@@ -387,6 +387,6 @@ Scan
 
 The clip's four registers in each slice are scan flops on the slice's chains. Under ``scan_mode`` the entry of the first one is held at 0, so a capture into it tests nothing of the entry term (the short sum's flag and the mask). Shift tests all four registers, and a capture tests the logic after the first one, up to the segment base of the distance stage.
 
-To return to functional mode, lower ``scan_en``, then ``scan_mode``, then hold both resets low for their minimum length. Calibration contents are kept.
+To return to functional mode, lower ``scan_en``, then hold both resets low for at least 8 cycles of each clock with ``scan_mode`` still high, then lower ``scan_mode`` and keep both resets low for their minimum length. Calibration contents are kept.
 
 Outside scan mode each ``scan_out`` bit shows the last flop of its chain, which need not be a reset flop, so its value is not specified there.
