@@ -22,7 +22,7 @@ Clocks and resets
    * - ``rst_link_n``
      - Active-low reset of the ``clk_link`` domain, synchronized to ``clk_link`` in the same way.
 
-Both clocks must run while either reset is low. Each reset must be held low for at least 24 cycles of ``clk_core`` and 24 cycles of ``clk_link``. At power-up both resets are held low together for that length. The length covers the two synchronizers of each domain, the slice reset pipeline and the round trip of the FIFO flush described below.
+Both clocks must run while either reset is low. Either clock may stop while both resets are high. A stopped ``clk_link`` fills the FIFO (see `Pixel stream`_). Each reset must be held low for at least 24 cycles of ``clk_core`` and 24 cycles of ``clk_link``. At power-up both resets are held low together for that length. The length covers the two synchronizers of each domain, the slice reset pipeline and the round trip of the FIFO flush described below.
 
 Ports of heather_tdi
 --------------------
@@ -49,7 +49,7 @@ Ports of heather_tdi
      - in
      - south
      - clk_core
-     - At 16 lanes, which half of the column's stages the beat carries (0: stages 0 to 15, 1: stages 16 to 31). Must be 0 at 32 lanes.
+     - At 16 lanes, which half of the column's stages the beat carries (0: stages 0 to 15, 1: stages 16 to 31). Should be 0 at 32 lanes (see `Beat count and column check`_).
    * - ``samp<k>_column[8:0]``
      - in
      - south
@@ -166,7 +166,7 @@ Sample beats and lines
 
 A beat is a cycle with ``samp<k>_valid`` high. It is a header beat if ``samp<k>_hdr`` is high and a sample beat otherwise. A header group is a run of header beats with no sample beat between them; idle cycles may lie anywhere. A line is one header group followed by its sample beats. At 32 lanes a line carries 512 sample beats, one for each column, in any order that the sequencer programs. At 16 lanes it carries 1,024, two for each column (block 0 and block 1) in any order.
 
-The sensor interface drives all four slice buses in lockstep. Each slice still applies every rule below to its own bus.
+The sensor interface drives all four slice buses in lockstep. ``samp<k>_valid``, ``samp<k>_hdr`` and ``samp<k>_block`` are equal on the four buses in every cycle. Columns, samples and packets may differ. A header beat uses only ``samp<k>_data[79:0]``, and a cycle with ``samp<k>_valid`` low uses nothing. Each slice still applies every rule below to its own bus.
 
 Object line n collects stage s from sensor line t = n + s. In sensor line t, stage s of a column is added to the long sum of object line t - s (s = 0 to 27) or to the short sum of object line t - s (s = 28 to 31). Stage 0 and stage 28 replace the stored sum instead of adding to it. Object line t - 31 is complete after its stage 31, and its pixel for that column is produced in the same beat.
 
@@ -185,10 +185,10 @@ Line timing
 
 The timing generator pulses ``line_strobe`` for each sensor line, at least 8 and at most 64 ``clk_core`` cycles ahead of the line's first header beat, counted as the header beat's cycle less the strobe's cycle. The strobe may therefore come while the previous line's last sample beats are still arriving.
 
-* An accepted strobe makes a line start pending. The first header beat that comes 8 or more cycles after the strobe takes it: the header group starts an accepted line, and the pending start clears.
+* An accepted strobe makes a line start pending. The first header group that starts 8 or more cycles after the strobe takes it. A later beat of a group that started earlier never does. The group starts an accepted line, and the pending start clears.
 * A strobe that comes while a line start is pending sets ``status_line_error`` and is ignored. A strobe in the same cycle as the header beat that takes the pending start is a new strobe.
 * A header group with no pending line start sets ``status_line_error``. Its line is dropped: its sample beats are not added and produce no pixels, as if the line had not been sent. Its packets are still decoded.
-* A header group that starts less than 8 cycles after a strobe is outside this contract, and its outcome is not specified.
+* A header group that starts 1 to 7 cycles after a strobe is outside this contract, and its outcome is not specified.
 
 Accepted lines are numbered a = 0, 1, 2 and so on from the last core reset. The index of line a is t = a mod 32. A line with a < 31 produces no pixels, since some of its object line's stages came before the reset. So the first 31 accepted lines after a core reset give no pixels, and line 31 gives object line 0.
 
@@ -310,6 +310,7 @@ Each slice's calibration is one 256x64 single-port RAM at the top. It is read on
    if cycle m - 2 carried a header beat with a CAL packet:
        append it to the queue
 
+Every sample beat counts here, also one of a dropped line and, at 32 lanes, one with ``samp<k>_block`` high.
 A sample beat in cycle m reads the word as written in cycles before m. Packets still queued at a core reset are lost. The pixel of a beat uses the calibration word that the beat read.
 
 The queue never holds more than three packets, so no packet is dropped. A packet is appended two cycles after its header beat, and every header beat is itself a free write cycle, so only packets appended after the last free cycle before a run of sample beats have to wait. The packet model checks for every beat order that three places suffice and that two do not. Leftover packets are written in the next free cycles, in queue order.
@@ -339,14 +340,38 @@ The default curve's highest code is 4079, so with it a code of 4095 always means
 Status clear
 ~~~~~~~~~~~~
 
-A CONTROL packet in slice 0's stream clears the status bits that its mask names, in the cycle that it is decoded. A status bit set by the hardware in that same cycle stays set.
+A CONTROL packet in slice 0's stream clears the status bits that its mask names. Each cause changes the status output a fixed number of ``clk_core`` cycles after its cycle on the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - counted from
+     - cycles
+   * - header group without a pending line start
+     - its first beat
+     - 5
+   * - second strobe while a line start is pending
+     - the strobe
+     - 7
+   * - line that failed its beat count or column check
+     - the first header beat after the line
+     - 5
+   * - pixel word dropped at the FIFO
+     - the beat of the word's later group (for the odd last word of a line, the beat of the next output line's first group)
+     - 25
+   * - CONTROL packet, clearing
+     - its header beat
+     - 7
+
+Where a cause and a clear reach the status output in the same cycle by these figures, the bit stays set.
 
 Pixel stream
 ------------
 
-Each accepted line a >= 31 gives one output line: the pixels of object line t - 31, one for each sample beat that completes a column (every sample beat at 32 lanes, the block-1 beat at 16 lanes), in the order of those beats. The four slices' pixels of one beat form a group of 48 bits, slice k in bits ``[12k+11:12k]``. Two consecutive groups form one 96-bit word: the earlier in ``[47:0]`` and the later in ``[95:48]``. A line with an odd number of groups ends with a word whose bits ``[95:48]`` are zero, and that word is written when the next output line starts. Every output line starts a new word, which has ``pix_sol`` high.
+Each accepted line a >= 31 gives one output line: the pixels of object line t - 31, one for each sample beat that completes a column (every sample beat at 32 lanes, the block-1 beat at 16 lanes), in the order of those beats. The four slices' pixels of one beat form a group of 48 bits, slice k in bits ``[12k+11:12k]``. Two consecutive groups form one 96-bit word: the earlier in ``[47:0]`` and the later in ``[95:48]``. A line with an odd number of groups ends with a word whose bits ``[95:48]`` are zero, and that word is written just before the first word of the next output line that has pixels. A reset of either domain, or a full FIFO that cut its line, drops it. A line that gives no pixel gives no word and starts no output line. Every output line starts a new word, which has ``pix_sol`` high.
 
-The write side of the link FIFO runs on ``clk_core`` and holds 16 words. The link carries at most 0.75 G words/s against 1.0 G words/s, so the FIFO does not fill while ``clk_link`` runs. If it does fill, the write side drops words until the next output line starts, and sets ``status_fifo_overflow``. The slice gives the pixel of a beat in port cycle n on its ``pix_*`` ports in cycle n + 16. A word leaves on ``pix_*`` at most 40 ``clk_core`` cycles plus 6 ``clk_link`` cycles after the beat of its later group. The link output registers change only on ``clk_link`` edges.
+The write side of the link FIFO runs on ``clk_core`` and holds 16 words. The link carries at most 0.75 G words/s against 1.0 G words/s, so the FIFO does not fill while ``clk_link`` runs. If it does fill, the write side drops words until the next output line starts (its first word reaches the FIFO). Every word dropped this way sets ``status_fifo_overflow``, also after a clear. The slice gives the pixel of a beat in port cycle n on its ``pix_*`` ports in cycle n + 16. A word leaves on ``pix_*`` at most 40 ``clk_core`` cycles plus 6 ``clk_link`` cycles after the beat of its later group. The link output registers change only on ``clk_link`` edges.
 
 Resets
 ------
@@ -359,6 +384,8 @@ Let cycle 0 be the first ``clk_core`` cycle in which ``rst_core_n`` is sampled h
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
+Let cycle 0 be the first ``clk_core`` cycle in which ``rst_core_n`` is sampled low. Strobes, beats and calibration writes may be taken up to cycle 3 and never after it.
+
 * Sums, line state, knees and curve, status bits and the calibration queue are reset. Calibration contents are kept; their write enables are cleared synchronously, so a write in progress completes or does not start, and no other word is touched.
 * The link side sees the core reset through a synchronizer, stops sending, and discards the words left in the FIFO one by one. ``pix_valid`` is low from at most 4 ``clk_link`` cycles after ``rst_core_n`` falls. A line cut by the reset is short.
 * After release the write side writes nothing until the link side has reported that the FIFO is empty and the link side is running, and an output line starts. The link always resumes with a ``pix_sol`` word.
@@ -368,6 +395,7 @@ Link reset alone
 
 * The link output registers are low from at most 4 ``clk_link`` cycles after ``rst_link_n`` falls, and stay low while it is low.
 * The read side discards the words in the FIFO. The write side, on seeing the link side's reset, drops its words until the link side has reported that it is running again with an empty FIFO, and an output line starts.
+* Every output line whose first pixel's beat comes 24 ``clk_link`` cycles plus 24 ``clk_core`` cycles or more after ``rst_link_n`` rises is sent whole.
 * The ``clk_core`` domain keeps summing, and its pixels of the lines in between are lost.
 
 Both resets
