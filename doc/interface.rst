@@ -369,7 +369,7 @@ Where a cause and a clear reach the status output in the same cycle by these fig
 Pixel stream
 ------------
 
-Each accepted line a >= 31 gives one output line: the pixels of object line t - 31, one for each sample beat that completes a column (every sample beat at 32 lanes, the block-1 beat at 16 lanes), in the order of those beats. The four slices' pixels of one beat form a group of 48 bits, slice k in bits ``[12k+11:12k]``. Two consecutive groups form one 96-bit word: the earlier in ``[47:0]`` and the later in ``[95:48]``. A line with an odd number of groups ends with a word whose bits ``[95:48]`` are zero, and that word is written just before the first word of the next output line that has pixels. A reset of either domain, or a full FIFO that cut its line, drops it. A line that gives no pixel gives no word and starts no output line. Every output line starts a new word, which has ``pix_sol`` high.
+Each accepted line a >= 31 gives one output line: the pixels of object line t - 31, one for each sample beat that completes a column (every sample beat at 32 lanes, the block-1 beat at 16 lanes), in the order of those beats. The four slices' pixels of one beat form a group of 48 bits, slice k in bits ``[12k+11:12k]``. Two consecutive groups form one 96-bit word: the earlier in ``[47:0]`` and the later in ``[95:48]``. A line with an odd number of groups ends with a word whose bits ``[95:48]`` are zero, and that word is written just before the first word of the next output line that has pixels. A core reset before it is written, or a link reset or full FIFO that cut its line, drops it. A line that gives no pixel gives no word and starts no output line. Every output line starts a new word, which has ``pix_sol`` high.
 
 The write side of the link FIFO runs on ``clk_core`` and holds 16 words. The link carries at most 0.75 G words/s against 1.0 G words/s, so the FIFO does not fill while ``clk_link`` runs. If it does fill, the write side drops words until the next output line starts (its first word reaches the FIFO). Every word dropped this way sets ``status_fifo_overflow``, also after a clear. The slice gives the pixel of a beat in port cycle n on its ``pix_*`` ports in cycle n + 16. A word leaves on ``pix_*`` at most 40 ``clk_core`` cycles plus 6 ``clk_link`` cycles after the beat of its later group. The link output registers change only on ``clk_link`` edges.
 
