@@ -7,8 +7,8 @@ CI_CORES ?= 4
 # The function checks and the flow run side by side, each group in its own order.
 CI_FUNCTION := lock model-self-test function-top function-slice
 CI_FLOW     := flow-slice equiv-slice early-slice floorplan-slice flow-top equiv-top equiv-findings-case early-top \
-	floorplan-top floorplan-case ir-early-top flow-results spares equiv-final views-top flow-top-b spares-b dropin \
-	dropin-case pins
+	floorplan-top floorplan-case ir-early-top flow-results flow-results-case spares equiv-final views-top flow-top-b \
+	spares-b dropin dropin-case pins
 CI_SIM := bench16 chain-table-case
 
 .PHONY: check $(addprefix ci-,$(CI_FUNCTION) $(CI_FLOW) $(CI_SIM))
@@ -96,23 +96,65 @@ ci-dropin:
 ci-dropin-case:
 	$(MAKE) check-dropin-case
 
-# The top's port registers are held to sign-off's 5% of each clock's period from the mean arrival.
+# The top's layout comes from its ECO stage, whose route is read as well. The top's port registers are held
+# to sign-off's 5% of each clock's period from the mean arrival.
 ci-flow-results: flow-checks-slice flow-checks-top
 	$(PYTHON) scripts/check_flow.py --pending signoff/pending \
 		--level tdi_slice_1500=$(BUILD)/tdi_slice --level heather_tdi_1500-a=$(BUILD)/heather_tdi/a \
-		--port-skew heather_tdi_1500-a:clk_core=33.3,clk_link=50.0
+		--eco heather_tdi_1500-a --port-skew heather_tdi_1500-a:clk_core=33.3,clk_link=50.0
+
+ci-flow-results-case:
+	$(MAKE) check-flow-results-case
 
 # FLOW RESULTS
 # The last database that a level reached is held to its constraints at SS (setup and hold) and FF (hold).
 last_stage = $(firstword $(foreach stage,eco routed cts placed,$(wildcard $(1)/$(stage).odb)))
 TOP_EXTRA_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(BUILD)/tdi_slice/views/tdi_slice_$(1).lib
 
-.PHONY: flow-checks-slice flow-checks-top
+.PHONY: flow-checks-slice flow-checks-top check-flow-results-case
 flow-checks-slice:
 	$(foreach corner,SS FF,$(call flow_checks,$(BUILD)/tdi_slice,constraints/tdi_slice_func.sdc,$(corner),) &&) true
 
 flow-checks-top:
 	$(foreach corner,SS FF,$(call flow_checks,$(BUILD)/heather_tdi/a,constraints/heather_tdi_func.sdc,$(corner),$(call TOP_EXTRA_LIBS,$(corner))) &&) true
+
+# Small level folders that pass the flow check in every item but the ECO stage. An ECO route that ends with
+# no violation passes, as does an ECO stage that kept the routed database, whose stale report is not read.
+# An ECO route that ends with 3 violations, a log without the count and a log and report that disagree
+# must each fail.
+FLOW_CASE := tests/cases/flow_results
+FLOW_CASE_DIR := $(CHECK_DIR)/flow_results_case
+FLOW_CASE_LEVELS := clean kept violations no_count disagree
+
+check-cases: check-flow-results-case
+
+# $(call flow_case,LEVEL,PATTERN)
+define flow_case
+	@$(PYTHON) scripts/check_flow.py --pending /dev/null --level heather_tdi_1500-a=$(FLOW_CASE_DIR)/$(1) \
+	    --eco heather_tdi_1500-a > $(FLOW_CASE_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(FLOW_CASE_DIR)/$(1).log
+	$(call caught,FLOW CHECK,$(FLOW_CASE_DIR)/$(1).log,$(2))
+endef
+
+check-flow-results-case:
+	@for level in $(FLOW_CASE_LEVELS); do \
+	    dir=$(FLOW_CASE_DIR)/$$level; rm -rf $$dir; mkdir -p $$dir/orfs/logs/asap7/heather_tdi/base || exit 1; \
+	    cp $(FLOW_CASE)/route.log $$dir/orfs/logs/asap7/heather_tdi/base/5_2_route.log; \
+	    for corner in SS FF; do cp $(FLOW_CASE)/flow_checks.txt $$dir/flow_checks_$$corner.txt; : > $$dir/flow_checks_$$corner.log; done; \
+	    touch $$dir/routed.odb $$dir/eco.odb; : > $$dir/eco_drc.rpt; \
+	done
+	cp $(FLOW_CASE)/eco_clean.log $(FLOW_CASE_DIR)/clean/eco.log
+	cp $(FLOW_CASE)/eco_kept.log $(FLOW_CASE_DIR)/kept/eco.log
+	cp $(FLOW_CASE)/eco_violations_drc.rpt $(FLOW_CASE_DIR)/kept/eco_drc.rpt
+	cp $(FLOW_CASE)/eco_violations.log $(FLOW_CASE_DIR)/violations/eco.log
+	cp $(FLOW_CASE)/eco_violations_drc.rpt $(FLOW_CASE_DIR)/violations/eco_drc.rpt
+	cp $(FLOW_CASE)/eco_no_count.log $(FLOW_CASE_DIR)/no_count/eco.log
+	cp $(FLOW_CASE)/eco_clean.log $(FLOW_CASE_DIR)/disagree/eco.log
+	cp $(FLOW_CASE)/eco_violations_drc.rpt $(FLOW_CASE_DIR)/disagree/eco_drc.rpt
+	$(PYTHON) scripts/check_flow.py --pending /dev/null --eco heather_tdi_1500-a --eco heather_tdi_1500-b \
+		--level heather_tdi_1500-a=$(FLOW_CASE_DIR)/clean --level heather_tdi_1500-b=$(FLOW_CASE_DIR)/kept
+	$(call flow_case,violations,^FAIL  flow_heather_tdi_1500-a_eco_router_violations 3$$)
+	$(call flow_case,no_count,^ERROR heather_tdi_1500-a: no violation count before the end of the detailed route)
+	$(call flow_case,disagree,^ERROR heather_tdi_1500-a: eco.log ends with 0 violations. but eco_drc.rpt lists 3$$)
 
 # $(call flow_checks,LEVEL_DIR,SDC,CORNER,EXTRA_LIBS)
 flow_checks = test -n "$(call last_stage,$(1))" && \

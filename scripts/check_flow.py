@@ -5,6 +5,12 @@ import re
 import sys
 
 FIGURES = ("setup_wns_ps", "hold_wns_ps", "placement_errors", "illegal_macros", "unconnected_supply_pins")
+# Latest first, as the flow checks pick the database
+STAGES = ("eco", "routed", "cts", "placed")
+ECO_KEPT = re.compile(r"^eco: .*the database is kept as it is$", re.M)
+ECO_NETS = re.compile(r"^eco: (\d+) nets to route again$", re.M)
+ROUTE_DONE = re.compile(r"Complete detail routing\.$", re.M)
+ROUTE_COUNT = re.compile(r"Number of violations = (\d+)\.$", re.M)
 
 
 def read_pending(path):
@@ -14,6 +20,55 @@ def read_pending(path):
         if line and not line.startswith("#"):
             keys.add(line.split()[0])
     return keys
+
+
+def route_count(log):
+    """The violation count with which one detailed route in the log ended, or an error."""
+    text = log.read_text()
+    ends = list(ROUTE_DONE.finditer(text))
+    if len(ends) != 1:
+        return None, f"{len(ends)} completed detailed routes in {log}, not one"
+    counts = ROUTE_COUNT.findall(text, 0, ends[0].start())
+    if not counts:
+        return None, f"no violation count before the end of the detailed route in {log}"
+    return int(counts[-1]), None
+
+
+def report_count(report):
+    """The number of violations listed in the router's report, or an error."""
+    entries = 0
+    for number, line in enumerate(report.read_text().splitlines(), 1):
+        if line.startswith("violation type: "):
+            entries += 1
+        elif line.strip() and not (entries and line[0].isspace()):
+            return None, f"unparsed line {number} in {report}: {line!r}"
+    return entries, None
+
+
+def eco_count(folder):
+    """The ECO stage's violation count (None where the stage kept the routed database), an error, a note."""
+    log = folder / "eco.log"
+    report = folder / "eco_drc.rpt"
+    if not log.exists():
+        return None, f"{log} missing", None
+    text = log.read_text()
+    # A kept database is the routed stage's. A report beside it is left from an earlier ECO run and is not read.
+    if ECO_KEPT.search(text):
+        return None, None, "the ECO stage kept the routed database, so no ECO route ran"
+    nets = ECO_NETS.findall(text)
+    if len(nets) != 1:
+        return None, f"no single count of nets to route again in {log}", None
+    count, error = route_count(log)
+    if error:
+        return None, error, None
+    if not report.exists():
+        return None, f"{report} missing", None
+    listed, error = report_count(report)
+    if error:
+        return None, error, None
+    if listed != count:
+        return None, f"{log.name} ends with {count} violations, but {report.name} lists {listed}", None
+    return count, None, f"{count} router violations after the ECO route of {nets[0]} nets ({log.name}, {report.name})"
 
 
 def port_skew_findings(name, folder, limits):
@@ -34,13 +89,19 @@ def port_skew_findings(name, folder, limits):
     return findings, errors
 
 
-def level_findings(name, folder):
-    """(item, figure) pairs that fail, and the problems that stop the check itself."""
+def level_findings(name, folder, eco):
+    """(item, figure) pairs that fail, the problems that stop the check itself, and the counts read."""
     findings = []
     errors = []
-    stage = next((s for s in ("routed", "cts", "placed") if (folder / f"{s}.odb").exists()), None)
+    stage = next((s for s in STAGES if (folder / f"{s}.odb").exists()), None)
     if stage is None:
-        return findings, [f"{name}: no placed, clock-tree or routed database in {folder}"]
+        return findings, [f"{name}: no placed, clock-tree or routed database in {folder}"], []
+    routed = stage in ("eco", "routed")
+    if stage == "eco" and not eco:
+        errors.append(f"{name}: {folder / 'eco.odb'} exists, but the level has no ECO stage (--eco)")
+    if stage == "routed" and eco:
+        errors.append(f"{name}: routed, but the ECO stage left no eco.odb, and the layout comes from that stage")
+    notes = [f"{name}: flow checks of {stage}.odb"]
     for corner in ("SS", "FF"):
         report = folder / f"flow_checks_{corner}.txt"
         log = folder / f"flow_checks_{corner}.log"
@@ -54,7 +115,7 @@ def level_findings(name, folder):
                 errors.append(f"{name}: unparsed line in {report.name}: {line!r}")
                 continue
             values[fields[0]] = float(fields[1])
-        expected = FIGURES + (("unrouted_nets",) if stage == "routed" else ())
+        expected = FIGURES + (("unrouted_nets",) if routed else ())
         for key in expected:
             if key not in values:
                 errors.append(f"{name}: {key} missing from {report.name}")
@@ -72,20 +133,30 @@ def level_findings(name, folder):
             findings.append(("unmatched_constraints", unmatched))
         if "[ERROR" in text:
             errors.append(f"{name}: the check's session reported an error, see {log}")
-    if stage == "routed":
+    if routed:
         route_log = next(folder.glob("orfs/logs/asap7/*/base/5_2_route.log"), None)
         if route_log is None:
             errors.append(f"{name}: routed, but no detailed route log")
         else:
-            counts = re.findall(r"Number of violations = (\d+)", route_log.read_text())
-            if not counts:
-                errors.append(f"{name}: no violation count in {route_log}")
-            elif int(counts[-1]):
-                findings.append(("router_violations", int(counts[-1])))
+            count, error = route_count(route_log)
+            if error:
+                errors.append(f"{name}: {error}")
+            else:
+                notes.append(f"{name}: {count} router violations after the detailed route ({route_log.name})")
+                if count:
+                    findings.append(("router_violations", count))
+    if stage == "eco" and eco:
+        count, error, note = eco_count(folder)
+        if error:
+            errors.append(f"{name}: {error}")
+        else:
+            notes.append(f"{name}: {note}")
+            if count:
+                findings.append(("eco_router_violations", count))
     unique = {}
     for key, value in findings:
         unique.setdefault(key, value)
-    return [(f"flow_{name}_{key}", value) for key, value in unique.items()], errors
+    return [(f"flow_{name}_{key}", value) for key, value in unique.items()], errors, notes
 
 
 def main():
@@ -94,6 +165,8 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="NAME=FOLDER")
     parser.add_argument("--port-skew", action="append", default=[],
                         help="NAME:CLOCK=PS,...: port registers of a routed level within PS of their clock's mean")
+    parser.add_argument("--eco", action="append", default=[],
+                        help="NAME: the level's layout comes from an ECO stage, whose route is read too")
     args = parser.parse_args()
     port_limits = {}
     for entry in args.port_skew:
@@ -101,12 +174,18 @@ def main():
         port_limits[name] = {clock: float(ps) for clock, ps in (item.split("=") for item in clocks.split(","))}
     pending = read_pending(args.pending)
     failed = False
-    for name in set(port_limits) - {entry.split("=", 1)[0] for entry in args.level}:
+    names = {entry.split("=", 1)[0] for entry in args.level}
+    for name in set(port_limits) - names:
         print(f"ERROR {name}: port skew limits for a level that is not checked")
+        failed = True
+    for name in set(args.eco) - names:
+        print(f"ERROR {name}: an ECO stage for a level that is not checked")
         failed = True
     for entry in args.level:
         name, folder = entry.split("=", 1)
-        findings, errors = level_findings(name, pathlib.Path(folder))
+        findings, errors, notes = level_findings(name, pathlib.Path(folder), name in args.eco)
+        for note in notes:
+            print(f"READ  {note}")
         if name in port_limits:
             more_findings, more_errors = port_skew_findings(name, pathlib.Path(folder), port_limits[name])
             findings += [(f"flow_{name}_{key}", value) for key, value in more_findings]
