@@ -7,8 +7,8 @@ CI_CORES ?= 4
 # The function checks and the flow run side by side, each group in its own order.
 CI_FUNCTION := lock model-self-test function-top function-slice
 CI_FLOW     := flow-slice equiv-slice early-slice floorplan-slice flow-top equiv-top equiv-findings-case early-top \
-	floorplan-top floorplan-case ir-early-top flow-results flow-results-case spares equiv-final views-top flow-top-b \
-	spares-b dropin dropin-case pins
+	floorplan-top floorplan-case ir-early-top spares equiv-final views-top flow-top-b spares-b flow-results \
+	flow-results-case dropin dropin-case pins
 CI_SIM := bench16 chain-table-case
 
 .PHONY: check $(addprefix ci-,$(CI_FUNCTION) $(CI_FLOW) $(CI_SIM))
@@ -96,12 +96,18 @@ ci-dropin:
 ci-dropin-case:
 	$(MAKE) check-dropin-case
 
-# The top's layout comes from its ECO stage, whose route is read as well. The top's port registers are held
-# to sign-off's 5% of each clock's period from the mean arrival.
-ci-flow-results: flow-checks-slice flow-checks-top
-	$(PYTHON) scripts/check_flow.py --pending signoff/pending \
-		--level tdi_slice_1500=$(BUILD)/tdi_slice --level heather_tdi_1500-a=$(BUILD)/heather_tdi/a \
-		--eco heather_tdi_1500-a --port-skew heather_tdi_1500-a:clk_core=33.3,clk_link=50.0
+# The slice and both revisions' tops, after B's top is built. Each top's layout comes from its ECO stage,
+# whose route is read as well, and its port registers are held to sign-off's 5% of each clock's period
+# from the mean arrival.
+FLOW_LEVELS := --level tdi_slice_1500=$(BUILD)/tdi_slice \
+	$(foreach revision,a b,--level heather_tdi_1500-$(revision)=$(BUILD)/heather_tdi/$(revision) --eco heather_tdi_1500-$(revision) \
+	--port-skew heather_tdi_1500-$(revision):clk_core=33.3,clk_link=50.0)
+
+ci-flow-results:
+	$(MAKE) flow-checks-slice
+	$(MAKE) VARIANT=a flow-checks-top
+	$(MAKE) VARIANT=b flow-checks-top
+	$(PYTHON) scripts/check_flow.py --pending signoff/pending $(FLOW_LEVELS)
 
 ci-flow-results-case:
 	$(MAKE) check-flow-results-case
@@ -116,7 +122,7 @@ flow-checks-slice:
 	$(foreach corner,SS FF,$(call flow_checks,$(BUILD)/tdi_slice,constraints/tdi_slice_func.sdc,$(corner),) &&) true
 
 flow-checks-top:
-	$(foreach corner,SS FF,$(call flow_checks,$(BUILD)/heather_tdi/a,constraints/heather_tdi_func.sdc,$(corner),$(call TOP_EXTRA_LIBS,$(corner))) &&) true
+	$(foreach corner,SS FF,$(call flow_checks,$(BUILD)/heather_tdi/$(VARIANT),constraints/heather_tdi_func.sdc,$(corner),$(call TOP_EXTRA_LIBS,$(corner))) &&) true
 
 # Small level folders that pass the flow check in every item but the ECO stage. An ECO route that ends with
 # no violation passes, as does an ECO stage that kept the routed database, whose stale report is not read.
