@@ -32,8 +32,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
     # In the flow both controls are bounded by the 10 ns shift period rather than timed against either clock.
     # scan_en only switches at the shift clock, and scan_mode only with both resets held low afterwards.
+    # scan_en keeps its hold check (input delays below), so that the flow repairs the hold that sign-off
+    # times in the shift mode.
     set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
-    set_false_path -hold -from [get_ports {scan_en scan_mode}]
+    set_false_path -hold -from [get_ports scan_mode]
 }
 
 # DRIVERS AND LOADS
@@ -83,6 +85,10 @@ set_input_delay {*}$link_outside -max [expr {0.3 * $link_period}] [get_ports {sc
 set_input_delay {*}$link_outside -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$link_outside -max [expr {0.3 * $link_period}] [get_ports {scan_out[19]}]
 set_output_delay {*}$link_outside -min 0 [get_ports {scan_out[19]}]
+
+# scan_en launches from the shift clocks of both chains' domains. Its setup is bounded above.
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$link_outside -min 0 -add_delay [get_ports scan_en]
 
 # RESETS
 # Each reset pin is asynchronous and is taken by a two-stage synchronizer of its own domain. Its wire is

@@ -24,16 +24,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # SCAN CONTROL
-# Sign-off holds the scan controls by case analysis. The flow leaves them free so that shift paths get hold repair.
+# Sign-off holds scan_mode high by case analysis. scan_en stays free in both, and is timed against the
+# shift clocks below.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    # Shift runs with both scan controls high.
     set_case_analysis 1 [get_ports scan_mode]
-    set_case_analysis 1 [get_ports scan_en]
 } else {
-    # In the flow both controls are bounded by the 10 ns shift period rather than timed against either clock.
-    # scan_en only switches at the shift clock, and scan_mode only with both resets held low afterwards.
-    set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
-    set_false_path -hold -from [get_ports {scan_en scan_mode}]
+    # scan_mode only changes with both resets held low afterwards.
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_mode]
+    set_false_path -hold -from [get_ports scan_mode]
 }
 
 # DRIVERS AND LOADS
@@ -83,6 +81,12 @@ set_input_delay {*}$link_outside -max [expr {0.3 * $link_period}] [get_ports {sc
 set_input_delay {*}$link_outside -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$link_outside -max [expr {0.3 * $link_period}] [get_ports {scan_out[19]}]
 set_output_delay {*}$link_outside -min 0 [get_ports {scan_out[19]}]
+
+# scan_en reaches the scan enables of both chains' domains, so it is timed against both shift clocks.
+set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$link_outside -max [expr {0.3 * $link_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$link_outside -min 0 -add_delay [get_ports scan_en]
 
 # RESETS
 # Under scan_mode the reset pins bypass their synchronizers and are held steady by the tester through the shift.

@@ -20,9 +20,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # SCAN CONTROL
-# Scan shift is on for the whole of this mode.
-set_case_analysis 1 [get_ports scan_en]
-# Scan mode is on for the whole of this mode.
+# Scan mode is on for the whole of this mode. scan_en is left free, so that its own paths to the scan
+# enables are timed against the shift clock with the budget below; the functional paths through the
+# scan muxes are then timed at the shift period too.
 set_case_analysis 1 [get_ports scan_mode]
 
 # DRIVERS AND LOADS

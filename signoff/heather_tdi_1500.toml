@@ -117,8 +117,17 @@ name = "rst_*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# Functional mode holds scan_en at 0. In shift it is timed against both shift clocks.
 [[timing.port]]
 name = "scan_en"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

@@ -143,7 +143,8 @@ name = "scan_out*"
 output_ns = [-0.010, 0.425]
 load_ff = 4
 
-# Functional mode holds scan_en and scan_mode, and shift runs at 100 MHz.
+# Functional mode holds scan_en and scan_mode at 0. Shift holds scan_mode at 1, runs at 100 MHz and times
+# scan_en against its clock.
 [[timing.port]]
 name = "scan_en"
 input_ns = [0.0, 0.250]
