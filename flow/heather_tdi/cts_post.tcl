@@ -261,6 +261,100 @@ if {[llength [lsort -unique $depths]] != 1} {
     error "slice clock pins at depths [join $depths {, }] of the tree"
 }
 
+# LINE STROBE CLOCK
+# The line strobe's budget counts from a register near the mean arrival, and the timer gives that register's
+# clock path and the strobe register's no credit for the buffers that they share, so 5% on both latencies
+# leaves the path a window of a few ps between setup at SS and hold at FF. The strobe register therefore
+# takes its clock from a branch of its own, of RVT buffers, hung on a net of its tree path a few levels up.
+# RVT slows by about 2.2 from FF to SS and the LVT tree by about 1.6, so at about the same arrival at SS the
+# register is clocked earlier at FF, which its hold needs and its setup does not pay for. The branch that
+# widens the window most is kept, within 20 ps of the mean arrival at both corners (sign-off allows 5% of
+# the period), and only where the other sinks of its net stay within 2 ps at SS.
+proc strobe_branch_build {source count master register} {
+    set block [ord::get_db_block]
+    set driver [net_driver $source]
+    set net $source
+    set insts {}
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] line_strobe_clock_$index]
+        set beside [expr {$index == 0 && $driver ne "" ? $driver : $register}]
+        lassign [$beside getLocation] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $block line_strobe_clock_${index}_output]
+        $net setSigType CLOCK
+        [$inst findITerm Y] connect $net
+        lappend insts $inst
+    }
+    set clock [$register findITerm CLK]
+    $clock disconnect
+    $clock connect $net
+    return $insts
+}
+
+proc strobe_branch_remove {insts leaf register} {
+    set clock [$register findITerm CLK]
+    $clock disconnect
+    foreach inst $insts {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    $clock connect $leaf
+}
+
+source $::env(PROJECT_DIR)/flow/heather_tdi/line_strobe.tcl
+lassign [line_strobe_path] strobe_cells strobe_register
+set strobe_leaf [[$strobe_register findITerm CLK] getNet]
+set strobe_pin [get_pins [$strobe_register getName]/CLK]
+estimate_parasitics -placement
+set strobe_slow [clock_arrival $strobe_pin slow]
+set strobe_fast [clock_arrival $strobe_pin fast]
+set mean_slow [mean_clock_arrival clk_core slow]
+set mean_fast [mean_clock_arrival clk_core fast]
+puts [format "line strobe clock: leaf %s, %+.1f ps SS, %+.1f ps FF from the mean" [$strobe_leaf getName] \
+    [expr {$strobe_slow - $mean_slow}] [expr {$strobe_fast - $mean_fast}]]
+set strobe_path [tree_path $strobe_leaf]
+set best {0.0}
+foreach level {1 2 3 4} {
+    if {$level >= [llength $strobe_path]} break
+    set source [lindex $strobe_path $level]
+    set sink [net_sink_pin $source]
+    set sink_before [clock_arrival $sink slow]
+    foreach count {1 2 3 4} {
+        foreach master {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R} {
+            set insts [strobe_branch_build $source $count $master $strobe_register]
+            estimate_parasitics -placement
+            set slow [clock_arrival $strobe_pin slow]
+            set fast [clock_arrival $strobe_pin fast]
+            set disturbed [expr {[clock_arrival $sink slow] - $sink_before}]
+            set gain [expr {0.95 * ($slow - $strobe_slow) + 1.05 * ($strobe_fast - $fast)}]
+            set fits [expr {abs($slow - $mean_slow) <= 20.0 && abs($fast - $mean_fast) <= 20.0 && $disturbed <= 2.0}]
+            puts [format "line strobe clock: %d x %s on %s: %+.1f ps SS, %+.1f ps FF from the mean, window %+.1f ps, other sinks %+.1f ps%s" \
+                $count $master [$source getName] [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}] $gain $disturbed \
+                [expr {$fits ? "" : ", out of bounds"}]]
+            if {$fits && $gain > [lindex $best 0]} {
+                set best [list $gain $source $count $master]
+            }
+            strobe_branch_remove $insts $strobe_leaf $strobe_register
+        }
+    }
+}
+if {[llength $best] > 1} {
+    lassign $best gain source count master
+    foreach inst [strobe_branch_build $source $count $master $strobe_register] {
+        $inst setDoNotTouch 1
+    }
+    puts [format "line strobe clock: %d x %s on %s, window %+.1f ps" $count $master [$source getName] $gain]
+} else {
+    puts "line strobe clock: no branch widens the window, the register stays on its leaf"
+}
+# The register keeps its x1 size, whose setup at SS is 10 ps shorter than that of the x2 that repair chose.
+$strobe_register setDoNotTouch 1
+detailed_placement
+estimate_parasitics -placement
+
 # SETUP REPAIR
 # Hold waits for the global routes, whose clock reads the slices within a few ps of the routed tree.
 # The port delays follow a register near the mean arrival, which the RAM gates and the repair both move, so

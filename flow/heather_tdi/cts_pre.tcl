@@ -27,7 +27,8 @@ puts "calibration RAM clocks: [llength $::ram_clock_gates] clock gates taken off
 # its hold at SS once OCV on both clock paths is taken off, and its hold at FF needs data delay that costs
 # more at SS. Every cell from the port to the register that takes it is therefore SLVT and kept so: RVT gates
 # slow by 2.2 from FF to SS on this path and SLVT ones by 1.6, and the SLVT scan flop's setup and hold
-# together are 8 ps shorter at SS than the RVT one's.
+# together are 8 ps shorter at SS than the RVT one's. The register is kept from the clock tree stage on
+# (cts_post.tcl), since the tree builder cannot connect a kept register's clock.
 source $::env(PROJECT_DIR)/flow/heather_tdi/line_strobe.tcl
 lassign [line_strobe_path] strobe_cells strobe_register
 foreach inst [concat $strobe_cells [list $strobe_register]] {

@@ -121,9 +121,10 @@ global_route -start_incremental
 
 # LINE STROBE HOLD
 # The line strobe's input is put back into the middle of its window on the extracted wires, as the global
-# route stage did on its own (grt_post.tcl); the port budgets there counted from another register.
+# route stage did on its own (grt_post.tcl); the port budgets there counted from another register. Only
+# sizes change here, since a new buffer's nets would have no extracted wires.
 source $::env(PROJECT_DIR)/flow/heather_tdi/line_strobe.tcl
-center_line_strobe $setup_margin {}
+center_line_strobe $setup_margin {} 0
 
 if {$setup_before * 1e12 < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -verbose

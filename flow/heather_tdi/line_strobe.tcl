@@ -41,15 +41,31 @@ proc line_strobe_score {register setup_margin} {
 
 # SLVT buffers before the register's D pin, one at a time, as long as each brings the path nearer the middle
 # of its window, and the last one out again where it did not. The port's own SLVT buffer then takes the size
-# that brings it nearest, a finer step than a buffer. REFRESH brings the parasitics up to date.
-proc center_line_strobe {setup_margin refresh} {
+# that brings it nearest, a finer step than a buffer. REFRESH brings the parasitics up to date. With INSERT
+# at 0 only the sizes change, for a routed database whose new nets would have no parasitics.
+proc center_line_strobe {setup_margin refresh {insert 1}} {
     set block [ord::get_db_block]
     lassign [line_strobe_path] cells register
     set pin [$register findITerm D]
+
+    # Hold buffers that repair put on the path slow by 2.4 from FF to SS in RVT, and by 2.0 in SLVT.
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] || [string match *_SL $master]} continue
+        set twin [regsub {_ASAP7_75t_[A-Z]+$} $master {_ASAP7_75t_SL}]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        $inst setDoNotTouch 1
+        puts "line strobe: [$inst getName] is $twin"
+    }
+    eval $refresh
+
     set score [line_strobe_score $register $setup_margin]
-    for {set count 0} {$count < 4} {incr count} {
+    for {set count 0} {$insert && $count < 4} {incr count} {
+        $register setDoNotTouch 0
         set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$register getName]/D] \
             -buffer_name line_strobe_hold -net_name line_strobe_hold]
+        $register setDoNotTouch 1
         detailed_placement
         eval $refresh
         set next [line_strobe_score $register $setup_margin]
@@ -60,10 +76,12 @@ proc center_line_strobe {setup_margin refresh} {
         set inst [$block findInst [get_full_name $buffer]]
         set input [[$inst findITerm A] getNet]
         set output [[$inst findITerm Y] getNet]
+        $register setDoNotTouch 0
         $pin disconnect
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output
         $pin connect $input
+        $register setDoNotTouch 1
         eval $refresh
         set score [line_strobe_score $register $setup_margin]
         break
