@@ -650,7 +650,7 @@ Where the time comes from
 
 Synthesis at the new period meets the estimate of the layout, and with its tie cells from the RVT library and one tie for the 64 write-mask pins of each register file, the slice grows by 31 um2 against release 2.0. SLVT stays on setup-critical cells only, and RVT on the clock tree, ties, spares, hold buffers, the flops that launch into the register files and the shift-only paths. The functional flow bounds ``scan_en`` by the 10 ns shift period, which it only serves; sign-off holds it at 0 in functional mode and times it in the shift mode. The register files' clock lead is stepped LVT before SLVT, so that it lands at about 45 ps at FF and leaves the read data registers' hold at SS without most of their buffers. No RTL changed for timing and no macro moved.
 
-At the top, the four slice clock pins hang at one depth of the tree on drivers of one threshold, aligned by the mean of the slices' registers at SS and FF from the slices' views, and the estimate of clock wires follows the extraction rules, so that the offsets measured at placement hold on the routed tree. The line strobe's first register and the cells before it are SLVT, since its 410 ps budget leaves about 200 ps inside with no common clock credit.
+At the top, the four slice clock pins hang at one depth of the tree on drivers of one threshold, aligned by the mean of the slices' registers at SS and FF from the slices' views, and the estimate of clock wires follows the extraction rules, so that the offsets measured at placement hold on the routed tree. The line strobe's first register and the cells before it are SLVT, since its 410 ps budget leaves about 200 ps inside. Sign-off counts that budget from a register near the mean arrival and gives the two clock paths no credit for the buffers that they share, so 5% on both latencies (about 650 ps at SS and 400 ps at FF) leaves the path a window of only a few ps between setup at SS and hold at FF. The strobe register therefore takes its clock from a branch of its own, one to four RVT buffers hung on its tree path a few levels up. RVT slows by about 2.2 from FF to SS and the LVT tree by 1.6, so the register is clocked earlier at FF for about the same arrival at SS, which widens the window by 10 to 20 ps. The branch stays within 20 ps of the mean at both corners, well inside sign-off's 5% of the period.
 
 Power
 ~~~~~
