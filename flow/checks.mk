@@ -147,40 +147,44 @@ check-chain-table-case:
 	$(call caught,CHAINS,$(CHAIN_CASE_DIR)/chains.log,^FAIL chain 1: 2654 flops traced in the netlists. 2655 in)
 
 # 16-LANE BENCH
-# The bench at 16 lanes, where the pixel takes the block-1 beat's word. Sign-off builds its bench at the
-# package's 32 lanes, and its mutants read the RTL without an extra bench's defines, so these runs are the
-# simulator's. The case takes the column mask out of the compander's select stage, and the mask test must
-# then fail.
+# The bench at 16 lanes, where the pixel takes the block-1 beat's word, and the line-state tests beside it, at
+# release 3.0's clk_core period. Sign-off builds its benches at the package's 32 lanes, and its mutants read the
+# RTL without an extra bench's defines, so these runs are the simulator's. The first case takes the column mask
+# out of the compander's select stage, and the mask test must then fail.
 BENCH16_DIR := $(CHECK_DIR)/bench16/$(VARIANT)
 BENCH16_CASE_DIR := $(CHECK_DIR)/bench16_case
+BENCH16_PERIOD := 0.6666
 BENCH16_TESTS := clip mask workload calibration orders
 BENCH16_BENCH := tb/tdi_bench_pkg.sv tb/heather_tdi_tb.sv
 BENCH16_CASE_PATCH := tests/cases/mask_not_selected.patch
+LINE_STATE_TESTS := knee_short_lines strobe_in_group
+LINE_STATE_BENCH := tb/tdi_bench_pkg.sv tb/tdi_line_state_tb.sv
 
-# $(call bench16,DIR,RTL_DIR,TESTS)
-define bench16
+# $(call bench_runs,DIR,RTL_DIR,TOP,BENCH,TESTS,LANES): each run must print its period and lane count
+define bench_runs
 	@rm -rf $(1) && mkdir -p $(1)
-	$(PYTHON) scripts/sim_files.py rtl $(1)/files.f --cells $(CHECK_CELLS) --rtl-dir $(2) $(BENCH16_BENCH)
-	sed -i '1i +define+TDI_LANES=16' $(1)/files.f
-	@for test in $(3); do log=$(1)/$$test.log; \
-	    timeout $(CHECK_TIMEOUT) $(call simulate,$(1)/files.f,heather_tdi_tb,1,$$log,+test=$$test); \
+	$(PYTHON) scripts/sim_files.py rtl $(1)/files.f --cells $(CHECK_CELLS) --rtl-dir $(2) $(4)
+	sed -i '1i +define+TDI_LANES=$(6)' $(1)/files.f
+	@for test in $(5); do log=$(1)/$$test.log; \
+	    timeout $(CHECK_TIMEOUT) $(call simulate,$(1)/files.f,$(3),1,$$log,+test=$$test +period_ns=$(BENCH16_PERIOD)); \
 	    echo "exit $$?" >> $$log; \
-	    if grep -q 'lanes 16' $$log && grep -qx 'BENCH PASS' $$log; then echo "BENCH16 PASS: $$test"; \
-	    else echo "BENCH16 FAIL: $$test, see $$log"; fi >> $$log; \
+	    if grep -qE 'clk_core $(BENCH16_PERIOD) ns.* lanes $(6)$$' $$log && grep -qx 'BENCH PASS' $$log; \
+	    then echo "BENCH$(6) PASS: $$test"; else echo "BENCH$(6) FAIL: $$test, see $$log"; fi >> $$log; \
 	done
 endef
 
 .PHONY: check-bench16 check-bench16-case
 check-bench16: $(CHECK_CELLS)
 	$(call require,simulate,BENCH16)
-	$(call bench16,$(BENCH16_DIR),rtl,$(BENCH16_TESTS))
-	$(call verdict,BENCH16,$(BENCH16_DIR)/*.log)
+	$(call bench_runs,$(BENCH16_DIR)/bench,rtl,heather_tdi_tb,$(BENCH16_BENCH),$(BENCH16_TESTS),16)
+	$(call bench_runs,$(BENCH16_DIR)/line_state,rtl,tdi_line_state_tb,$(LINE_STATE_BENCH),$(LINE_STATE_TESTS),16)
+	$(call verdict,BENCH16,$(BENCH16_DIR)/bench/*.log $(BENCH16_DIR)/line_state/*.log)
 
 check-bench16-case: $(CHECK_CELLS)
 	$(call require,simulate,BENCH16)
 	@rm -rf $(BENCH16_CASE_DIR)/rtl && mkdir -p $(BENCH16_CASE_DIR) && cp -r rtl $(BENCH16_CASE_DIR)/rtl
 	patch -s -p1 -d $(BENCH16_CASE_DIR) < $(BENCH16_CASE_PATCH)
-	$(call bench16,$(BENCH16_CASE_DIR)/run,$(BENCH16_CASE_DIR)/rtl,mask)
+	$(call bench_runs,$(BENCH16_CASE_DIR)/run,$(BENCH16_CASE_DIR)/rtl,heather_tdi_tb,$(BENCH16_BENCH),mask,16)
 	@grep -q 'lanes 16' $(BENCH16_CASE_DIR)/run/mask.log && grep -qx 'BENCH FAIL' $(BENCH16_CASE_DIR)/run/mask.log \
 	    && grep -q 'word mismatch' $(BENCH16_CASE_DIR)/run/mask.log \
 	    && echo "BENCH16 case caught: without the mask in the select stage the 16-lane mask test fails" \
