@@ -28,6 +28,13 @@ files = ["tb/tdi_bench_pkg.sv", "tb/heather_tdi_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=random +seed=2", "+test=reset_both +seed=3 +period_ns=1.37"]
 
+# Knee sets of lines shorter than the merge pipeline, and a strobe inside a long header group
+[[extra_bench]]
+top = "tdi_line_state_tb"
+files = ["tb/tdi_bench_pkg.sv", "tb/tdi_line_state_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=knee_short_lines", "+test=strobe_in_group"]
+
 [[macro]]
 name = "tdi_slice"
 lef = "build/tdi_slice/views/tdi_slice.lef"
