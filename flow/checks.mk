@@ -10,7 +10,7 @@ CHECK_CELLS   := $(CHECK_DIR)/asap7_cells.v
 
 checks: check-xcheck check-scan chains check-flat flat-compare check-abstract check-macro-power check-ir check-bench16 check-spares-top
 check-cases: check-xcheck-case check-scan-case check-chain-table-case check-flat-case check-abstract-case check-macro-power-case \
-	check-ir-case check-equiv-findings-case check-bench16-case check-spares-case check-equiv-final-case \
+	check-ir-case check-equiv-findings-case check-bench16-case check-line-state-case check-spares-case check-equiv-final-case \
 	flat-compare-case
 
 # $(call require,MACRO,CHECK): a check cannot run, and so fails, when make lacks the tool macro it needs
@@ -173,7 +173,7 @@ define bench_runs
 	done
 endef
 
-.PHONY: check-bench16 check-bench16-case
+.PHONY: check-bench16 check-bench16-case check-line-state-case
 check-bench16: $(CHECK_CELLS)
 	$(call require,simulate,BENCH16)
 	$(call bench_runs,$(BENCH16_DIR)/bench,rtl,heather_tdi_tb,$(BENCH16_BENCH),$(BENCH16_TESTS),16)
@@ -189,6 +189,31 @@ check-bench16-case: $(CHECK_CELLS)
 	    && grep -q 'word mismatch' $(BENCH16_CASE_DIR)/run/mask.log \
 	    && echo "BENCH16 case caught: without the mask in the select stage the 16-lane mask test fails" \
 	    || { echo "BENCH16 case NOT CAUGHT: see $(BENCH16_CASE_DIR)/run/mask.log"; exit 1; }
+
+# Each line-state case puts one fault back into a copy of rtl/, and its test must then fail at 32 and 16 lanes
+# with the named error: the knee set of the next line in lines of 9 and 10 cycles, and the second strobe after a
+# strobe inside a long header group raising status_line_error later than other second strobes.
+LINE_STATE_CASE_DIR := $(CHECK_DIR)/line_state_case
+KNEE_SET_ERROR := ^BENCH ERROR .* line [0-9]+ of (9|10) cycles, word [0-9]+: pixel [0-9]+ where
+STROBE_IN_GROUP_ERROR := ^BENCH ERROR .* status_line_error rose [0-9]+ cycles after the second strobe of cycle
+
+# $(call line_state_case,NAME,PATCH,TEST,PATTERN)
+define line_state_case
+	@rm -rf $(LINE_STATE_CASE_DIR)/$(1) && mkdir -p $(LINE_STATE_CASE_DIR)/$(1) && cp -r rtl $(LINE_STATE_CASE_DIR)/$(1)/rtl
+	patch -s -p1 -d $(LINE_STATE_CASE_DIR)/$(1) < $(2)
+	$(call bench_runs,$(LINE_STATE_CASE_DIR)/$(1)/lanes32,$(LINE_STATE_CASE_DIR)/$(1)/rtl,tdi_line_state_tb,$(LINE_STATE_BENCH),$(3),32)
+	$(call bench_runs,$(LINE_STATE_CASE_DIR)/$(1)/lanes16,$(LINE_STATE_CASE_DIR)/$(1)/rtl,tdi_line_state_tb,$(LINE_STATE_BENCH),$(3),16)
+	@for lanes in 32 16; do log=$(LINE_STATE_CASE_DIR)/$(1)/lanes$$lanes/$(3).log; \
+	    grep -q "lanes $$lanes$$" $$log && grep -qx 'BENCH FAIL' $$log && grep -qE '$(4)' $$log \
+	    && echo "LINE_STATE case caught: $(1) fails $(3) at $$lanes lanes" \
+	    || { echo "LINE_STATE case NOT CAUGHT: $(1) at $$lanes lanes, see $$log"; exit 1; }; \
+	done
+endef
+
+check-line-state-case: $(CHECK_CELLS)
+	$(call require,simulate,LINE_STATE)
+	$(call line_state_case,knee_set,tests/cases/knee_set_of_next_line.patch,knee_short_lines,$(KNEE_SET_ERROR))
+	$(call line_state_case,strobe_in_group,tests/cases/strobe_taken_in_group.patch,strobe_in_group,$(STROBE_IN_GROUP_ERROR))
 
 # FLAT TIMING
 # Both levels' final netlists and extracted parasitics, linked as one design, in each mode at SS and FF.

@@ -123,9 +123,9 @@ flow_checks = test -n "$(call last_stage,$(1))" && \
 	ROUTED=$(if $(filter eco.odb routed.odb,$(notdir $(call last_stage,$(1)))),1,0) \
 	$(call layout_script,flow/scripts/flow_checks.tcl,$(1)/flow_checks_$(3).log)
 
-# The 16-lane bench and its case run in the simulator, beside the other two groups.
+# The 16-lane bench and the cases of the simulator's runs, beside the other two groups.
 ci-bench16:
-	$(MAKE) check-bench16 check-bench16-case
+	$(MAKE) check-bench16 check-bench16-case check-line-state-case
 
 ci-chain-table-case:
 	$(MAKE) check-chain-table-case
