@@ -274,6 +274,62 @@ SLVT buffer at a time. With release 3.0's final slice and eight threads, as ``ma
 
 Release 2.0's tops used 5,433 (A) and 5,945 (B) hold buffers over both stages.
 
+Line strobe clock
+~~~~~~~~~~~~~~~~~
+
+The development build's sign-off left revision B's line strobe short on both sides, and the same scheme
+on the two-knee-set RTL (slice from commit ``e2061d8``, tops as ``make revision`` builds them with eight
+threads) did the same. Sign-off's path report shows why. The input delay counts from the clock pin of a
+register near the mean arrival, and the timer removes no reconvergence pessimism between that pin's clock
+path and the strobe register's, although both run through the trunk, the pair buffer and the first four
+levels of one subtree:
+
+.. code-block:: text
+
+   hold/func/FF, B: reference clock pin 0.3814 (early), strobe register 0.4359 (late),
+                    shared path 0.2843 early against 0.3215 late, clock reconvergence pessimism 0.0000
+   setup/func/SS, B: reference 0.7001 (late), strobe register 0.6207 (early),
+                    shared path 0.5168 late against 0.4577 early
+
+About 59 ps at SS and 37 ps at FF of the path's window go to OCV on shared buffers. Shortening the
+latency of every top register would win 1 ps of window for each 10 ps taken off, so we moved the strobe
+register instead. After the tree it takes its clock from a branch of its own, one to four RVT buffers hung
+on a net of its tree path one to four levels up. RVT slows by about 2.2 from FF to SS and the LVT tree by
+about 1.6, so for about the same arrival at SS the register is clocked earlier at FF. The search keeps the
+branch that widens the window most within 20 ps of the mean at both corners. Two more faults showed on the
+way. Repair had sized the strobe register to x2, whose setup at SS is 10 ps longer, and a hold buffer that
+repair had put on the path was RVT, which costs 2.4 ps at SS for each ps at FF against 2.0 for SLVT. The
+register is now kept at x1 after the tree, and the centring turns such buffers into their SLVT twins. A
+first build named the branch's nets like its buffers, and sign-off's netlist then lost the nets' wires
+(0.37 fF on a 96 um net), which put revision A 20.9 ps short at SS; the nets now have names of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off slack (func)
+     - A before
+     - A after
+     - B before
+     - B after
+   * - setup at SS, worst
+     - +16.0 ps
+     - +18.4 ps (line strobe)
+     - +3.5 ps (line strobe)
+     - +8.5 ps (line strobe)
+   * - hold at FF, worst
+     - +0.7 ps
+     - +12.9 ps
+     - -2.4 ps (line strobe)
+     - +7.3 ps
+   * - strobe register against the mean, SS / FF (flow)
+     - -0.3 / -2.5 ps
+     - +3.2 / -18.1 ps (3 x BUFx4, RVT)
+     - +10.8 / +7.4 ps
+     - +18.2 / +2.5 ps (4 x BUFx4, RVT)
+
+Both "after" columns are commit ``fe218b3``. Flat timing of the hierarchy passes on these layouts in both
+revisions and modes (setup at SS +6.6 ps in both, worst hold +5.5 ps in A and +6.0 ps in B, both at SS).
+
 Sign-off
 --------
 
