@@ -181,11 +181,25 @@ proc place_on_straps {names} {
 # a row's end. There the write and read gates of one register file read 0.587% of static drop on VSS in
 # sign-off at 1.5 GHz (4.11 mV at TT), against the slice's 0.53%. With the gates on straps, a buffer of the
 # tree's upper levels at a row's end read 0.538%. The gates and those buffers (BUFx8 and BUFx12; a BUFx4
-# is too narrow to cross both straps) take places on the straps as well.
+# is too narrow to cross both straps) take places on the straps as well. So does a leaf buffer that stands
+# within 2 um of a row's end: with the two knee sets, a BUFx12 leaf 0.97 um from the end of its row beside
+# a register file read 0.587% on VSS there.
+proc row_end_distance {inst} {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] != $y || $x < [$box xMin] || $x >= [$box xMax]} continue
+        return [expr {min($x - [$box xMin], [$box xMax] - $x - $width)}]
+    }
+    return 0
+}
+
 set tree_buffers [lmap inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
+    if {![string match clkbuf_* $name]} continue
     if {[[$inst getMaster] getWidth] < [ord::microns_to_dbu 0.6]} continue
+    if {[string match clkbuf_leaf_* $name] && [row_end_distance $inst] >= [ord::microns_to_dbu 2.0]} continue
     set name
 }]
 place_on_straps [concat $trunks $column_buffers $::macro_clock_gates $tree_buffers]
