@@ -366,3 +366,66 @@ Release 3.0 rests on the last rows, from the development build (``speed_grade.rs
      - 0
      - 1,091 hold buffers
      - ``speed_grade.rst``
+   * - tdi_slice (release 3.0), two knee sets, strap search widened
+     - final; sign-off slack, clocks, electrical, then power and ir
+     - +8.0 (sign-off)
+     - 0
+     - +26.1 / +8.4 (sign-off)
+     - 0
+     - 0
+     - ir FAIL: VSS 0.587% at a leaf buffer by a row's end
+     - ``line_state.rst``, ``speed_grade.rst``
+   * - tdi_slice (release 3.0), leaf buffers by a row's end on the straps
+     - final; sign-off slack, power, ir
+     - +7.3 (sign-off)
+     - 0
+     - - / +8.4 (sign-off)
+     - 0
+     - 0
+     - ir 0.446% VDD, 0.459% VSS; 13.5% SLVT
+     - ``speed_grade.rst``
+   * - heather_tdi A (release 3.0), two-knee-set RTL, line strobe as before
+     - final; sign-off slack
+     - +16.0 (sign-off)
+     - 0
+     - +4.6 / +1.0 (sign-off)
+     - 0
+     - 0
+     - -
+     - ``speed_grade.rst``
+   * - heather_tdi B (release 3.0), the same
+     - final; sign-off slack
+     - +3.5 (sign-off, line strobe)
+     - 0
+     - +20.2 / -2.4 (sign-off, line strobe)
+     - 0
+     - 0
+     - -
+     - ``speed_grade.rst``
+   * - heather_tdi A (release 3.0), line strobe clock branch, branch nets named like their buffers
+     - final; sign-off slack
+     - -20.9 (sign-off, line strobe)
+     - -20.9
+     - -
+     - 0
+     - 0
+     - -
+     - ``speed_grade.rst``
+   * - heather_tdi A (release 3.0), line strobe clock branch, commit ``fe218b3``
+     - final; sign-off slack, clocks, parasitics; flat timing
+     - +18.4 (sign-off)
+     - 0
+     - +15.3 / +12.9 (sign-off)
+     - 0
+     - 0
+     - -
+     - ``speed_grade.rst``
+   * - heather_tdi B (release 3.0), the same
+     - final; sign-off slack, clocks, parasitics; flat timing
+     - +8.5 (sign-off, line strobe)
+     - 0
+     - +12.8 / +7.3 (sign-off)
+     - 0
+     - 0
+     - -
+     - ``speed_grade.rst``
