@@ -718,6 +718,90 @@ module tdi_line_state_tb;
     end
   endtask
 
+  // KNEE SETS WITH EVERY FIELD
+  // Header beats alternate between a KNEE packet and a CURVE packet for segment 0, so every field of a
+  // line's set differs from the set of the line two later. Knees sit among the long sums, and the slope
+  // scales every pixel. Samples stay at 70 or less, so every linear value is in segment 0 and no pixel
+  // reaches 4095.
+  function automatic logic [79:0] set_packet(int line);
+    knee_set_t knees;
+    int low;
+    int span;
+    if (line % 2 == 1)
+      return curve_packet(0, 20'd0, 12'(100 + (line * 389) % 1000), 16'(4096 + (line * 2749) % 12288));
+    low = 300 + (line * 137) % 500;
+    span = 600 + (line * 211) % 300;
+    knees.k1 = 15'(low);
+    knees.k2 = 15'(low + span);
+    knees.recip = 17'(65536 / span);
+    return knee_packet(knees);
+  endfunction
+
+  // The sample beats come last, so the final one is in the cycle before the next header beat. Ahead
+  // of an 8-cycle line that beat reaches the compander in the cycle that the start of the line after
+  // next refills its set. At 16 lanes the lone block-0 beat goes second to last, so that the final
+  // beat gives a pixel.
+  function automatic void add_late_line(logic [79:0] packet, int cycles);
+    int header_place;
+    header_place = schedule.size();
+    schedule[header_place - MINIMUM_LEAD].strobe = 1'b1;
+    schedule.push_back(header_beat_of(packet));
+    while (schedule.size() < header_place + cycles - SHORT_BEATS)
+      schedule.push_back(beat_t'(0));
+    for (int k = 0; k < SHORT_BEATS; k++) begin
+      int order;
+      order = k;
+      if (LANES == 16 && k >= SHORT_BEATS - 2)
+        order = 2 * SHORT_BEATS - 3 - k;
+      schedule.push_back(sample_beat_of(order));
+    end
+    sensor_line++;
+  endfunction
+
+  task automatic test_knee_sets_all_fields();
+    int lengths [6] = '{8, 9, 10, 11, 12, 16};
+    int lines_of [int];
+    int wrong_of [int];
+    sample_limit = 70;
+    reset_both();
+
+    // 31 lines without pixels, the first four loading calibration
+    for (int line = 0; line < 31; line++)
+      add_late_line((line < 4) ? cal_packet(line, plain_word()) : set_packet(sensor_line), 16);
+
+    // each length four times, each time before an 8-cycle line
+    foreach (lengths[i])
+      for (int n = 0; n < 4; n++) begin
+        add_late_line(set_packet(sensor_line), lengths[i]);
+        add_late_line(set_packet(sensor_line), 8);
+      end
+    for (int n = 0; n < 2; n++)
+      add_late_line(set_packet(sensor_line), 16);
+    drain();
+    check_line_status();
+    check_other_status();
+    report_wrong_lines();
+
+    // wrong lines ahead of an 8-cycle line, by length
+    foreach (line_pixels[line])
+      if (line_cycles.exists(line) && line_cycles.exists(line + 1) && line_cycles[line + 1] == 8
+          && line_pixels[line] == SHORT_PIXELS) begin
+        int cycles;
+        cycles = line_cycles[line];
+        lines_of[cycles] = lines_of.exists(cycles) ? lines_of[cycles] + 1 : 1;
+        if (line_wrong.exists(line))
+          wrong_of[cycles] = wrong_of.exists(cycles) ? wrong_of[cycles] + 1 : 1;
+      end
+    foreach (lengths[i]) begin
+      int cycles;
+      cycles = lengths[i];
+      $display("lines of %0d cycles before an 8-cycle line: %0d checked, %0d wrong", cycles,
+               lines_of.exists(cycles) ? lines_of[cycles] : 0, wrong_of.exists(cycles) ? wrong_of[cycles] : 0);
+      if (!lines_of.exists(cycles) || lines_of[cycles] < 4)
+        fail($sformatf("fewer than four lines of %0d cycles checked before an 8-cycle line", cycles));
+    end
+  endtask
+
   // STROBE INSIDE A LONG HEADER GROUP
   // A reference line first has a second strobe while its start is pending, and a CONTROL packet then
   // clears the bit. Line a has a header group of 20 beats and a strobe in its fifth beat, which the
@@ -831,9 +915,10 @@ module tdi_line_state_tb;
     join_none
 
     case (test_name)
-      "knee_short_lines": test_knee_short_lines();
-      "strobe_in_group":  test_strobe_in_group();
-      default:            fail($sformatf("unknown test %s", test_name));
+      "knee_short_lines":     test_knee_short_lines();
+      "knee_sets_all_fields": test_knee_sets_all_fields();
+      "strobe_in_group":      test_strobe_in_group();
+      default:                fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("pixels checked %0d, words checked %0d", pixels_checked, words_checked);
