@@ -157,7 +157,7 @@ BENCH16_PERIOD := 0.6666
 BENCH16_TESTS := clip mask workload calibration orders
 BENCH16_BENCH := tb/tdi_bench_pkg.sv tb/heather_tdi_tb.sv
 BENCH16_CASE_PATCH := tests/cases/mask_not_selected.patch
-LINE_STATE_TESTS := knee_short_lines strobe_in_group
+LINE_STATE_TESTS := knee_short_lines knee_sets_all_fields strobe_in_group
 LINE_STATE_BENCH := tb/tdi_bench_pkg.sv tb/tdi_line_state_tb.sv
 
 # $(call bench_runs,DIR,RTL_DIR,TOP,BENCH,TESTS,LANES): each run must print its period and lane count

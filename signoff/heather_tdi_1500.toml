@@ -33,7 +33,7 @@ plusargs = ["+test=random +seed=2", "+test=reset_both +seed=3 +period_ns=1.37"]
 top = "tdi_line_state_tb"
 files = ["tb/tdi_bench_pkg.sv", "tb/tdi_line_state_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=knee_short_lines", "+test=strobe_in_group"]
+plusargs = ["+test=knee_short_lines", "+test=knee_sets_all_fields", "+test=strobe_in_group"]
 
 [[macro]]
 name = "tdi_slice"

@@ -30,7 +30,7 @@ plusargs = ["+test=random +seed=2", "+test=reset_both +seed=3 +period_ns=1.37"]
 top = "tdi_line_state_tb"
 files = ["rtl/tdi_sync.sv", "rtl/tdi_reset_sync.sv", "rtl/tdi_delay_line.sv", "rtl/tdi_ram_256x64.sv", "rtl/tdi_calibration.sv", "rtl/tdi_decoder.sv", "rtl/tdi_line_timing.sv", "rtl/tdi_gather.sv", "rtl/tdi_link_fifo.sv", "rtl/tdi_reset_control.sv", "rtl/tdi_status.sv", "rtl/heather_tdi.sv", "tb/models/fakeram_256x64.v", "tb/tdi_bench_pkg.sv", "tb/tdi_line_state_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=knee_short_lines", "+test=strobe_in_group"]
+plusargs = ["+test=knee_short_lines", "+test=knee_sets_all_fields", "+test=strobe_in_group"]
 
 [[macro]]
 name = "fakeregfile_128x64"
