@@ -303,3 +303,69 @@ The slice's faults are release 2.1's six clip faults and release 2.0's nine mask
 ``make check-bench16`` passed its five tests at 16 lanes (clip, mask, workload, calibration, orders), and ``make check-bench16-case`` caught its case. These runs take the bench's default period of 740.7 ps. The same five tests, run once by hand at ``+period_ns=0.6666``, also passed.
 
 Not run here: revision B's function checks, which share the RTL and bench with revision A, and the gate-level bench, which needs release 3.0's netlists.
+
+Knee copies of the merge and compander (100 and 108)
+----------------------------------------------------
+
+The slice keeps two active knee sets. Each accepted line start copies the packet registers into the set that the previous line did not use, and each stage that reads the set keeps a copy for its line, loaded as the line's new-line flag passes. With that logic in ``rtl/`` the draw put one mutant on such a copy at each level. Both make the copy load in every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - change, as sign-off lists it
+   * - tdi_slice
+     - 100
+     - ``rtl/tdi_merge.sv`` line 145, ``sum_new_line[3]`` stuck at 1 in the load of ``u_merge.line_knee_low``
+   * - heather_tdi
+     - 108
+     - ``rtl/tdi_compander.sv`` line 38, ``linear_new_line`` stuck at 1 in the load of ``u_slice3.u_compander.line_slope``
+
+The set number travels with the beats, so a copy that loads in every cycle still reads its own line's set. It goes wrong only where that set is refilled while the line's last beats have not yet passed the copy. The start of line a + 2 refills line a's set one cycle after its first header beat. That beat comes at least 8 cycles after line a + 1's (section Line timing), so the refill lands at least 10 cycles after line a's last beat at the line control. A copy that loads in every cycle gives a beat the set as it stands 10 cycles after the beat's cycle at the line control in the compander, and 5 cycles after it in the merge's knee compare.
+
+* Mutant 108 therefore shows on a line's last beat when that beat comes in the cycle before the next header beat and the next line is exactly 8 cycles long. ``knee_short_lines`` could not show it, because its slope was 0 and its sample beats came straight after the header. The new test ``knee_sets_all_fields`` alternates KNEE and segment-0 CURVE packets with new values in every header, so every field of a set differs from the set two lines later. It also puts each line's sample beats last and follows lines of 8, 9, 10, 11, 12 and 16 cycles with an 8-cycle line. With the mutant put into a copy of ``rtl/`` by hand, the last pixel of every line ahead of an 8-cycle line is wrong (27 of 50 lines), at 32 lanes (in the simulator and in Verilator) and at 16 lanes (in the simulator).
+* Mutant 100 could only show ahead of a 3-cycle line, which no legal input gives. By hand it passes all three line-state tests at both lane counts, so it joins ``mutants_survivors_slice``. The new test does catch a knee copy or reciprocal copy taken from the other set, which ``knee_short_lines`` passes.
+
+We ran the mutation check again at both levels with the new test in both line-state extra benches::
+
+   signoff run signoff/heather_tdi_1500.toml --only design,mutants -j 3 --out build/signoff/mutants_top2
+   signoff run signoff/tdi_slice_1500.toml --only design,mutants -j 3 --out build/signoff/mutants_slice2
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - tdi_slice_1500 before
+     - tdi_slice_1500 now
+     - heather_tdi_1500-a before
+     - heather_tdi_1500-a now
+   * - mutants over all modules
+     - 26 of 30
+     - 29 of 30
+     - 29 of 30
+     - 29 of 30
+     - 29 of 30
+   * - mutants in control logic
+     - 14 of 20
+     - 18 of 20
+     - 18 of 20
+     - 18 of 20
+     - 19 of 20
+   * - survivors
+     -
+     - 6, 100, 102
+     - 6, 100, 102
+     - 27, 94, 108
+     - 27, 94
+   * - time of the mutation check
+     -
+     - 412 s
+     - 647 s
+     - 778 s
+     - 989 s
+
+Both checks pass. The machine was running other work beside them, so the times are rough. Every bench run passed with no mutant on, the new test included, in sign-off's own Verilator build at 32 lanes. ``make check-bench16`` passes all eight of its tests at 16 lanes, and ``make check-line-state-case`` still catches both of its cases. Sign-off notes that extra benches do not count at a release. By the design's own bench alone, the top reaches 85% in control logic (mutants 97 and 108 are caught only by the line-state bench), against a bar of 70%.
+
+Not run here: revision B's function checks, which share the RTL and bench with revision A, and coverage with the new test.
