@@ -267,12 +267,28 @@ SLICE_LEFS = $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_MACRO_LEF)
 SLICE_LAST_DEF = $(firstword $(wildcard $(SLICE_DIR)/routed.def $(SLICE_DIR)/cts.def) $(SLICE_DIR)/placed.def)
 
-check-floorplan-slice: $(SLICE_DIR)/placed.def flow/tdi_slice/floorplan_targets.tcl
-	CHECK_DEF=$(SLICE_LAST_DEF) CHECK_LEFS='$(SLICE_LEFS)' \
+# A miss that signoff/pending lists under floorplan_slice_ITEM (the item's colons as underscores) stays open;
+# any other miss, or a log without its summary, fails.
+check-floorplan-slice: $(SLICE_DIR)/placed.def flow/tdi_slice/floorplan_targets.tcl scripts/pending_misses.py
+	-CHECK_DEF=$(SLICE_LAST_DEF) CHECK_LEFS='$(SLICE_LEFS)' \
 		CHECK_TARGETS=flow/tdi_slice/floorplan_targets.tcl CHECK_CONFIG=flow/tdi_slice/config.mk \
-		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SLICE_DIR)/check_floorplan.log 2>&1 \
-		|| { grep -E 'FAIL|Error' $(SLICE_DIR)/check_floorplan.log; exit 1; }
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SLICE_DIR)/check_floorplan.log 2>&1
 	grep -E '^(PASS|FAIL|NOTE)' $(SLICE_DIR)/check_floorplan.log
+	$(PYTHON) scripts/pending_misses.py $(SLICE_DIR)/check_floorplan.log --pending signoff/pending --prefix floorplan_slice
+
+# The pending rule on three bad inputs: a listed miss passes, the same miss unlisted fails, and a log cut
+# short fails.
+FLOORPLAN_PENDING_CASE := tests/cases/floorplan_pending
+
+check-floorplan-pending-case:
+	@$(PYTHON) scripts/pending_misses.py $(FLOORPLAN_PENDING_CASE)/check.log --pending $(FLOORPLAN_PENDING_CASE)/pending \
+	    --prefix floorplan_slice | grep -qx 'FLOORPLAN PASS: 1 listed, 0 not' \
+	    || { echo "floorplan pending case: the listed miss did not pass"; exit 1; }
+	@! $(PYTHON) scripts/pending_misses.py $(FLOORPLAN_PENDING_CASE)/check.log --pending /dev/null --prefix floorplan_slice \
+	    > /dev/null || { echo "floorplan pending case NOT CAUGHT: the unlisted miss passed"; exit 1; }
+	@! $(PYTHON) scripts/pending_misses.py $(FLOORPLAN_PENDING_CASE)/cut.log --pending $(FLOORPLAN_PENDING_CASE)/pending \
+	    --prefix floorplan_slice > /dev/null || { echo "floorplan pending case NOT CAUGHT: the cut log passed"; exit 1; }
+	@echo "floorplan pending case caught: the unlisted miss and the cut log fail, the listed miss stays open"
 
 # TIMING AND ABSTRACT VIEWS
 # The views come from the final database with extracted parasitics. Each corner is written in a session of

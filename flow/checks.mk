@@ -11,7 +11,7 @@ CHECK_CELLS   := $(CHECK_DIR)/asap7_cells.v
 checks: check-xcheck check-scan chains check-flat flat-compare check-abstract check-macro-power check-ir check-bench16 check-spares-top
 check-cases: check-xcheck-case check-scan-case check-chain-table-case check-flat-case check-abstract-case check-macro-power-case \
 	check-ir-case check-equiv-findings-case check-bench16-case check-line-state-case check-spares-case check-equiv-final-case \
-	flat-compare-case
+	flat-compare-case check-floorplan-pending-case
 
 # $(call require,MACRO,CHECK): a check cannot run, and so fails, when make lacks the tool macro it needs
 require = $(if $(value $(1)),@true,@echo "$(2) FAIL: $(1) is not defined (tools/tools.mk)"; exit 1)

@@ -61,7 +61,7 @@ ci-floorplan-top:
 	$(MAKE) VARIANT=a check-floorplan-top
 
 ci-floorplan-case:
-	$(MAKE) check-floorplan-case
+	$(MAKE) check-floorplan-case check-floorplan-pending-case
 
 ci-ir-early-top:
 	$(MAKE) VARIANT=a check-ir-early
