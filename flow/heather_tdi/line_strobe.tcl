@@ -30,13 +30,16 @@ proc line_strobe_path {} {
     list [lsort -unique $cells] [lindex $registers 0]
 }
 
-# Hold and setup of the register's D pin, and the least of the hold and the setup above the margin
+# Hold and setup of the register's D pin, and the least of each above its margin. Sign-off read the hold at
+# SS 4.4 ps below the ECO stage's figure in revision B of commit c75f727, which a margin of 5 ps covers.
+set ::line_strobe_hold_margin 5.0
+
 proc line_strobe_score {register setup_margin} {
     set pin [get_pins [$register getName]/D]
     set hold [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
     puts [format "line strobe: hold %.1f ps, setup %.1f ps" $hold $setup]
-    expr {min($hold, $setup - $setup_margin)}
+    expr {min($hold - $::line_strobe_hold_margin, $setup - $setup_margin)}
 }
 
 # SLVT buffers before the register's D pin, one at a time, as long as each brings the path nearer the middle
@@ -112,5 +115,38 @@ proc center_line_strobe {setup_margin refresh {insert 1}} {
     detailed_placement
     eval $refresh
     puts "line strobe: [$port_buffer getName] is [lindex $best 1]"
+
+    # The other cells of the path then take, one at a time, the threshold (and for a buffer the size) that
+    # brings the path nearest the middle. RVT and LVT add more delay at SS than at FF, which moves the
+    # window's hold side further than its setup side.
+    lassign [line_strobe_path] cells register
+    set score [line_strobe_score $register $setup_margin]
+    foreach inst $cells {
+        if {$inst eq $port_buffer} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(\w+?)(x\w+)_ASAP7_75t_[A-Z]+$} $master -> function size]} continue
+        set sizes [expr {$function eq "BUF" ? {x2 x3 x4} : [list $size]}]
+        set best [list $score $master]
+        foreach size $sizes {
+            foreach threshold {SL L R} {
+                set candidate [[ord::get_db] findMaster ${function}${size}_ASAP7_75t_$threshold]
+                if {$candidate eq "NULL"} continue
+                $inst setDoNotTouch 0
+                $inst swapMaster $candidate
+                $inst setDoNotTouch 1
+                detailed_placement
+                eval $refresh
+                set next [line_strobe_score $register $setup_margin]
+                if {$next > [lindex $best 0]} { set best [list $next [$candidate getName]] }
+            }
+        }
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        $inst setDoNotTouch 1
+        detailed_placement
+        eval $refresh
+        set score [lindex $best 0]
+        puts "line strobe: [$inst getName] is [lindex $best 1]"
+    }
     line_strobe_score $register $setup_margin
 }
