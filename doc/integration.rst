@@ -68,7 +68,7 @@ The block meets its port budgets against the mean arrival of its own clock at it
      - 450 ps output delay, 6 fF
      - ``clk_link``
 
-``clk_core`` (666.6 ps in release 3.0, 740.7 ps in earlier releases) and ``clk_link`` (1.0 ns) are asynchronous. The chip must not time paths between them through the block. The block has two modes, functional and scan shift. In shift both clocks run at 100 MHz, and the delivered SDC of each mode (``heather_tdi_func.sdc``, ``heather_tdi_shift.sdc``) holds ``scan_mode`` and ``scan_en`` by case analysis. The Liberty views are written for the functional mode. Both resets are asynchronous inputs: each is synchronized inside the block on both edges, and the chip only has to hold each one low for at least 24 cycles of both clocks with both clocks running.
+``clk_core`` (666.6 ps in release 3.0, 740.7 ps in earlier releases) and ``clk_link`` (1.0 ns) are asynchronous. The chip must not time paths between them through the block. The block has two modes, functional and scan shift. In shift both clocks run at 100 MHz. The delivered SDC of each mode (``heather_tdi_func.sdc``, ``heather_tdi_shift.sdc``) holds ``scan_mode`` by case analysis, at 0 and at 1. The functional SDC holds ``scan_en`` at 0 as well, and the shift SDC times it against both shift clocks, with 30% of the shift period outside the block. The Liberty views are written for the functional mode. Both resets are asynchronous inputs: each is synchronized inside the block on both edges, and the chip only has to hold each one low for at least 24 cycles of both clocks with both clocks running.
 
 Power
 -----
