@@ -160,6 +160,22 @@ from = ["rst_core_n"]
 to = ["u_link_fifo.u_core_seen.meta", "u_reset_control.u_core_sync.u_sync.meta"]
 reason = "the core reset pin is taken by two-stage synchronizers only, one in each domain"
 
+# Under scan_mode each reset pin bypasses its synchronizers and reaches the registers of its domain
+# directly. The shift mode times scan_en, so capture through those paths is searched there too.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n"]
+to = ["u_reset_control.chain_n"]
+reason = "under scan_mode the internal core reset comes straight from its pin (interface, section Scan), a tester control that changes only between shifts, whose wire the shift constraints bound to one period"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_link_n"]
+to = ["u_link_fifo.link_flushing", "u_link_fifo.pix_data", "u_link_fifo.pix_sol", "u_link_fifo.pix_valid", "u_link_fifo.read_binary", "u_link_fifo.read_gray"]
+reason = "under scan_mode the internal link reset comes straight from its pin (interface, section Scan), a tester control that changes only between shifts, whose wire the shift constraints bound to one period"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_link_fifo.memory"]
