@@ -15,6 +15,8 @@ if {$::env(SPEF_FILE) ne ""} {
 } else {
     estimate_parasitics -placement
 }
+# The port delays follow a register near the mean arrival, which is found only once the wires are known.
+read_sdc $::env(SDC_FILE)
 
 set report [open $::env(REPORT_FILE) w]
 set block [ord::get_db_block]
