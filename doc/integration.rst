@@ -80,7 +80,7 @@ Scan
 
 There are 20 chains: four per slice on ``scan_in[15:0]``, three ``clk_core`` chains of the top on ``[18:16]`` and one ``clk_link`` chain on ``[19]``. Scan shift runs both clocks at 100 MHz. To enter test mode, raise ``scan_mode`` with both resets low, then ``scan_en`` to shift. To return to functional mode, lower ``scan_en``, then hold both resets low for at least 8 cycles of each clock with ``scan_mode`` still high, then lower ``scan_mode`` and keep both resets low for their minimum length (*Interface of heather-tdi*, section Scan). Calibration contents are kept.
 
-Every scan flop has only an inverted output, so a chain of odd length inverts: the value shifted out is the complement of the value shifted in. The column mask's nine registers in each slice are scan registers, so the slice chains are longer than release 1.1's, and a slice chain may have an odd length. Spare flops are on no chain. In release 3.0 the clip's four registers in each slice are scan flops on the slice's chains. Test programs take each chain's length and polarity from the column of their release in the table below, which holds for both revisions (scan shift check and chain table, ``make check-scan chains``; release 3.0's column comes from revision B's chain table of the run named in the README, where revision A's scan check counted the same 46,719 scan flops, and release 2.0's from its clean-clone run; the earlier columns come from the clean-clone runs of commits ``0a04306`` and ``05c92a8``).
+Every scan flop has only an inverted output, so a chain of odd length inverts: the value shifted out is the complement of the value shifted in. The column mask's nine registers in each slice are scan registers, so the slice chains are longer than release 1.1's, and a slice chain may have an odd length. Spare flops are on no chain. In release 3.0 the clip's four registers in each slice are scan flops on the slice's chains, and the second active knee set adds about 110 flops to each slice chain. Test programs take each chain's length and polarity from the column of their release in the table below, which holds for both revisions (scan shift check and chain table, ``make check-scan chains``; release 3.0's column comes from the chain tables of both revisions in the development-build run of commit ``014fa3a`` named in the README, 48,489 scan flops in each, and release 2.0's from its clean-clone run; the earlier columns come from the clean-clone runs of commits ``0a04306`` and ``05c92a8``).
 
 .. list-table::
    :header-rows: 1
@@ -93,37 +93,43 @@ Every scan flop has only an inverted output, so a chain of odd length inverts: t
      - release 1.2
    * - ``[0]``, ``[4]``, ``[8]``, ``[12]`` (slice chain 0)
      - ``clk_core``
-     - 2,657, yes
+     - 2,767, yes
      - 2,656, no
      - 2,654, no
      - 2,654, no
    * - ``[1]``, ``[5]``, ``[9]``, ``[13]`` (slice chain 1)
      - ``clk_core``
-     - 2,657, yes
+     - 2,768, no
      - 2,656, no
      - 2,654, no
      - 2,656, no
    * - ``[2]``, ``[6]``, ``[10]``, ``[14]`` (slice chain 2)
      - ``clk_core``
-     - 2,657, yes
+     - 2,768, no
      - 2,656, no
      - 2,654, no
      - 2,658, no
    * - ``[3]``, ``[7]``, ``[11]``, ``[15]`` (slice chain 3)
      - ``clk_core``
-     - 2,658, no
+     - 2,768, no
      - 2,657, yes
      - 2,654, no
      - 2,657, yes
    * - ``[16]``
      - ``clk_core``
+     - 1,365, yes
      - 1,364, no
      - 1,364, no
      - 1,364, no
-     - 1,364, no
-   * - ``[17]``, ``[18]``
+   * - ``[17]``
      - ``clk_core``
      - 1,365, yes
+     - 1,365, yes
+     - 1,365, yes
+     - 1,365, yes
+   * - ``[18]``
+     - ``clk_core``
+     - 1,366, no
      - 1,365, yes
      - 1,365, yes
      - 1,365, yes

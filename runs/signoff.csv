@@ -30,35 +30,35 @@ heather_tdi-b,synth_cells,11974
 heather_tdi-b,timed_endpoints,20880
 heather_tdi-b,wire_length_um,144731
 heather_tdi_1500-a,bench_line_cycles,513
-heather_tdi_1500-a,cell_area_um2,2642.2
+heather_tdi_1500-a,cell_area_um2,2724.64
 heather_tdi_1500-a,core_area_um2,170555
 heather_tdi_1500-a,die_area_um2,171621
-heather_tdi_1500-a,excepted_endpoints,680
-heather_tdi_1500-a,exceptions,16
-heather_tdi_1500-a,hold_slack_ns,0.004761
+heather_tdi_1500-a,excepted_endpoints,9098
+heather_tdi_1500-a,exceptions,15
+heather_tdi_1500-a,hold_slack_ns,0.006355
 heather_tdi_1500-a,line_time_ns,341.966
 heather_tdi_1500-a,max_delays_ns,10.6666
 heather_tdi_1500-a,period_ns,0.6666
-heather_tdi_1500-a,power_mw,820.955
-heather_tdi_1500-a,setup_slack_ns,0.000929
-heather_tdi_1500-a,synth_cells,12157
-heather_tdi_1500-a,timed_endpoints,20880
-heather_tdi_1500-a,wire_length_um,153781
+heather_tdi_1500-a,power_mw,826.862
+heather_tdi_1500-a,setup_slack_ns,0.011473
+heather_tdi_1500-a,synth_cells,12170
+heather_tdi_1500-a,timed_endpoints,25097
+heather_tdi_1500-a,wire_length_um,156692
 heather_tdi_1500-b,bench_line_cycles,513
-heather_tdi_1500-b,cell_area_um2,2654.14
+heather_tdi_1500-b,cell_area_um2,2758.89
 heather_tdi_1500-b,core_area_um2,156813
 heather_tdi_1500-b,die_area_um2,157859
-heather_tdi_1500-b,excepted_endpoints,680
-heather_tdi_1500-b,exceptions,16
-heather_tdi_1500-b,hold_slack_ns,-0.003388
+heather_tdi_1500-b,excepted_endpoints,9098
+heather_tdi_1500-b,exceptions,15
+heather_tdi_1500-b,hold_slack_ns,0.003682
 heather_tdi_1500-b,line_time_ns,341.966
 heather_tdi_1500-b,max_delays_ns,10.6666
 heather_tdi_1500-b,period_ns,0.6666
-heather_tdi_1500-b,power_mw,820.875
-heather_tdi_1500-b,setup_slack_ns,-0.002526
-heather_tdi_1500-b,synth_cells,12157
-heather_tdi_1500-b,timed_endpoints,20880
-heather_tdi_1500-b,wire_length_um,142166
+heather_tdi_1500-b,power_mw,827.094
+heather_tdi_1500-b,setup_slack_ns,0.011686
+heather_tdi_1500-b,synth_cells,12170
+heather_tdi_1500-b,timed_endpoints,25097
+heather_tdi_1500-b,wire_length_um,144057
 heather_tdi_eco-a,bench_line_cycles,513
 heather_tdi_eco-a,cell_area_um2,2983.93
 heather_tdi_eco-a,core_area_um2,170555
@@ -103,18 +103,18 @@ tdi_slice,synth_cells,37576
 tdi_slice,timed_endpoints,45672
 tdi_slice,wire_length_um,389504
 tdi_slice_1500,bench_line_cycles,513
-tdi_slice_1500,cell_area_um2,7417.46
+tdi_slice_1500,cell_area_um2,7637.06
 tdi_slice_1500,core_area_um2,24496.8
 tdi_slice_1500,die_area_um2,24675.7
 tdi_slice_1500,excepted_endpoints,0
-tdi_slice_1500,exceptions,4
-tdi_slice_1500,hold_slack_ns,0.006847
+tdi_slice_1500,exceptions,3
+tdi_slice_1500,hold_slack_ns,0.008425
 tdi_slice_1500,period_ns,0.6666
-tdi_slice_1500,power_mw,197.326
-tdi_slice_1500,setup_slack_ns,0.016036
-tdi_slice_1500,synth_cells,38507
-tdi_slice_1500,timed_endpoints,45687
-tdi_slice_1500,wire_length_um,404534
+tdi_slice_1500,power_mw,198.746
+tdi_slice_1500,setup_slack_ns,0.007295
+tdi_slice_1500,synth_cells,39932
+tdi_slice_1500,timed_endpoints,58526
+tdi_slice_1500,wire_length_um,412889
 tdi_slice_eco,bench_line_cycles,513
 tdi_slice_eco,cell_area_um2,7351.91
 tdi_slice_eco,core_area_um2,24496.8

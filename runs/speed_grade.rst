@@ -333,48 +333,67 @@ revisions and modes (setup at SS +6.6 ps in both, worst hold +5.5 ps in A and +6
 Sign-off
 --------
 
-``make -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=5 NUM_CORES=8`` ran on the development build of
-commit ``74ba96f``, whose layouts make had built from committed files with eight threads; every stage
-stamp was current, so no layout was built again. A clean-clone CI run of the same commit (``bash .ci/run``
-with an empty HOME) passed its 26 steps in 21 min 51 s, its flows through detailed routing included.
+A clean clone of commit ``c75f727`` ran ``make -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=5
+NUM_CORES=8`` from 02:33 UTC on 28 December 2026, with the lock folder beside it. All layouts were built
+from committed files. The slice passed:
 
 .. code-block:: text
 
    SIGNOFF PASS tdi_slice_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-The slice's figures: setup +16.0 ps at SS (``u_compander.distance_slope[3]`` to ``slope_low[24]``), hold
-+23.5 ps at SS and +6.8 ps at FF (``samp_column[7]``), clock skew 15.4 ps, port skew 8.3 ps, clock latency
-336 ps at SS, workload power 197.3 mW at TT (139.8 mW in the register files, 4.7 mW leakage), static drop
-0.47% against 0.53%, DRC 0, 46,266 placed cells, line time 513 cycles.
+Its figures: setup +7.3 ps at SS (``u_compander.distance_slope[2]`` to ``slope_low[19]``), hold +22.7 ps
+at SS and +8.4 ps at FF (``samp_data[293]`` to ``beat_data[293]``), clock skew 23.1 ps, port skew 12.2 ps,
+clock latency 332 ps at SS, workload power 198.7 mW at TT (139.8 mW in the register files, 4.7 mW
+leakage), static drop 0.459% (VSS) and 0.446% (VDD) against 0.53%, DRC 0, 47,366 placed cells, line time
+513 cycles.
 
-Revision B's top fails one path on both sides, the line strobe:
-
-.. code-block:: text
-
-   fail setup/func/SS: -0.002526 ns (at least 0), line_strobe to u_line_timing.strobe_delay[0]$_DFF_P_/D;
-        1 of 10598 endpoints miss, by 0.002526 ns in all
-   fail hold/func/FF: -0.003388 ns (at least 0), line_strobe to u_line_timing.strobe_delay[0]$_DFF_P_/D;
-        1 of 10581 endpoints miss, by 0.003388 ns in all
-
-The project's own checks then ran on both revisions (``make checks``, the rest of B's with ``make -k``
-after its flat timing failed). Scan shift passes through all 20 chains (46,719 scan flops; the slices'
-chains hold 2,657 or 2,658 flops, and 15 chains invert), the four-state reset passes on the RTL and both
-revisions' netlists, the abstracts leave every reserved M7 track open, every macro is analysed at 3.76 mW
-(register file) and 4.13 mW (RAM) or more, both tops' spare groups pass, and the boundary comparison of
-flat and block timing passes. Flat timing fails on the line strobe alone:
+The tops then failed in both revisions, and the run was stopped before its own checks:
 
 .. code-block:: text
 
-   A  FLAT_TIMING FAIL func FF: setup WNS 105.5 TNS 0.0, hold WNS -4.0 TNS -4.0 ps
-   A  FLAT_TIMING PASS func SS: setup WNS 6.7 TNS 0.0, hold WNS 10.1 TNS 0.0 ps
-   B  FLAT_TIMING FAIL func FF: setup WNS 106.1 TNS 0.0, hold WNS -8.7 TNS -8.7 ps
-   B  FLAT_TIMING FAIL func SS: setup WNS -3.3 TNS -3.3, hold WNS 13.3 TNS 0.0 ps
+   B  fail hold/func/SS: -0.00283 ns (at least 0), line_strobe to u_line_timing.strobe_delay[0]$_DFF_P_/D
+   B  fail hold/func/TT: -0.001667 ns (at least 0), the same path (shift mode alike)
+   A, B  fail unlisted/shift: 110 crossings with no [[crossing]] entry: rst_core_n (asynchronous) to
+         u_reset_control.chain_n[0] (clk_core), rst_link_n (asynchronous) to u_link_fifo.read_gray[4]
 
-The own drop analysis passes, but it still holds each level to release 2.1's split of 0.75% and 2.25%:
-the router's analyzer reads the slice at 0.564% (VDD) and 0.537% (VSS) with sign-off's power, over
-release 3.0's 0.53%, where sign-off's own analysis reads 0.47%, and the top at up to 1.91% (VSS, A).
-Both levels together stay under 3%. The bad-input cases of the checks and the hand-off folder did not
-run, because ``make signoff`` runs them only once both revisions pass.
+The line strobe's centring had stopped at +1.6 ps of hold in the ECO stage's view, where sign-off read
+4.4 ps less at SS; it now keeps 5 ps of hold as well as its setup margin and tunes the threshold and size
+of every cell of the path (commit ``c6ef07f``). The crossings are the reset pins' bypass under
+``scan_mode``, which the crossing search now follows in the shift mode since ``scan_en`` is timed there;
+two entries of the shift mode give their reason (commit ``014fa3a``).
+
+Both tops were then laid out again from committed files on the development build, with the slice of the
+clean run (its DEF and views byte for byte, commit ``014fa3a``), and signed off there. Revision A's full
+run passed 28 checks and failed levels, because the development build's slice GDS differed from the clean
+run's in its date fields, so that the slices' power was also left out of power and drop. With the clean
+run's slice GDS in place, levels, power and ir passed in a run of their own, in A and in B:
+
+.. code-block:: text
+
+   A  SIGNOFF FAIL heather_tdi_1500-a: 28 passed; failed: levels
+   A  drop 2.3226 % (VDD), 1.9873 % (VSS), at most 2.47; power 826.86 mW; levels PASS
+   B  drop 2.325 % (VDD), 1.9867 % (VSS), at most 2.47; power 827.09 mW; levels PASS
+   B  SIGNOFF FAIL heather_tdi_1500-b: 28 passed; failed: levels
+
+Revision A's figures: setup +11.5 ps at SS, hold +11.8 / +18.8 / +6.4 ps at SS, TT and FF, line strobe
+setup +11.5 ps at SS, clock skew 19.0 ps, port skew 15.3 ps, DRC 0, 18,005 placed cells. Revision B's: setup +11.7 ps at SS and hold +6.0 / +3.7 / +3.9 ps at SS, TT and FF, all on the line
+strobe, clock skew 31.5 ps, port skew 23.8 ps, DRC 0, 17,855 placed cells.
+
+The project's own checks (``make checks``) on the same layouts: scan shift passes through all 20 chains in both revisions (48,489 scan
+flops, equal chain tables), the four-state reset passes on the RTL and both netlists, the abstracts leave
+every reserved M7 track open, every macro is analysed at 3.76 mW (register file) and 4.12 mW (RAM) or
+more, both tops' spare groups pass, the boundary comparison passes, and the 16-lane bench passes its eight
+tests. Flat timing passes in both modes:
+
+.. code-block:: text
+
+   A  FLAT_TIMING PASS func SS: setup WNS 1.9 TNS 0.0, hold WNS 5.8 TNS 0.0 ps
+   A  FLAT_TIMING PASS func FF: setup WNS 79.3 TNS 0.0, hold WNS 6.9 TNS 0.0 ps
+   B  FLAT_TIMING PASS func SS: setup WNS 1.9 TNS 0.0, hold WNS 8.7 TNS 0.0 ps
+   B  FLAT_TIMING PASS func FF: setup WNS 97.3 TNS 0.0, hold WNS 5.5 TNS 0.0 ps
+
+The own drop analysis passes at release 3.0's split: the slice at 0.425% (OpenROAD) and 0.513% (the
+router's analyzer), the top at up to 1.933% in A, both together at up to 2.347%. In B the top reads up to 1.919% and both together up to 2.333%.
 
 What failed on the way
 ----------------------
@@ -387,16 +406,22 @@ What failed on the way
 * A trial of budgets at what one layout had met gave a layout at 53.1% with the samples 8 ps short, and a
   trial of ``scan_in`` at 405 ps lost the router at the register files' pin edges (25 violations); both
   were taken back.
-* Sign-off's drop on the first slice with the new budgets failed VSS at 0.587% (Slice, above).
+* Sign-off's drop on the first slice with the new budgets failed VSS at 0.587% (Slice, above), and so did
+  the first slice of the two-knee-set RTL, at a leaf buffer by a row's end; leaf buffers within 2 um of a
+  row's end now go onto the straps (0.459% after).
 * Placing the top's hold delay with LVT and SLVT buffers only, for the whole top, doubled its hold
   buffers (165 to 683 in A) and still left the line strobe to a step of its own; it was taken back.
 * A width rule on the top's clock trunk was foretold 45 ps faster, but the router drew the trunk at the
   layers' own width; the trunk keeps double spacing only.
+* The first clean-clone run of ``f419635`` was stopped for the slice's drop; a stale process of it then
+  wrote into the second clone's sign-off folder, and that run was stopped too. A development-build top run
+  was stopped by the host's memory limit while CI ran beside it, and was run again.
+* The slice of the mended RTL holds 54.2% utilization against 52% within one point (``signoff/pending``).
 
 Not checked
 -----------
 
-* The figures come from the development build. A clean-clone ``make -j3 signoff`` of release 3.0 has not
-  been made.
+* No one clean-clone run has passed every level of release 3.0: the slice's sign-off is the clean run of
+  ``c75f727``, and the tops' are the development build of ``014fa3a``.
 * Paths through the register files and calibration RAMs rest on their typical-only views and are
   estimates.
