@@ -393,7 +393,10 @@ tests. Flat timing passes in both modes:
    B  FLAT_TIMING PASS func FF: setup WNS 97.3 TNS 0.0, hold WNS 5.5 TNS 0.0 ps
 
 The own drop analysis passes at release 3.0's split: the slice at 0.425% (OpenROAD) and 0.513% (the
-router's analyzer), the top at up to 1.933% in A, both together at up to 2.347%. In B the top reads up to 1.919% and both together up to 2.333%.
+router's analyzer), the top at up to 1.933% in A, both together at up to 2.347%. In B the top reads up to 1.919% and both together up to 2.333%. ``make check-cases`` catches
+every bad input, and the hand-off folder of both revisions passes its read-back, drop-in and pin checks
+(the top's first attempt stopped because revision B's spare map came only with B's checks, which were
+still running).
 
 What failed on the way
 ----------------------
