@@ -1,7 +1,7 @@
 Runs
 ====
 
-Release 3.0 rests on the last rows: the slice of the clean-clone run of commit ``c75f727`` and the tops of the development build of commit ``014fa3a`` (``speed_grade.rst``). Release 2.1 rests on the row of the clean-clone run of commit ``0218296`` with the frozen layers corrected; the run of ``09395e2`` before it was OPEN on the frozen M1 item, and the row before that is the first clean-clone run of release 2.1, which stopped in revision B's own checks. Release 2.0 rests on the row of commit ``796a7f2``; the row before that is the first clean-clone run of release 2.0, which failed one DRC rule in revision B. Release 1.2 rests on the row of commit ``05c92a8``, which also rebuilt release 1.1 byte for byte. Release 1.1 rests on the row before that, one clean-clone run of commit ``0a04306``; the three rows before that are the clean-clone runs that led there. Release 1.0 rested on the runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops). One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
+Release 3.0 rests on the last row, the clean-clone run of commit ``e03869c``, whose layouts are byte for byte the slice of the clean clone of ``c75f727`` and the tops of the development build of ``014fa3a`` (``speed_grade.rst``). Release 2.1 rests on the row of the clean-clone run of commit ``0218296`` with the frozen layers corrected; the run of ``09395e2`` before it was OPEN on the frozen M1 item, and the row before that is the first clean-clone run of release 2.1, which stopped in revision B's own checks. Release 2.0 rests on the row of commit ``796a7f2``; the row before that is the first clean-clone run of release 2.0, which failed one DRC rule in revision B. Release 1.2 rests on the row of commit ``05c92a8``, which also rebuilt release 1.1 byte for byte. Release 1.1 rests on the row before that, one clean-clone run of commit ``0a04306``; the three rows before that are the clean-clone runs that led there. Release 1.0 rested on the runs of commits ``4aad03c`` (slice) and ``25ef635`` (tops). One row a run that decided something. Setup and hold are worst slack at SS (hold also at FF) in ps, from the flow's own timing with estimated wires, or from sign-off where the stage says so; overflow is global-route overflow in tracks; DRC is the detailed router's marker count; area is standard-cell area in um2 (taps and buffers included), or utilization where a percentage is given. A dash is a figure that the stage does not give. The record of each run is in the file named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -464,4 +464,13 @@ Release 3.0 rests on the last rows: the slice of the clean-clone run of commit `
      - 0
      - 0
      - 4.3% SLVT
+     - ``speed_grade.rst``
+   * - tdi_slice, heather_tdi A and B (release 3.0), clean clone of ``e03869c``
+     - final; sign-off, SIGNOFF PASS at every level; make checks, check-cases, hand-off folder
+     - +7.3 (slice), +11.5 (A), +11.7 (B, line strobe) (sign-off)
+     - 0
+     - +22.7 / +8.4 (slice), +11.8 / +6.4 (A), +6.0 / +3.9 (B, line strobe) (sign-off)
+     - 0
+     - 0
+     - 7,792 (54.2%); 13.5% (slice), 3.9% (A), 4.3% (B) SLVT
      - ``speed_grade.rst``

@@ -398,6 +398,32 @@ every bad input, and the hand-off folder of both revisions passes its read-back,
 (the top's first attempt stopped because revision B's spare map came only with B's checks, which were
 still running).
 
+One clean-clone run of every level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit ``e03869c`` then ran ``make -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=5
+NUM_CORES=8`` from 07:06 to 09:54 UTC on 28 December 2026, with the lock folder beside it. The layouts
+were built from committed files in the first ten minutes; the slice's sign-off ran from 07:16 to 07:57,
+both tops' from 07:57 to 09:22, and the run ended with exit status 0 after ``make checks`` of both
+revisions, ``make check-cases`` and the hand-off folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdi_slice_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS heather_tdi_1500-b: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS heather_tdi_1500-a: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slice's final DEF is byte for byte that of the clean clone of ``c75f727``, and the tops' final DEFs
+those of the development build of ``014fa3a`` (MD5 compared), so every figure above stands: slice setup
++7.3 ps and hold +22.7 / +8.4 ps (SS / FF); A setup +11.5 ps, hold +11.8 / +18.8 / +6.4 ps; B setup
++11.7 ps, hold +6.0 / +3.7 / +3.9 ps on the line strobe; drop 0.459% (slice), 2.323% (A) and 2.325% (B);
+power 198.75 mW (slice), 826.86 mW (A) and 827.09 mW (B). The tops' levels check passed in this run, with
+the slices' power counted in the tops' power and drop. Mutants: 29 of 30 at every level, 18 of 20 (slice,
+survivors 6, 100 and 102) and 19 of 20 (top, survivor 94; 27 outside control logic) in control logic.
+The own checks gave again the flat timing, scan, chain, macro power, spare and 16-lane figures of the
+development build, every bad-input case was caught, and the hand-off folder passed its read-back,
+drop-in and pin checks in both revisions.
+
 What failed on the way
 ----------------------
 
@@ -424,7 +450,5 @@ What failed on the way
 Not checked
 -----------
 
-* No one clean-clone run has passed every level of release 3.0: the slice's sign-off is the clean run of
-  ``c75f727``, and the tops' are the development build of ``014fa3a``.
 * Paths through the register files and calibration RAMs rest on their typical-only views and are
   estimates.
